@@ -36,18 +36,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
 
+# AXI4-LITE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
+reason = "registers are 32-bit and word-aligned, the protection type is ignored, and no writable register has a field in bits 30 to 28"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through a two-stage synchronizer on its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flip-flops are ordinary chain members"
 
 # POWER
 [power]
