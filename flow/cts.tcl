@@ -74,9 +74,10 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# SRAMS ON REGISTER LEAVES
-# Each SRAM clock pin joins the leaf net of the nearest flip-flop on the same port whose clock
-# passes no clock gate.
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a leaf buffer of its own, driven from the branch that feeds the leaf of the
+# nearest flip-flop on the same port whose clock passes no clock gate. Hung on a register leaf
+# directly, the SRAM clock pins (25 fF each) slowed the edges there past the 60 ps limit.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
@@ -87,10 +88,16 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend leaves $root [list $x $y $net]
 }
+set sram_pins {}
 foreach entry $macro_clock_pins {
-  lassign $entry iterm root
+  dict lappend sram_pins [[[lindex $entry 0] getInst] getName] $entry
+}
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set sram_leaves 0
+dict for {name entries} $sram_pins {
+  lassign [lindex $entries 0] iterm root
   if {![dict exists $leaves $root]} {
-    error "CTS: no ungated register leaf on $root for [[$iterm getInst] getName]"
+    error "CTS: no ungated register leaf on $root for $name"
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -103,9 +110,30 @@ foreach entry $macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "CTS: %s/%s on %s, %.1f um from its register" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  set leaf_buffer "NULL"
+  foreach other [$best getITerms] {
+    if {[$other isOutputSignal]} {
+      set leaf_buffer [$other getInst]
+    }
+  }
+  if {$leaf_buffer eq "NULL"} {
+    error "CTS: the register leaf [$best getName] has no buffer"
+  }
+  set branch [[$leaf_buffer findITerm A] getNet]
+
+  incr sram_leaves
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$sram_leaves]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $branch
+  set net [odb::dbNet_create $block clknet_sram_$sram_leaves]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  puts [format "CTS: %s on clkbuf_sram_%d from %s, beside a register %.1f um away" $name \
+    $sram_leaves [$branch getName] [expr {double($best_distance) / $dbu}]]
 }
 
 estimate_parasitics -placement
@@ -156,7 +184,9 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
-repair_design
+# Slews are repaired to 10% under the limit. The scan enable tree ended within a few ps of it
+# here and went over once the hold buffers and their routes were in.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
@@ -167,8 +197,9 @@ check_placement -verbose
 write_db $::env(OUTPUT_ODB)
 
 # REPORTS
-# The database is written by now. OpenROAD was seen to fail inside report_checks here, so a
-# report that fails is logged and does not cost the stage its database.
+# The database is written by now. OpenROAD was seen to fail inside report_checks here with a
+# garbled option name (STA-0563 on "-sceer"), so a report that fails is logged as an error and
+# does not cost the stage its database. Sign-off times the final database on its own.
 if {[catch {
   estimate_parasitics -placement
   clock_tree_report "after repair" $reports/clock_tree.rpt

@@ -27,7 +27,7 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
@@ -36,6 +36,31 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 # Extraction after detailed routing read hold up to 10 ps below this estimate at FF, so hold
 # gets that margin here.
+# Input ports get about 25 ps more at SS. Their budgets count from a register chosen afresh in
+# every session, which moved the launch edge by 10 ps between here and the routed database,
+# and their short wires read 13 ps slower here than once extracted. Halving the early delay of
+# the port nets and port buffers gives the hold repair that margin, and the hold reports of
+# this stage include it. Scan enable is left out, since hold buffers in its tree broke the slew
+# limit at the scan flip-flops and its hold slack is large anyway.
+set port_nets {}
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk aclk scan_en}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  lappend port_nets [sta::find_net [$net getName]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend port_buffers [sta::find_instance [$inst getName]]
+      lappend port_nets [sta::find_net [$output getName]]
+    }
+  }
+}
+set_timing_derate -early -net_delay 0.5 $port_nets
+set_timing_derate -early -cell_delay 0.5 $port_buffers
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
@@ -54,8 +79,9 @@ if {$antenna_nets > 0} {
 write_db $::env(OUTPUT_ODB)
 
 # REPORTS
-# The database is written by now. OpenROAD was seen to fail inside report_checks here, so a
-# report that fails is logged and does not cost the stage its database.
+# The database is written by now. OpenROAD was seen to fail inside report_checks here with a
+# garbled option name (STA-0563 on "-sceer"), so a report that fails is logged as an error and
+# does not cost the stage its database. Sign-off times the final database on its own.
 if {[catch {
   estimate_parasitics -global_routing
   source [file dirname [info script]]/../scripts/clock_report.tcl

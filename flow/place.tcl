@@ -18,6 +18,16 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # SCAN CHAINS
 scan_stitch
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole design. Each load gets a tie cell of
+# its own beside it; a single TIELO drove 41 pins across 120 um, and its slew of 0.9 ns broke the
+# limit at every corner on the first routed database.
+foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+  lassign [split $tie /] cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 buffer_ports

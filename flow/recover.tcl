@@ -226,8 +226,9 @@ foreach threshold {200 150 100 75 50 40 30 20 15 10} {
 write_db $::env(OUTPUT_ODB)
 
 # REPORTS
-# The database is written by now. OpenROAD was seen to fail inside report_checks here, so a
-# report that fails is logged and does not cost the stage its database.
+# The database is written by now. OpenROAD was seen to fail inside report_checks here with a
+# garbled option name (STA-0563 on "-sceer"), so a report that fails is logged as an error and
+# does not cost the stage its database. Sign-off times the final database on its own.
 if {[catch {
   retime
   timing_summary "after recovery" $reports/timing.rpt

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set design [$block getName]
 
 # LIBRARIES
-# One corner a session: with several loaded, the fast model takes the slow clock-to-output.
+# One corner a session, since with several loaded the fast model takes the slow clock-to-output.
 # The abstract session reads SS only to resolve the SDC.
 set process [dict get {slow SS typical TT fast FF abstract SS} $view]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
