@@ -65,9 +65,10 @@ clean-synth:
 OPENROAD_VERSION := openroad $(shell openroad -version)
 PYTHON_EXE       ?= python3
 
+# A fourth argument sets the stage's own thread count.
 define openroad_stage
 	@mkdir -p $(@D)
-	$(1) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(THREADS) $(2) > $(3) 2>&1 \
+	$(1) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(or $(4),$(THREADS)) $(2) > $(3) 2>&1 \
 	  || { tail -n 30 $(3); exit 1; }
 endef
 
@@ -118,12 +119,12 @@ clean-pdn:
 PLACE_DENSITY  ?= 0.62
 PLACE_SDC      ?= constraints/dfs_func.sdc
 PLACE_DIR      ?= $(BUILD_DIR)/place
-PLACE_INPUTS   := flow/place.tcl flow/scan.tcl flow/load_libs.tcl flow/picture.py $(PLACE_SDC) $(PDN_ODB)
+PLACE_INPUTS   := flow/place.tcl flow/scan.tcl flow/load_libs.tcl $(PLACE_SDC) $(PDN_ODB)
 PLACE_SETTINGS := density=$(PLACE_DENSITY) threads=$(THREADS) $(OPENROAD_VERSION)
 PLACE_ODB      := $(PLACE_DIR)/$(DESIGN).odb
 
 .PHONY: place clean-place
-place: $(PLACE_ODB)
+place: $(PLACE_ODB) $(PLACE_DIR)/$(DESIGN).png
 
 $(PLACE_DIR)/inputs.sha256: $(PDN_ODB) FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
@@ -133,7 +134,9 @@ $(PLACE_ODB): $(PLACE_DIR)/inputs.sha256
 	  INPUT_ODB=$(PDN_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(PLACE_DIR)/$(DESIGN).def SDC=$(PLACE_SDC) \
 	  PLACE_DENSITY=$(PLACE_DENSITY), \
 	  flow/place.tcl,$(PLACE_DIR)/place.log)
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/picture.py $(PLACE_DIR)/$(DESIGN).def $(PLACE_DIR)/$(DESIGN).png
+
+$(PLACE_DIR)/$(DESIGN).png: $(PLACE_ODB) flow/picture.py
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/picture.py $(PLACE_DIR)/$(DESIGN).def $@
 
 clean-place:
 	rm -rf $(PLACE_DIR)
@@ -198,10 +201,12 @@ clean-grt:
 	rm -rf $(GRT_DIR)
 
 # DETAILED ROUTE
-# The routed database and DEF, then the extraction that the later stages time with.
+# The routed database and DEF, then the extraction that the later stages time with. The router
+# takes 10 threads of its own, since it runs alone for most of an hour and a half.
+DRT_THREADS  := 10
 DRT_DIR      ?= $(BUILD_DIR)/drt
 DRT_INPUTS   := flow/drt.tcl $(GRT_ODB)
-DRT_SETTINGS := threads=$(THREADS) $(OPENROAD_VERSION)
+DRT_SETTINGS := threads=$(DRT_THREADS) $(OPENROAD_VERSION)
 DRT_ODB      := $(DRT_DIR)/$(DESIGN).odb
 DRT_DEF      := $(DRT_DIR)/$(DESIGN).def
 DRT_SPEF     := $(DRT_DIR)/$(DESIGN).spef
@@ -215,7 +220,7 @@ $(DRT_DIR)/inputs.sha256: $(GRT_ODB) FORCE
 $(DRT_ODB): $(DRT_DIR)/inputs.sha256
 	$(call openroad_stage, \
 	  INPUT_ODB=$(GRT_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(DRT_DEF) OUTPUT_SPEF=$(DRT_SPEF) REPORTS=$(DRT_DIR), \
-	  flow/drt.tcl,$(DRT_DIR)/drt.log)
+	  flow/drt.tcl,$(DRT_DIR)/drt.log,$(DRT_THREADS))
 
 clean-drt:
 	rm -rf $(DRT_DIR)
@@ -253,28 +258,55 @@ $(RECOVER_DIR)/vt_after.rpt: $(RECOVER_ODB) scripts/vt_report.tcl
 clean-recover:
 	rm -rf $(RECOVER_DIR)
 
+# ECO
+# Hold and setup misses left on the routed database are repaired in place, and only the nets of
+# new, resized or moved cells are routed again.
+ECO_DIR      ?= $(BUILD_DIR)/eco
+ECO_INPUTS   := flow/eco.tcl flow/corners.tcl scripts/clock_report.tcl $(CTS_SDC) $(RECOVER_ODB) $(DRT_SPEF)
+ECO_SETTINGS := threads=$(DRT_THREADS) $(OPENROAD_VERSION)
+ECO_ODB      := $(ECO_DIR)/$(DESIGN).odb
+ECO_SPEF     := $(ECO_DIR)/$(DESIGN).spef
+
+.PHONY: eco clean-eco
+eco: $(ECO_ODB)
+
+$(ECO_DIR)/inputs.sha256: $(RECOVER_ODB) $(RECOVER_DIR)/vt_after.rpt FORCE
+	$(call content_stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
+
+$(ECO_ODB): $(ECO_DIR)/inputs.sha256
+	$(call openroad_stage, \
+	  INPUT_ODB=$(RECOVER_ODB) INPUT_SPEF=$(DRT_SPEF) OUTPUT_ODB=$@ OUTPUT_SPEF=$(ECO_SPEF) \
+	  SDC=$(CTS_SDC) REPORTS=$(ECO_DIR), \
+	  flow/eco.tcl,$(ECO_DIR)/eco.log,$(DRT_THREADS))
+
+clean-eco:
+	rm -rf $(ECO_DIR)
+
 # FILL AND FINAL DATABASE
 FINISH_DIR      ?= $(BUILD_DIR)/final
-FINISH_INPUTS   := flow/finish.tcl $(RECOVER_ODB)
+FINISH_INPUTS   := flow/finish.tcl $(ECO_ODB)
 FINISH_SETTINGS := $(OPENROAD_VERSION)
 FINISH_ODB      := $(FINISH_DIR)/$(DESIGN).odb
 FINISH_DEF      := $(FINISH_DIR)/$(DESIGN).def
 
 .PHONY: finish clean-finish
-finish: $(FINISH_ODB)
+finish: $(FINISH_ODB) $(FINISH_DIR)/$(DESIGN).png
 
-$(FINISH_DIR)/inputs.sha256: $(RECOVER_ODB) $(RECOVER_DIR)/vt_after.rpt FORCE
+$(FINISH_DIR)/inputs.sha256: $(ECO_ODB) FORCE
 	$(call content_stamp,$(FINISH_INPUTS),$(FINISH_SETTINGS))
 
 $(FINISH_ODB): $(FINISH_DIR)/inputs.sha256
-	$(call openroad_stage,INPUT_ODB=$(RECOVER_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINISH_DEF), \
+	$(call openroad_stage,INPUT_ODB=$(ECO_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(FINISH_DEF), \
 	  flow/finish.tcl,$(FINISH_DIR)/finish.log)
+
+$(FINISH_DIR)/$(DESIGN).png: $(FINISH_ODB) flow/picture.py
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/picture.py $(FINISH_DEF) $@ --routed
 
 clean-finish:
 	rm -rf $(FINISH_DIR)
 
 # GDS
-# KLayout streams the final DEF with the cells' own layouts, and draws the routed layout.
+# KLayout streams the final DEF with the cells' own layouts.
 GDS_DIR      ?= $(BUILD_DIR)/gds
 GDS_INPUTS   := flow/gds.py $(FINISH_DEF)
 GDS_SETTINGS := $(shell $(PYTHON_EXE) -c 'import klayout.db; print("klayout", klayout.db.__version__)')
@@ -287,7 +319,7 @@ $(GDS_DIR)/inputs.sha256: $(FINISH_ODB) FORCE
 	$(call content_stamp,$(GDS_INPUTS),$(GDS_SETTINGS))
 
 $(GDS_FILE): $(GDS_DIR)/inputs.sha256
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py $(FINISH_DEF) $@ $(GDS_DIR)/$(DESIGN).png \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py $(FINISH_DEF) $@ \
 	  > $(GDS_DIR)/gds.log 2>&1 || { tail -n 30 $(GDS_DIR)/gds.log; exit 1; }
 
 clean-gds:
@@ -335,6 +367,44 @@ xcheck:
 check-supplies: $(PLACE_ODB)
 	PLACE_ODB=$(PLACE_ODB) openroad -exit -no_init scripts/check_supplies.tcl | tee $(PLACE_DIR)/check_supplies.log
 
+# THRESHOLD VOLTAGE MIX OF THE FINAL DATABASE
+# The second target must see the check refuse a copy with every cell in SLVT.
+.PHONY: check-vt check-vt-slvt
+check-vt: $(FINISH_ODB)
+	$(call openroad_stage, \
+	  INPUT_ODB=$(FINISH_ODB) REPORT=$(FINISH_DIR)/vt.rpt VT_MIN_RVT=$(RECOVER_MIN_RVT) \
+	  VT_MAX_SLVT=$(RECOVER_MAX_SLVT),scripts/vt_report.tcl,$(FINISH_DIR)/vt.log)
+	cat $(FINISH_DIR)/vt.rpt
+
+check-vt-slvt: $(FINISH_ODB)
+	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(FINISH_ODB) OUTPUT_ODB=$(FINISH_DIR)/all_slvt.odb \
+	  openroad -exit -no_init tests/cases/vt_all_slvt/build.tcl > $(FINISH_DIR)/all_slvt.log 2>&1
+	! FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(FINISH_DIR)/all_slvt.odb REPORT=$(FINISH_DIR)/vt_all_slvt.rpt \
+	  VT_MIN_RVT=$(RECOVER_MIN_RVT) VT_MAX_SLVT=$(RECOVER_MAX_SLVT) \
+	  openroad -exit -no_init scripts/vt_report.tcl > $(FINISH_DIR)/vt_all_slvt.log 2>&1
+	grep -q '^FAIL RVT share 0.0%' $(FINISH_DIR)/vt_all_slvt.rpt
+	grep -E '^(pass|FAIL)' $(FINISH_DIR)/vt_all_slvt.rpt
+
+# CLOCK TREES AND UTILIZATION
+# The second target must see the check fail on a copy of the final database without the aclk
+# root padding.
+.PHONY: check-clock-trees check-clock-trees-unpadded
+check-clock-trees: $(FINISH_ODB)
+	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(FINISH_ODB) INPUT_SPEF=$(ECO_SPEF) SDC=$(CTS_SDC) \
+	  REPORT=$(FINISH_DIR)/clock_trees.rpt \
+	  openroad -exit -no_init scripts/check_clock_trees.tcl > $(FINISH_DIR)/check_clock_trees.log 2>&1 \
+	  || { tail -n 12 $(FINISH_DIR)/check_clock_trees.log; exit 1; }
+	grep -E '^(pass|FAIL|Utilization|CLOCK)' $(FINISH_DIR)/check_clock_trees.log
+
+check-clock-trees-unpadded: $(FINISH_ODB)
+	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(FINISH_ODB) OUTPUT_ODB=$(FINISH_DIR)/unpadded.odb \
+	  openroad -exit -no_init tests/cases/clock_unpadded/build.tcl > $(FINISH_DIR)/unpadded.log 2>&1
+	! FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(FINISH_DIR)/unpadded.odb SDC=$(CTS_SDC) \
+	  REPORT=$(FINISH_DIR)/clock_trees_unpadded.rpt \
+	  openroad -exit -no_init scripts/check_clock_trees.tcl > $(FINISH_DIR)/check_unpadded.log 2>&1
+	grep -q '^FAIL  insertion match at slow ' $(FINISH_DIR)/check_unpadded.log
+	grep -E '^(pass|FAIL|CLOCK)' $(FINISH_DIR)/check_unpadded.log
+
 # scan-shift-broken cuts chain 5 in a copy of the placed netlist and must see that chain fail alone.
 SCAN_BROKEN_CHAIN := 5
 SCAN_BROKEN_LOG   := build/scan/broken_chain_$(SCAN_BROKEN_CHAIN)/dfs_scan.log
@@ -367,6 +437,7 @@ ci: model-check xcheck
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the
 # project's own checks. It takes hours and runs outside CI.
 .PHONY: signoff
-signoff: $(GDS_FILE) $(VIEWS_LEF) $(RECOVER_VT)
-	$(MAKE) xcheck check-floorplan check-supplies scan-shift scan-shift-broken
+signoff: $(GDS_FILE) $(VIEWS_LEF) $(RECOVER_VT) $(FINISH_DIR)/$(DESIGN).png
+	$(MAKE) xcheck check-floorplan check-supplies scan-shift scan-shift-broken \
+	  check-clock-trees check-clock-trees-unpadded check-vt check-vt-slvt
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)

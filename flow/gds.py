@@ -3,9 +3,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
-def_path, gds_path, png_path = sys.argv[1:4]
+def_path, gds_path = sys.argv[1:3]
 design = "dfs"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
@@ -61,36 +60,3 @@ if errors:
 
 stream.write(gds_path)
 print(f"gds: {gds_path}, {stream.cells()} cells")
-
-# PICTURE
-# Signal layers M2 to M7 in strong colours at about 800 pixels. The kit's layer properties are
-# too pale at that size.
-colours = {
-    (100, 0): 0x808080,  # cell boundaries
-    (20, 0): 0x3050ff,   # M2
-    (30, 0): 0x20a040,   # M3
-    (40, 0): 0xe03030,   # M4
-    (50, 0): 0xf0a000,   # M5
-    (60, 0): 0xa040c0,   # M6
-    (70, 0): 0x00a0c0,   # M7
-}
-view = lay.LayoutView()
-view.load_layout(gds_path, True)
-view.max_hier()
-view.clear_layers()
-for (layer, datatype), colour in colours.items():
-    node = lay.LayerPropertiesNode()
-    node.source = f"{layer}/{datatype}@1"
-    node.frame_color = colour
-    node.fill_color = colour
-    node.dither_pattern = 1
-    view.insert_layer(view.end_layers(), node)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.zoom_fit()
-box = stream_top.dbbox()
-width = 800
-height = round(width * box.height() / box.width())
-view.save_image(png_path, width, height)
-print(f"gds: picture {png_path}")

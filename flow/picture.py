@@ -5,6 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_path, png_path = sys.argv[1:3]
+routed = "--routed" in sys.argv[3:]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # LEF AND DEF
@@ -23,6 +24,8 @@ config.lef_files = [os.path.join(platform, "lef", name) for name in (
 )]
 config.dbu = 0.001
 config.macro_resolution_mode = 1
+# The power grid would hide everything at this size, so special wiring is left out.
+config.produce_special_routing = False
 
 layout = db.Layout()
 layout.read(def_path, options)
@@ -44,10 +47,22 @@ for layer, box in outlines:
     top.shapes(layer).insert(box)
 
 # LAYERS
-# The grid would hide the placement at this size, so only cells, macros, keep-out and pins show.
+# Placement shows cells, macros, keep-out and pins. A routed database adds the signal wires on
+# M2 to M7, thin and in strong colours, since the kit's layer properties are too pale at this size.
 shown = [
     ((1001, 0), 0x9db8e0, 0x9db8e0, 0),  # standard cells
     ((1000, 0), 0x203880, 0x3050b0, 0),  # macros
+]
+if routed:
+    shown += [
+        ((20, 0), 0x3050ff, 0x3050ff, 1),  # M2
+        ((30, 0), 0x20a040, 0x20a040, 1),  # M3
+        ((40, 0), 0xe03030, 0xe03030, 1),  # M4
+        ((50, 0), 0xf0a000, 0xf0a000, 1),  # M5
+        ((60, 0), 0xa040c0, 0xa040c0, 1),  # M6
+        ((70, 0), 0x00a0c0, 0x00a0c0, 1),  # M7
+    ]
+shown += [
     ((31, 0), 0xe03030, 0xe03030, 2),    # keep-out placement blockage
     ((40, 251), 0xd000d0, 0xd000d0, 0),  # M4 pins
     ((50, 251), 0xd000d0, 0xd000d0, 0),  # M5 pins

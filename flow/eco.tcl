@@ -1,0 +1,141 @@
+read_db $::env(INPUT_ODB)
+set reports $::env(REPORTS)
+set block [ord::get_db_block]
+
+# CORNERS AND PARASITICS
+source [file dirname [info script]]/corners.tcl
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.44656E-03 -capacitance 1.0E-10
+set_layer_rc -layer M9 -resistance 8.89465E-03 -capacitance 1.0E-10
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(INPUT_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(INPUT_SPEF)
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+source [file dirname [info script]]/../scripts/clock_report.tcl
+
+proc timing_summary {title path} {
+  set file [open $path a]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set line [format "%-5s setup WNS %7.1f TNS %10.1f   hold WNS %7.1f TNS %10.1f ps" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    puts "Timing $title: $line"
+    puts $file "$title: $line"
+  }
+  close $file
+}
+
+file delete $reports/timing.rpt
+timing_summary "before the ECO" $reports/timing.rpt
+
+# MISSES
+# The ECO repairs hold to 5 ps and setup to 0 ps at both corners. A database that meets both
+# passes through unchanged, with the input extraction.
+set hold_margin 5e-12
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+if {$setup_worst >= 0 && $hold_worst >= $hold_margin} {
+  puts "ECO: nothing to repair"
+  write_db $::env(OUTPUT_ODB)
+  file copy -force $::env(INPUT_SPEF) $::env(OUTPUT_SPEF)
+  exit
+}
+
+# REPAIR
+# Only new and resized cells may move, so every cell is locked while the repair runs and the
+# changed ones are released for legalization.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  $inst setPlacementStatus LOCKED
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -verbose
+repair_timing -setup -setup_margin 0 -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    $inst setPlacementStatus PLACED
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO: [llength $changed] new or resized cells"
+
+# WIRES OF THE CHANGED NETS
+# Nets on a new, resized or moved cell lose their wires and are routed again.
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {[dict exists $before $name] && \
+    [lindex [dict get $before $name] 1] ne [$inst getLocation]}]
+  if {$inst in $changed || $moved} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $nets] nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+set drc_file [open $reports/drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+close $drc_file
+puts "ECO: $violations router violations"
+if {![design_is_routed -verbose]} {
+  error "ECO: some nets are left unrouted"
+}
+global_connect
+write_db $::env(OUTPUT_ODB)
+
+# PARASITICS AND REPORTS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(OUTPUT_SPEF)
+if {[catch {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OUTPUT_SPEF)
+  }
+  timing_summary "after the ECO" $reports/timing.rpt
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+      > $reports/hold_$corner.rpt
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+      > $reports/setup_$corner.rpt
+  }
+} message]} {
+  puts "ERROR reports stopped: $message"
+}
