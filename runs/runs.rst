@@ -64,3 +64,13 @@ review or a failing test, named in its commit.
      - not routed
      - 14,860
      - ``r04_global_route.rst``
+   * - r05
+     - 64a605a
+     - first route, recovery, GDS; partial sign-off
+     - +3.5 (SS), +203.9 (FF)
+     - 0
+     - -13.9 (SS), -8.8 (FF)
+     - 0
+     - 0 router, sign-off drc passed
+     - 14,921
+     - ``r05_first_route.rst``
