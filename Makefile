@@ -409,9 +409,13 @@ check-clock-trees-unpadded: $(FINISH_ODB)
 SCAN_BROKEN_CHAIN := 5
 SCAN_BROKEN_LOG   := build/scan/broken_chain_$(SCAN_BROKEN_CHAIN)/dfs_scan.log
 
-.PHONY: scan-shift scan-shift-broken
+.PHONY: scan-shift scan-shift-broken scan-shift-routed
 scan-shift: $(PLACE_ODB)
 	PLACE_ODB=$(PLACE_ODB) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh
+
+# The routed netlist, with its hold buffers in the chains, ahead of fill.
+scan-shift-routed: $(ECO_ODB)
+	PLACE_ODB=$(ECO_ODB) SCAN_DIR=$(CURDIR)/build/scan_routed FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh
 
 scan-shift-broken: $(PLACE_ODB)
 	! PLACE_ODB=$(PLACE_ODB) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --break $(SCAN_BROKEN_CHAIN) > /dev/null
@@ -438,6 +442,6 @@ ci: model-check xcheck
 # project's own checks. It takes hours and runs outside CI.
 .PHONY: signoff
 signoff: $(GDS_FILE) $(VIEWS_LEF) $(RECOVER_VT) $(FINISH_DIR)/$(DESIGN).png
-	$(MAKE) xcheck check-floorplan check-supplies scan-shift scan-shift-broken \
+	$(MAKE) xcheck check-floorplan check-supplies scan-shift scan-shift-broken scan-shift-routed \
 	  check-clock-trees check-clock-trees-unpadded check-vt check-vt-slvt
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)

@@ -24,7 +24,7 @@ fi
 
 # The bad input has a folder of its own, so both runs can go at once.
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/scan${broken_chain:+/broken_chain_$broken_chain}
+out=${SCAN_DIR:-$root/build/scan}${broken_chain:+/broken_chain_$broken_chain}
 mkdir -p "$out"
 cd "$root"
 
