@@ -28,6 +28,7 @@ CONTINUE = 4
 # FEED AND EVENT READY PATTERNS
 FEED_FULL_RATE = 0
 FEED_EVERY_CYCLE = 1
+FEED_BURSTS = 2             # eight samples on consecutive cycles, at the stream's average rate
 READY_ALWAYS = 0
 READY_RANDOM = 1
 READY_HELD = 2
@@ -164,6 +165,15 @@ class Phase:
 
 
 @dataclass
+class Reenable:
+    stream: int
+    run: Scene                      # fed after every enable and compared
+    tail: Scene                     # holds pulses open while the stream is disabled
+    config: list
+    repeats: int                    # disables, each followed at once by an enable
+
+
+@dataclass
 class Case:
     name: str
     phase_a: Phase
@@ -173,6 +183,7 @@ class Case:
     ready: int = READY_ALWAYS
     cut: float = 0.5                # share of phase A fed before a reset
     pulses_dropped: tuple = None    # PULSES_DROPPED at the end when the model cannot tell
+    reenable: Reenable = None       # after the phases, the bench's last step
 
 
 # CASES
@@ -264,7 +275,7 @@ def subchannel_order():
     for number, offset in enumerate(offsets):
         scene.pulse(8.0 + 3.5 * number, 1.0, offset, 150)
     scene.pulse(33.0, 2.0, (0.0, 0.0), 100, chirp=70.0)
-    return Case("subchannel_order", Phase(scene, detector() + enable()))
+    return Case("subchannel_order", Phase(scene, detector() + enable()), feed=FEED_BURSTS)
 
 
 def disable():
@@ -285,11 +296,27 @@ def disable():
     after = Scene(30, noise=12, seed=62)
     after.radar(8.0, 6, 3.0, 0.5, (20.0, -40.0), 150)
     config_b = detector() + template(1, (10, 40), (110, 130), 3) + commit(0x02) + enable()
+
+    # A short run of rx1 that learns in 16 frames and holds one pulse, then eight tones that are
+    # still open when the bench disables the stream and enables it again two AXI writes later. The
+    # last run also goes to rx0, enabled while rx1 is already enabled.
+    run = Scene(1.0, noise=12, seed=63)
+    run.pulse(0.4, 0.15, (0.0, 40.0), 150, streams=(1,))
+    tail = Scene(0.8, noise=12, seed=64)
+    for subchannel in range(0, dm.SUBCHANNELS, 2):
+        tail.tone(0.0, 0.8, subchannel, 100, 1, phase=0.4 * subchannel * subchannel)
+    config_c = (
+        enable(0)
+        + detector(factor=0x80, smooth=1, floor=2, learn=16)
+        + [(dm.tpl_match(number), 0) for number in range(2)]
+        + commit(0x03)
+    )
     return Case(
         "disable",
         Phase(before, config_a, events_expected=(0, 1), ends_open=(0, 1)),
         Phase(after, config_b, events_expected=(0, 1)),
         action=DRAIN_DISABLE,
+        reenable=Reenable(1, run, tail, config_c, repeats=16),
     )
 
 
@@ -350,6 +377,9 @@ def packing():
     scene = Scene(116, noise=12, seed=91)
     scene.pulse(8.0, 102.5, (0.0, 0.0), 2047 * math.sqrt(2), phase=math.pi / 4, ramp=0.2)
     scene.pulse(5.0, 1.0, (60.0, 120.0), 400)
+    # peak exponents 16, 14 and 13 on rx1, which no other case reaches
+    for start, amplitude in ((110.9, 2000), (112.3, 1000), (113.7, 2000 / math.sqrt(8))):
+        scene.pulse(start, 0.8, (0.0, -80.0), amplitude, streams=(1,))
     config = (
         detector(factor=0x80, smooth=1, learn=128, max_width=0)
         + template(6, (0, 4095), (0, 0xFFFFF), 2, span=(0, 31))
@@ -574,6 +604,44 @@ def run_case(case):
     return model, results
 
 
+# QUICK RE-ENABLE
+REENABLE_OPEN = 8           # pulses open at the disable, so the matcher is still busy at the restart
+REENABLE_LEAD = 16          # tail samples the bench leaves unfed at its earliest disable
+
+
+@dataclass
+class ReenableResult:
+    samples: list
+    run_length: int
+    records: list
+    contexts: list
+
+
+def run_reenable(case):
+    reenable = case.reenable
+    stream = reenable.stream
+    model = dm.DfsModel()
+    configure(model, reenable.config)
+    model.write(dm.CTRL, 0b11)
+    run = reenable.run.samples(stream)
+    tail = reenable.tail.samples(stream)
+    for fed_stream in range(dm.STREAMS):
+        model.feed(fed_stream, run)
+    require(model.open_pulses(stream) == 0, f"{case.name} re-enable: the run ends with an open pulse")
+    require(model.records[stream], f"{case.name} re-enable: the run makes no record")
+    require(not any(model.events), f"{case.name} re-enable: the run makes events")
+    require(model.pulses_dropped == [0, 0], f"{case.name} re-enable: the run drops pulses")
+    result = ReenableResult(
+        samples=run + tail,
+        run_length=len(run),
+        records=list(model.records[stream]),
+        contexts=model.context_words(),
+    )
+    model.feed(stream, tail[:len(tail) - REENABLE_LEAD])
+    require(model.open_pulses(stream) >= REENABLE_OPEN, f"{case.name} re-enable: too few pulses open in the tail")
+    return result
+
+
 def begin_phase(model):
     model.merger.hazards.clear()
     for stream in range(dm.STREAMS):
@@ -671,7 +739,27 @@ END_LABELS = [
 ]
 
 
-def write_case(case, model, results, root):
+REENABLE_LABELS = [
+    "re-enabled stream", "re-enable run samples", "re-enable tail samples", "re-enable config writes",
+    "re-enable run records", "re-enable repeats",
+]
+
+
+def write_reenable(case, result, folder):
+    if result is None:
+        return [0] * len(REENABLE_LABELS)
+    reenable = case.reenable
+    write_memh(folder, "reenable_config.memh", [(a << 32) | d for a, d in reenable.config], 12)
+    write_memh(folder, "reenable_rx.memh", [sample_word(x) for x in result.samples], 6)
+    write_memh(folder, "reenable_records.memh", result.records, 16)
+    write_memh(folder, "reenable_contexts.memh", result.contexts, 16)
+    return [
+        reenable.stream, result.run_length, len(result.samples) - result.run_length, len(reenable.config),
+        len(result.records), reenable.repeats,
+    ]
+
+
+def write_case(case, model, results, root, reenable=None):
     folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
     for name in os.listdir(folder):
@@ -702,7 +790,7 @@ def write_case(case, model, results, root):
         if result.mask:
             write_memh(folder, f"contexts_{letter}.memh", result.contexts, 16)
 
-    exact_samples = case.feed == FEED_FULL_RATE
+    exact_samples = case.feed != FEED_EVERY_CYCLE
     counts += [
         case.action,
         case.feed,
@@ -711,8 +799,10 @@ def write_case(case, model, results, root):
     ]
     counts += case.pulses_dropped or model.pulses_dropped
     counts += [0 if case.ready != READY_HELD else NOT_COMPARED, case.ready]
-    counts += [0] * 8
-    comments += END_LABELS + [None] * 8
+    counts += write_reenable(case, reenable, folder)
+    counts += [0] * (32 - len(counts))
+    comments += END_LABELS + (REENABLE_LABELS if reenable else [])
+    comments += [None] * (32 - len(comments))
     write_memh(folder, "counts.memh", counts, 8, comments)
     return counts
 
@@ -760,11 +850,12 @@ def main():
         try:
             model, results = run_case(case)
             check_results(case, model, results)
+            reenable = run_reenable(case) if case.reenable else None
         except CaseError as error:
             print(f"{case.name:17s} FAILED: {error}")
             failed = True
             continue
-        write_case(case, model, results, args.out)
+        write_case(case, model, results, args.out, reenable)
         print(describe(case, model, results, time.time() - begin))
     print(f"total {time.time() - started:.1f} s")
     sys.exit(1 if failed else 0)

@@ -23,6 +23,13 @@ module dfs_tb;
   localparam int WORD_EVENTS_DROPPED  = 22;
   localparam int WORD_READY           = 23;
 
+  localparam int WORD_REENABLE_STREAM  = 24;
+  localparam int WORD_REENABLE_RUN     = 25;
+  localparam int WORD_REENABLE_TAIL    = 26;
+  localparam int WORD_REENABLE_WRITES  = 27;
+  localparam int WORD_REENABLE_RECORDS = 28;
+  localparam int WORD_REENABLE_REPEATS = 29;
+
   localparam int ACTION_NONE         = 0;
   localparam int ACTION_CORE_RESET   = 1;
   localparam int ACTION_FABRIC_RESET = 2;
@@ -31,6 +38,7 @@ module dfs_tb;
 
   localparam int FEED_FULL_RATE = 0;
   localparam int FEED_OVERLOAD  = 1;
+  localparam int FEED_BURSTS    = 2;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -69,6 +77,8 @@ module dfs_tb;
   localparam int DRAIN_CYCLES     = 400;
   localparam int PRINT_LIMIT      = 200;
   localparam int PROBE_INTERVAL   = 500;
+  localparam int BURST_SAMPLES    = 8;
+  localparam int REENABLE_LEAD    = 16;
 
   // CLOCKS AND RESETS
   logic   clk = 1'b0;
@@ -191,6 +201,10 @@ module dfs_tb;
   logic [63:0] expected_records [2][2][MAX_RECORDS];
   logic [63:0] expected_events [2][2][MAX_EVENTS];
   logic [63:0] expected_contexts [2][32];
+  logic [47:0] reenable_writes [MAX_WRITES];
+  logic [23:0] reenable_samples [MAX_SAMPLES];
+  logic [63:0] reenable_records [MAX_RECORDS];
+  logic [63:0] reenable_contexts [32];
   logic [47:0] write_buffer [MAX_WRITES];
   logic [23:0] sample_buffer [MAX_SAMPLES];
   logic [63:0] word_buffer [MAX_RECORDS];
@@ -435,7 +449,7 @@ module dfs_tb;
     feed_pattern  = int'(counts[WORD_FEED]);
     ready_pattern = int'(counts[WORD_READY]);
     if (action > ACTION_CONTINUE) stop_run($sformatf("unknown action %0d between the phases", action));
-    if (feed_pattern > FEED_OVERLOAD) stop_run($sformatf("unknown feed pattern %0d", feed_pattern));
+    if (feed_pattern > FEED_BURSTS) stop_run($sformatf("unknown feed pattern %0d", feed_pattern));
     if (ready_pattern > READY_HELD) stop_run($sformatf("unknown evt_ready pattern %0d", ready_pattern));
     phases = (action == ACTION_NONE) ? 1 : 2;
 
@@ -482,6 +496,19 @@ module dfs_tb;
         for (int index = 0; index < 32; index++) expected_contexts[phase][index] = word_buffer[index];
       end
     end
+
+    if (counts[WORD_REENABLE_REPEATS] != 0) begin
+      if (counts[WORD_REENABLE_STREAM] > 1) stop_run($sformatf("unknown re-enabled stream %0d", counts[WORD_REENABLE_STREAM]));
+      require_words("reenable_config.memh", int'(counts[WORD_REENABLE_WRITES]), MAX_WRITES);
+      $readmemh(case_file("reenable_config.memh"), reenable_writes);
+      length = int'(counts[WORD_REENABLE_RUN]) + int'(counts[WORD_REENABLE_TAIL]);
+      require_words("reenable_rx.memh", length, MAX_SAMPLES);
+      $readmemh(case_file("reenable_rx.memh"), reenable_samples);
+      require_words("reenable_records.memh", int'(counts[WORD_REENABLE_RECORDS]), MAX_RECORDS);
+      $readmemh(case_file("reenable_records.memh"), reenable_records);
+      require_words("reenable_contexts.memh", 32, 32);
+      $readmemh(case_file("reenable_contexts.memh"), reenable_contexts);
+    end
   endtask
 
   // Cycle budget from the case size
@@ -492,7 +519,7 @@ module dfs_tb;
     for (int phase = 0; phase < phases; phase++) begin
       for (int stream = 0; stream < 2; stream++) begin
         feed = longint'(phase_count(phase, FIELD_SAMPLES + stream));
-        if (feed_pattern == FEED_FULL_RATE) feed = feed * RATE_CYCLES / ((stream == 0) ? 64 : 128) + 1;
+        if (feed_pattern != FEED_OVERLOAD) feed = feed * RATE_CYCLES / ((stream == 0) ? 64 : 128) + 1;
         total += feed;
         if (phase_count(phase, FIELD_RECORDS + stream) != NOT_COMPARED)
           total += 200 * longint'(phase_count(phase, FIELD_RECORDS + stream) > 256 ? 256 : phase_count(phase, FIELD_RECORDS + stream));
@@ -500,6 +527,11 @@ module dfs_tb;
       total += 20_000 + 100 * longint'(phase_count(phase, FIELD_WRITES));
     end
     if (test_name == "registers") total += 150_000;
+    if (counts[WORD_REENABLE_REPEATS] != 0) begin
+      feed = longint'(counts[WORD_REENABLE_RUN]) + longint'(counts[WORD_REENABLE_TAIL]);
+      feed = feed * RATE_CYCLES / ((counts[WORD_REENABLE_STREAM] == 0) ? 64 : 128);
+      total += (longint'(counts[WORD_REENABLE_REPEATS]) + 1) * (feed + 10_000);
+    end
     return 2 * total;
   endfunction
 
@@ -740,6 +772,8 @@ module dfs_tb;
   int     feed_index [2] = '{0, 0};
   int     feed_length [2] = '{0, 0};
   int     feed_accumulator [2] = '{0, 0};
+  int     feed_owed [2] = '{0, 0};
+  int     burst_left [2] = '{0, 0};
   bit     window_started = 1'b0;
   bit     window_open = 1'b0;
   longint window_start = 0;
@@ -760,8 +794,24 @@ module dfs_tb;
           feed_accumulator[stream] += (stream == 0) ? 64 : 128;
           if (feed_accumulator[stream] >= RATE_CYCLES) begin
             feed_accumulator[stream] -= RATE_CYCLES;
+            feed_owed[stream]++;
+          end
+        end
+
+        // Bursts hold each frame's samples back and then send them on consecutive cycles, so
+        // they wait in the sample FIFO instead of leaving it the cycle after they arrive.
+        if (feed_pattern == FEED_BURSTS) begin
+          if (burst_left[stream] == 0 && feed_owed[stream] >= BURST_SAMPLES) begin
+            burst_left[stream] = BURST_SAMPLES;
+            feed_owed[stream] -= BURST_SAMPLES;
+          end
+          if (burst_left[stream] > 0) begin
+            burst_left[stream]--;
             strobe[stream] = 1'b1;
           end
+        end else if (feed_pattern == FEED_FULL_RATE && feed_owed[stream] > 0) begin
+          feed_owed[stream]--;
+          strobe[stream] = 1'b1;
         end
       end
       if (strobe[stream]) begin
@@ -802,9 +852,25 @@ module dfs_tb;
       feed_index[stream] = 0;
       feed_length[stream] = int'(phase_count(phase, FIELD_SAMPLES + stream));
     end
+    begin_feed();
+  endtask
+
+  // Samples first to last - 1 from phase A's buffer, for the streams set in the mask
+  task automatic start_feed_range(input logic [1:0] streams, input int first, input int last);
+    feed_phase = 0;
+    for (int stream = 0; stream < 2; stream++) begin
+      feed_index[stream] = streams[stream] ? first : 0;
+      feed_length[stream] = streams[stream] ? last : 0;
+    end
+    begin_feed();
+  endtask
+
+  task automatic begin_feed();
     // Both accumulators start one step short, so both streams strobe on the first cycle.
     feed_accumulator[0] = RATE_CYCLES - 64;
     feed_accumulator[1] = RATE_CYCLES - 128;
+    feed_owed = '{0, 0};
+    burst_left = '{0, 0};
     window_started = 1'b0;
     window_open = 1'b0;
     window_samples = 0;
@@ -943,7 +1009,7 @@ module dfs_tb;
     int          frames;
     int          per_frame;
     for (int stream = 0; stream < 2; stream++) begin
-      if (feed_pattern != FEED_FULL_RATE || phase_count(phase, FIELD_RECORDS + stream) == NOT_COMPARED) continue;
+      if (feed_pattern == FEED_OVERLOAD || phase_count(phase, FIELD_RECORDS + stream) == NOT_COMPARED) continue;
       frames = restart_samples[stream] / 8;
       if (frames == 0) continue;
       per_frame = (stream == 0) ? 2 : 1;
@@ -1024,7 +1090,7 @@ module dfs_tb;
       read_okay(address, value, name);
       if (counts[word] != NOT_COMPARED && value != counts[word])
         report($sformatf("%s at end: expected %0d, got %0d", name, counts[word], value));
-      else if (counts[word] == NOT_COMPARED && feed_pattern == FEED_FULL_RATE
+      else if (counts[word] == NOT_COMPARED && feed_pattern != FEED_OVERLOAD
                && word < WORD_PULSES_DROPPED && value != 0)
         report($sformatf("%s at end: %0d samples dropped at the full rate", name, value));
       $display("CHECK %s %s = %0d", test_name, name, value);
@@ -1488,9 +1554,8 @@ module dfs_tb;
   // With the core held in reset no commit can be applied, so the pending bits read back exactly.
   task automatic check_core_held_in_reset();
     localparam int HOLD_CYCLES = 4000;
+    localparam int SHORT_HOLD_CYCLES = 200;
     longint mark;
-    logic [31:0] data;
-    logic [1:0]  response;
     @(posedge clk);
     drive_rst_n = 1'b0;
     mark = clk_cycle;
@@ -1516,20 +1581,53 @@ module dfs_tb;
     read_expect(TPL_COMMIT_ADDRESS, 32'h24, "TPL_COMMIT pending with the core in reset");
     write_expect(TPL_COMMIT_ADDRESS, 32'h81, 4'hF, OKAY, "TPL_COMMIT");
     read_expect(TPL_COMMIT_ADDRESS, 32'hA5, "TPL_COMMIT pending with the core in reset");
+    write_expect(TPL_COMMIT_ADDRESS, 32'h5A, 4'hF, OKAY, "TPL_COMMIT");
+    read_expect(TPL_COMMIT_ADDRESS, 32'hFF, "TPL_COMMIT pending with the core in reset");
 
     if (clk_cycle > mark + HOLD_CYCLES) stop_run("the checks inside the held core reset took longer than the reset");
     while (clk_cycle < mark + HOLD_CYCLES) @(posedge clk);
-    drive_rst_n = 1'b1;
+    release_core_reset(1'b0);
     repeat (16) @(posedge clk);
 
+    wait_commits_applied("after the core left reset");
+    check_config_registers("after the template commit");
+    check_core_cleared("after the held core reset");
+
+    // The apply strobe lasts two clk cycles and the fabric takes it at whichever holds the aclk
+    // edge, so a second reset is left on the other aclk phase with every template pending.
+    @(posedge clk);
+    drive_rst_n = 1'b0;
+    mark = clk_cycle;
+    core_zone_from = mark;
+    core_zone_to = mark + SHORT_HOLD_CYCLES + 16;
+    core_quiet_from = mark + 5;
+    core_quiet_to = mark + SHORT_HOLD_CYCLES + 2;
+    repeat (16) @(posedge clk);
+    write_expect(TPL_COMMIT_ADDRESS, 32'hFF, 4'hF, OKAY, "TPL_COMMIT");
+    read_expect(TPL_COMMIT_ADDRESS, 32'hFF, "TPL_COMMIT pending with the core in reset");
+    if (clk_cycle > mark + SHORT_HOLD_CYCLES) stop_run("the commit inside the short core reset took longer than the reset");
+    while (clk_cycle < mark + SHORT_HOLD_CYCLES) @(posedge clk);
+    release_core_reset(1'b1);
+    repeat (16) @(posedge clk);
+    wait_commits_applied("after the core left reset on the other aclk phase");
+    check_core_cleared("after the short core reset");
+  endtask
+
+  // rst_n rises after a clk edge at which aclk has just risen (phase 1) or has not (phase 0).
+  task automatic release_core_reset(input bit aclk_phase);
+    do @(posedge clk); while (aclk !== aclk_phase);
+    drive_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_commits_applied(input string what);
+    logic [31:0] data;
+    logic [1:0]  response;
     data = 32'hFFFF_FFFF;
     for (int poll = 0; poll < 64 && data != 0; poll++) begin
       axi_read(TPL_COMMIT_ADDRESS, data, response);
       if (response != OKAY) report($sformatf("TPL_COMMIT read: response %0d", response));
     end
-    if (data != 0) report($sformatf("TPL_COMMIT still pending 0x%02h long after the core left reset", data[7:0]));
-    check_config_registers("after the template commit");
-    check_core_cleared("after the held core reset");
+    if (data != 0) report($sformatf("TPL_COMMIT still pending 0x%02h long %s", data[7:0], what));
   endtask
 
   // The high halves come from the latch of the last low read of their kind, whatever their offset.
@@ -1588,6 +1686,148 @@ module dfs_tb;
     read_expect(record_address(stream, slots[0]) + 16'd4, records[1][63:32], "RECORD_HIGH at another offset");
     read_expect(context_address(contexts[1]), words[1][31:0], "latch check CONTEXT");
     read_expect(context_address(contexts[0]) + 16'd4, words[1][63:32], "CONTEXT_HIGH at another offset");
+  endtask
+
+  // QUICK RE-ENABLE
+  // Each round feeds the same fresh run of one stream and compares it with the model. Between rounds
+  // the tail keeps pulses open and frames in the bank, and the stream is disabled and at once enabled
+  // again. The disable moves by two clk cycles a round across a frame of the tail, and the next run's
+  // first sample by as much against the closed records in the matcher. The last round also enables
+  // the other stream, with the first one already enabled, and feeds both the same run.
+  task automatic check_quick_reenable();
+    int          stream;
+    int          run_length;
+    int          tail_length;
+    int          repeats;
+    int          disable_ticket;
+    int          enable_ticket;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] enable_word;
+    logic [1:0]  response;
+    logic [1:0]  fed;
+
+    stream      = int'(counts[WORD_REENABLE_STREAM]);
+    run_length  = int'(counts[WORD_REENABLE_RUN]);
+    tail_length = int'(counts[WORD_REENABLE_TAIL]);
+    repeats     = int'(counts[WORD_REENABLE_REPEATS]);
+    enable_word = 32'(1) << stream;
+    for (int index = 0; index < run_length + tail_length; index++) begin
+      samples[0][0][index] = reenable_samples[index];
+      samples[0][1][index] = reenable_samples[index];
+    end
+
+    for (int index = 0; index < int'(counts[WORD_REENABLE_WRITES]); index++) begin
+      {address, data} = reenable_writes[index];
+      write_expect(address, data, 4'hF, OKAY, $sformatf("re-enable config write %0d", index));
+    end
+    repeat (DRAIN_CYCLES) @(posedge clk);
+    write_expect(CTRL_ADDRESS, enable_word, 4'hF, OKAY, "CTRL enable");
+
+    for (int round = 0; round <= repeats; round++) begin
+      fed = enable_word[1:0];
+      if (round == repeats) begin
+        write_expect(CTRL_ADDRESS, 32'h3, 4'hF, OKAY, "CTRL enable of both streams");
+        fed = 2'b11;
+      end
+      repeat (2 * round) @(posedge clk);
+      start_feed_range(fed, 0, run_length);
+      while (feed_active) @(posedge clk);
+      repeat (DRAIN_CYCLES) @(posedge clk);
+
+      // The pointers are read once, without waiting for them to settle, since a matcher that has
+      // run past the write pointer goes round the ring and meets it again.
+      check_reenable_run(stream, round);
+      if (round == repeats) break;
+
+      // Samples that arrive between the two writes would be ignored or belong to the old run, so
+      // the feed stops once the disable is accepted.
+      start_feed_range(enable_word[1:0], run_length, run_length + tail_length);
+      while (feed_active && feed_index[stream] < run_length + tail_length - REENABLE_LEAD) @(posedge clk);
+      repeat (2 * round) @(posedge clk);
+      axi_write_issue(CTRL_ADDRESS, 32'h0, 4'hF, disable_ticket);
+      feed_active = 1'b0;
+      axi_write_issue(CTRL_ADDRESS, enable_word, 4'hF, enable_ticket);
+      axi_write_wait(disable_ticket, response);
+      if (response != OKAY) report($sformatf("re-enable round %0d CTRL disable: response %0d", round, response));
+      axi_write_wait(enable_ticket, response);
+      if (response != OKAY) report($sformatf("re-enable round %0d CTRL enable: response %0d", round, response));
+    end
+    check_reenable_other(1 - stream);
+  endtask
+
+  task automatic check_reenable_other(input int stream);
+    logic [31:0] dropped;
+    logic [63:0] value;
+    bit          okay;
+    int          wrong;
+    wrong = 0;
+    for (int subchannel = 0; subchannel < 16; subchannel++) begin
+      read_context(16 * stream + subchannel, value, okay);
+      if (okay && (value[45:0] !== reenable_contexts[16 * stream + subchannel][45:0] || value[63:46] != 0)) begin
+        wrong++;
+        report($sformatf("re-enable last round context rx%0d subchannel %0d: expected 0x%012h, got 0x%08h_%08h",
+                         stream, subchannel, reenable_contexts[16 * stream + subchannel][45:0], value[63:32], value[31:0]));
+      end
+    end
+    for (int counter = 0; counter < 2; counter++) begin
+      read_okay(SAMPLES_DROPPED_ADDRESS + 16'(4 * counter), dropped, $sformatf("SAMPLES_DROPPED%0d", counter));
+      if (dropped != 0) begin
+        wrong++;
+        report($sformatf("SAMPLES_DROPPED%0d after the re-enable rounds: %0d samples dropped at the full rate", counter, dropped));
+      end
+    end
+    $display("CHECK %s re-enable last round rx%0d, enabled in rx%0d's traffic: 16 contexts and drop counters, %0d wrong",
+             test_name, stream, 1 - stream, wrong);
+  endtask
+
+  task automatic check_reenable_run(input int stream, input int round);
+    logic [31:0] pointers;
+    logic [31:0] tick;
+    logic [63:0] value;
+    bit          okay;
+    int          records;
+    int          frames;
+    int          per_frame;
+    int          wrong;
+    records = int'(counts[WORD_REENABLE_RECORDS]);
+    wrong = 0;
+
+    read_okay(POINTERS_ADDRESS + 16'(4 * stream), pointers, $sformatf("RECORD_POINTERS%0d", stream));
+    if (pointers[8:0] != 9'(records) || pointers[24:16] != 9'(records)) begin
+      wrong++;
+      report($sformatf("re-enable round %0d RECORD_POINTERS%0d: expected %0d written and matched, got %0d and %0d",
+                       round, stream, records, pointers[8:0], pointers[24:16]));
+    end
+
+    for (int slot = 0; slot < records; slot++) begin
+      read_record(stream, slot, value, okay);
+      if (okay && value !== reenable_records[slot]) begin
+        wrong++;
+        report($sformatf("re-enable round %0d record rx%0d slot %0d: expected 0x%016h, got 0x%016h",
+                         round, stream, slot, reenable_records[slot], value));
+      end
+    end
+
+    for (int subchannel = 0; subchannel < 16; subchannel++) begin
+      read_context(16 * stream + subchannel, value, okay);
+      if (okay && (value[45:0] !== reenable_contexts[16 * stream + subchannel][45:0] || value[63:46] != 0)) begin
+        wrong++;
+        report($sformatf("re-enable round %0d context rx%0d subchannel %0d: expected 0x%012h, got 0x%08h_%08h",
+                         round, stream, subchannel, reenable_contexts[16 * stream + subchannel][45:0], value[63:32], value[31:0]));
+      end
+    end
+
+    frames = int'(counts[WORD_REENABLE_RUN]) / 8;
+    per_frame = (stream == 0) ? 2 : 1;
+    read_okay(TICK_ADDRESS + 16'(4 * stream), tick, $sformatf("TICK%0d", stream));
+    if (tick != 32'(per_frame * frames) && tick != 32'(per_frame * (frames - 1))) begin
+      wrong++;
+      report($sformatf("re-enable round %0d TICK%0d after %0d frames: expected %0d or %0d, got %0d",
+                       round, stream, frames, per_frame * (frames - 1), per_frame * frames, tick));
+    end
+    $display("CHECK %s re-enable round %0d rx%0d: pointers, %0d records, 16 contexts and tick, %0d wrong",
+             test_name, round, stream, records, wrong);
   endtask
 
   // CASE SEQUENCE
@@ -1705,6 +1945,7 @@ module dfs_tb;
     run_phase_a();
     if (phases == 2) run_phase_b();
     final_checks();
+    if (counts[WORD_REENABLE_REPEATS] != 0) check_quick_reenable();
     print_figures();
 
     if (error_count == 0) begin
