@@ -357,7 +357,7 @@ clean-views:
 # connecting their supply pins.
 PYTHON ?= python3
 
-.PHONY: model-check xcheck check-supplies
+.PHONY: model-check xcheck check-supplies check-supplies-unconnected
 model-check:
 	$(PYTHON) model/check_model.py
 
@@ -366,6 +366,15 @@ xcheck:
 
 check-supplies: $(PLACE_ODB)
 	PLACE_ODB=$(PLACE_ODB) openroad -exit -no_init scripts/check_supplies.tcl | tee $(PLACE_DIR)/check_supplies.log
+
+# The bad input: one buffer added to a copy of the placed database after its supplies were joined.
+check-supplies-unconnected: $(PLACE_ODB)
+	INPUT_ODB=$(PLACE_ODB) OUTPUT_ODB=$(PLACE_DIR)/unconnected_supply.odb \
+	  openroad -exit -no_init tests/cases/unconnected_supply/build.tcl > $(PLACE_DIR)/unconnected_supply.log 2>&1
+	! PLACE_ODB=$(PLACE_DIR)/unconnected_supply.odb \
+	  openroad -exit -no_init scripts/check_supplies.tcl > $(PLACE_DIR)/check_unconnected_supply.log 2>&1
+	grep -q '^FAIL  supply pin supply_check_buffer/VDD not on VDD' $(PLACE_DIR)/check_unconnected_supply.log
+	grep -E '^(FAIL|supply pins|check_supplies)' $(PLACE_DIR)/check_unconnected_supply.log
 
 # THRESHOLD VOLTAGE MIX OF THE FINAL DATABASE
 # The second target must see the check refuse a copy with every cell in SLVT.
@@ -442,6 +451,7 @@ ci: model-check xcheck
 # project's own checks. It takes hours and runs outside CI.
 .PHONY: signoff
 signoff: $(GDS_FILE) $(VIEWS_LEF) $(RECOVER_VT) $(FINISH_DIR)/$(DESIGN).png
-	$(MAKE) xcheck check-floorplan check-supplies scan-shift scan-shift-broken scan-shift-routed \
+	$(MAKE) xcheck check-floorplan check-supplies check-supplies-unconnected \
+	  scan-shift scan-shift-broken scan-shift-routed \
 	  check-clock-trees check-clock-trees-unpadded check-vt check-vt-slvt
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
