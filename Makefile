@@ -273,11 +273,24 @@ eco: $(ECO_ODB)
 $(ECO_DIR)/inputs.sha256: $(RECOVER_ODB) $(RECOVER_DIR)/vt_after.rpt FORCE
 	$(call content_stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
 
+# A route that stops on a pin without access point (DRT-1231) is tried again with that pin's net
+# cleared as well, up to four times.
 $(ECO_ODB): $(ECO_DIR)/inputs.sha256
-	$(call openroad_stage, \
-	  INPUT_ODB=$(RECOVER_ODB) INPUT_SPEF=$(DRT_SPEF) OUTPUT_ODB=$@ OUTPUT_SPEF=$(ECO_SPEF) \
-	  SDC=$(CTS_SDC) REPORTS=$(ECO_DIR), \
-	  flow/eco.tcl,$(ECO_DIR)/eco.log,$(DRT_THREADS))
+	@rm -f $(ECO_DIR)/cut_pins.txt
+	for attempt in 1 2 3 4; do \
+	  if INPUT_ODB=$(RECOVER_ODB) INPUT_SPEF=$(DRT_SPEF) OUTPUT_ODB=$@ OUTPUT_SPEF=$(ECO_SPEF) \
+	    SDC=$(CTS_SDC) REPORTS=$(ECO_DIR) CUT_PINS=$(ECO_DIR)/cut_pins.txt FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(DRT_THREADS) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1; then \
+	    exit 0; \
+	  fi; \
+	  cp $(ECO_DIR)/eco.log $(ECO_DIR)/eco_attempt_$$attempt.log; \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(ECO_DIR)/eco.log \
+	    > $(ECO_DIR)/cut_pins.new; \
+	  if [ ! -s $(ECO_DIR)/cut_pins.new ]; then tail -n 30 $(ECO_DIR)/eco.log; exit 1; fi; \
+	  cat $(ECO_DIR)/cut_pins.new >> $(ECO_DIR)/cut_pins.txt; \
+	  echo "ECO route attempt $$attempt stopped on: $$(cat $(ECO_DIR)/cut_pins.new)"; \
+	done; \
+	exit 1
 
 clean-eco:
 	rm -rf $(ECO_DIR)

@@ -40,12 +40,116 @@ timing_summary "before the ECO" $reports/timing.rpt
 
 # MISSES
 # The ECO repairs hold to 5 ps and setup to 0 ps at both corners. A database that meets both
-# passes through unchanged, with the input extraction.
+# passes through unchanged, with the input extraction, and so does one that clock swaps bring to
+# zero slack or more.
 set hold_margin 5e-12
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 if {$setup_worst >= 0 && $hold_worst >= $hold_margin} {
   puts "ECO: nothing to repair"
+  write_db $::env(OUTPUT_ODB)
+  file copy -force $::env(INPUT_SPEF) $::env(OUTPUT_SPEF)
+  exit
+}
+
+# CAPTURE CLOCK SWAPS
+# A hold miss is first met by moving a buffer or clock gate on the capture register's own clock
+# path down in threshold voltage, from the leaf upwards, so that the register is clocked a few ps
+# earlier. The flavours share footprint and pins, so no wire changes. A swap stays only if the
+# endpoint gains and no corner's worst setup or hold slack falls below its margin or its value
+# before the swap.
+proc vt_step_down {master_name} {
+  if {[regexp {^((BUF|ICG).*)_ASAP7_75t_(R|L)$} $master_name -> base family vt]} {
+    return [expr {$vt eq "R" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_SL"}]
+  }
+  return ""
+}
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc corner_worst {} {
+  set worst {}
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      lappend worst [expr {1e12 * [sta::worst_slack_scene $corner $delay]}]
+    }
+  }
+  return $worst
+}
+
+proc endpoint_hold {pin} {
+  return [get_property $pin slack_min]
+}
+
+set db [ord::get_db]
+set hold_target 0.0
+sta::delays_invalid
+set misses {}
+set hold_margin_ps [expr {1e12 * $hold_margin}]
+foreach end [find_timing_paths -path_delay min -slack_max $hold_margin_ps \
+    -group_path_count 200 -endpoint_path_count 1] {
+  lappend misses [get_property $end endpoint]
+}
+puts "ECO: [llength $misses] hold endpoints under the margin"
+set clock_swaps 0
+foreach pin $misses {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set clock_iterm "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      set clock_iterm $iterm
+    }
+  }
+  if {$clock_iterm eq "NULL"} continue
+  set cell [clock_driver $clock_iterm]
+  for {set level 0} {$level < 3 && $cell ne "NULL"} {incr level} {
+    while {[endpoint_hold $pin] < $hold_margin_ps} {
+      set master [$cell getMaster]
+      set twin [vt_step_down [$master getName]]
+      if {$twin eq ""} break
+      set before [corner_worst]
+      set slack_before [endpoint_hold $pin]
+      $cell swapMaster [$db findMaster $twin]
+      sta::delays_invalid
+      set after [corner_worst]
+      set kept [expr {[endpoint_hold $pin] > $slack_before}]
+      foreach old $before new $after margin [list 0 $hold_target 0 $hold_target] {
+        if {$new < min($old, $margin)} {
+          set kept 0
+        }
+      }
+      if {!$kept} {
+        $cell swapMaster $master
+        sta::delays_invalid
+        break
+      }
+      incr clock_swaps
+      puts [format "ECO: %s to %s for %s, %.1f to %.1f ps" [$cell getName] $twin [get_full_name $pin] \
+        $slack_before [endpoint_hold $pin]]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm CLK]
+    }
+    set cell [expr {$input eq "NULL" ? "NULL" : [clock_driver $input]}]
+  }
+}
+puts "ECO: $clock_swaps clock cells swapped"
+sta::delays_invalid
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  timing_summary "after the clock swaps" $reports/timing.rpt
+  puts "ECO: met by clock swaps alone, no wire changes"
   write_db $::env(OUTPUT_ODB)
   file copy -force $::env(INPUT_SPEF) $::env(OUTPUT_SPEF)
   exit
@@ -104,6 +208,26 @@ dict for {name net} $nets {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+}
+
+# An ECO route can stop with DRT-1231 on a pin of an untouched net whose access point was lost.
+# The nets of the pins named in CUT_PINS, one a line, lose their wires as well.
+if {[file exists $::env(CUT_PINS)]} {
+  set file [open $::env(CUT_PINS)]
+  foreach pin [split [string trim [read $file]] \n] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    dict set nets [$net getName] $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  close $file
 }
 puts "ECO: [dict size $nets] nets to route again"
 global_route -end_incremental
