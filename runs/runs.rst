@@ -74,3 +74,13 @@ review or a failing test, named in its commit.
      - 0 router, sign-off drc passed
      - 14,921
      - ``r05_first_route.rst``
+   * - r06
+     - 2c003ad
+     - whole sign-off, ``SIGNOFF PASS``
+     - +3.1 (SS), +195.0 (FF)
+     - 0
+     - +17.9 (SS), +3.7 (FF)
+     - 0
+     - 0 router, sign-off drc passed
+     - 14,922
+     - ``r06_whole_signoff.rst``

@@ -8,34 +8,57 @@ FFT, compares each subchannel's power with a running noise floor, merges
 the edges of a pulse into a record and matches each stream's records
 against eight radar templates. Matches leave as 64-bit events with an
 interrupt; an AXI4-Lite port serves configuration, status and record
-readback. It is one flat level with seven SRAMs.
+readback. It is one flat level with seven SRAMs, so no timing across a
+hierarchy is needed.
 
-![placement](runs/r03_placement.png)
+![routed layout](runs/r06_routed.png)
 
-The design is **not signed off**. Placement, clock trees and global route
-meet timing at both corners; detailed routing, the whole sign-off run and
-the hand-off views are still open (see Status).
+The design is **signed off**: `signoff run signoff/dfs.toml` on the routed,
+filled full-size database ended in `SIGNOFF PASS` (28 checks passed, six not
+applicable) in run r06, in both modes at SS, TT and FF. Nothing is on a
+pending list.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup at SS (0.63 V, 100 C) | 941 ps, 28 ps uncertainty, 5% OCV | +27.0 ps placed, +11.1 ps after the tree, +1.6 ps at global route | r03, r04 |
-| Fabric clock `aclk`, setup at SS | 1882 ps | +339.0 ps placed | r03 |
-| Hold, after the tree | met at SS and FF | +12.2 ps SS, +2.9 ps FF; +10.6 and +5.1 ps at global route | r03, r04 |
-| Sustained throughput, both streams | at least 480 MS/s, none dropped | 480.1 MS/s, 0 dropped | bench `+test=workload` |
-| Placed cells | about 50,000 (an estimate) | 82,944 instances after the tree (78,741 at synthesis) | r01, r03 |
-| Outline | aspect 1.4:1 at 52% | core 186.192 x 133.920 um (1.39), 52.0%; die 190.512 x 138.240 um | r03 |
-| Keep-out, northeast | 20 x 20 um, no cells, no M1 to M5 | held, grid included | r03 floorplan check |
-| `clk` and `aclk` mean insertion delay | within 20 ps at SS and FF | 1.0 ps at SS, 3.9 ps at FF | r03 |
-| Routing overflow | none | 0 on M2 to M7 | r04 |
-| Vt mix after leakage recovery | RVT at least 35%, SLVT at most 25% | before recovery: RVT 76.2%, LVT 6.0%, SLVT 17.9% (placement) | r03 |
-| Static IR drop | within 2% per rail | not signed off; placement estimate 1.34% VDD, 1.43% VSS at default activity | r03 |
-| Setup and hold at every corner, extracted | met | not run (no detailed route yet) | |
-| DRC, LVS, antennas | clean | not run; 0 antenna violations at global route | r04 |
+| Core clock `clk`, setup at SS (0.63 V, 100 C) | 941 ps, 28 ps uncertainty, 5% OCV | +3.1 ps (func); +450 ps in scan shift | r06 sign-off |
+| Fabric clock `aclk` | 1882 ps, edge-aligned with `clk` | met; the worst setup of both clocks is the +3.1 ps above | r06 sign-off |
+| Hold, every mode and corner | met | +17.9 ps SS, +9.7 ps TT, +3.7 ps FF | r06 sign-off |
+| Sample-stream, event and AXI4-Lite port budgets | 376, 424 and 940 ps | met; port register skew 38.8 ps (`clk`, limit 47.1) | r06 sign-off |
+| Sustained throughput, both streams | at least 480 MS/s, none dropped | 480.1 MS/s, 0 dropped | r06 sign-off (bench) |
+| Placed cells | about 50,000 (an estimate) | 85,149 placed (78,734 at synthesis; r01 explains the difference) | r01, r06 |
+| Outline | aspect 1.4:1 at 52% | core 186.192 x 133.920 um (1.39), 52.0% at the start, 60.2% routed; die 190.512 x 138.240 um | r03, r06 |
+| Keep-out, northeast | 20 x 20 um, no cells, no M1 to M5 | no cells, M1 to M5 obstructed and free of grid (placed database) | floorplan check |
+| Pins | samples west, events east, AXI4-Lite south | as specified | floorplan check |
+| Layers | signals M1 to M7, grid M8 and M9 | no signal above M7 | r06 sign-off |
+| `clk` and `aclk` mean insertion delay | within 20 ps at SS and FF | -1.4 ps at SS, +2.2 ps at FF | r06 clock check |
+| Clock slew | 60 ps | 39.7 ps at TT | r06 sign-off |
+| Vt mix after leakage recovery | RVT at least 35%, SLVT at most 25% | RVT 86.9%, LVT 7.3%, SLVT 5.7% (before: 77.2%, 5.7%, 17.1%) | r06 |
+| TT leakage, standard cells | reported | 54.1 uW after recovery, 129.9 uW before; SRAMs 902.3 uW | r06 |
+| Static IR drop at the workload's power | within 2% per rail | 0.91% VDD, 0.88% VSS (78.4 mW at TT) | r06 sign-off |
+| Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass; ASAP7 has no antenna rules | r06 sign-off |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.0%; 29 of 30, 20 of 20 | r06 sign-off |
 
 Figures name the run that gave them; `runs/runs.rst` has the table of runs
-and a record of each.
+and a record of each. Paths that touch an SRAM are estimates, since the
+SRAMs' timing views are typical only (derated 10% in the flow).
+
+## Own checks
+
+Sign-off is the installed `signoff` command. These scripts cover what it
+does not measure, and each has a target that shows it failing on a bad
+input.
+
+| Check | Target | Bad input (must fail) | Result, run r06 |
+|---|---|---|---|
+| Model self-check | `make model-check` | `python3 model/check_model.py --break` | pass |
+| Four-state reset simulation (Icarus) | `make xcheck` | `scripts/xcheck.sh +skip_core_reset` | pass |
+| Floorplan and scan rules on the placed design | `make check-floorplan` | `make check-floorplan-rotated` | pass (placed database) |
+| Supply pins | `make check-supplies` | `make check-supplies-unconnected` | pass, 163,110 pins (placed database) |
+| Scan shift through all 16 chains, placed and routed | `make scan-shift scan-shift-routed` | `make scan-shift-broken` | routed netlist: pass, all 16 chains (781 to 894 flip-flops) |
+| Vt mix and TT leakage before and after recovery, and on the final database | `make recover check-vt` | `make check-vt-slvt` | pass, RVT 86.9%, SLVT 5.7% |
+| Clock insertion match, skew and utilization | `make check-clock-trees` | `make check-clock-trees-unpadded` | pass, -1.4 ps SS, +2.2 ps FF; 59.8% utilization |
 
 ## Layout of the repository
 
@@ -44,13 +67,13 @@ and a record of each.
 | `doc/` | `plan.rst` (the specification with floorplan and clocking), `interface.rst` (ports and registers), `integration.rst`, `design_review.rst` |
 | `rtl/` | SystemVerilog, one module per file; `files.txt` lists them in order; `macros/` holds the SRAM simulation models |
 | `model/` | bit-exact reference model, its self-check, the case generator and the tap generator |
-| `tb/` | self-checking testbench and the four-state reset check |
-| `tests/cases/` | bench cases written by `model/gen_cases.py`, and the floorplan check's bad input |
+| `tb/` | self-checking testbench, the four-state reset check and the scan shift bench |
+| `tests/cases/` | bench cases written by `model/gen_cases.py`, and the bad inputs of the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `scripts/` | own checks: floorplan and scan, supplies, clock report, Vt mix, four-state simulation |
-| `signoff/` | sign-off configuration and the specification's locked limits |
-| `runs/` | table of runs and their records |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and the KLayout stream and picture scripts |
+| `scripts/` | own checks |
+| `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
+| `runs/` | table of runs, their records and `signoff.csv` |
 
 ## Tools
 
@@ -66,31 +89,46 @@ Nothing is downloaded.
     make synth       # synthesis into build/flow/synth
     make place       # floorplan, power grid, placement with scan
     make cts grt drt # clock trees, global and detailed route
-    make recover finish gds views   # leakage recovery, fill, GDS, hand-off views
-    make model-check xcheck check-floorplan check-supplies scan-shift
+    make recover eco finish gds views   # leakage recovery, ECO, fill, GDS, hand-off views
+    make signoff     # all of the above from a clean checkout, the own checks and signoff run
 
 `make ci` runs the model's self-check, the four-state reset simulation,
 `signoff run signoff/dfs.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with the floorplan, rotated-macro and supply
-checks, and `signoff run --early` on the placed database. `build/` is a
-link to a cache folder and is never committed.
+checks, the size check and `signoff run --early` on the placed database.
+`make signoff` takes about three and a half hours on 8 to 10 threads
+(detailed route alone about 110 minutes and 31 GB) and runs outside CI.
+`build/` is a link to a cache folder and is never committed.
+
+The hand-off views are written by `make views` into `build/flow/views`:
+`dfs.lef`, `dfs.v`, `dfs.sdc`, and `dfs_slow`, `dfs_typical` and
+`dfs_fast` Liberty and SPEF, each corner from a session of its own. The GDS
+is `build/flow/gds/dfs.gds`.
 
 ## Status
 
 The RTL is frozen as of run r03, with the outline fixed at a core of
-186.192 x 133.920 um in a die of 190.512 x 138.240 um.
+186.192 x 133.920 um in a die of 190.512 x 138.240 um. Run r06 went from a
+clean build through every stage, the ECO stage and the whole sign-off; its
+record lists what the run estimated or left out, which is summarized here.
 
-No whole sign-off run has been made yet, so `signoff/pending` does not
-exist; CI runs the function checks and the early sign-off of the placed
-design, which pass. Gate-level simulation passes all 12 bench runs on the
-synthesized netlist; the final netlist does not exist yet. Detailed routing, leakage recovery, fill, GDS and the
-hand-off views have scripts (`make drt recover finish gds views`) but have
-not yet completed on the frozen design.
+- Paths that touch an SRAM, the SRAMs' power and the IR drop are estimates,
+  because the SRAMs' timing views are typical only and their power is the
+  specification's figure.
+- The DRC deck ran on 56 of the die's 280 windows, and markers in rules that
+  stock blocks break too are not judged. ASAP7 has no LVS deck, so LVS traced
+  metal and vias to the cells' pins without device extraction.
+- The RTL comparison rests on random simulation for 703 of 43,325 compare
+  points; the rest are proved.
+- The worst hold slack is 3.7 ps at FF, on scan shift paths between matcher
+  event words, after the ECO stage moved six clock buffers to a lower Vt.
 
-Known weaknesses of the bench, from the mutation check's survivors on the
-default draw: a stream re-enabled within a few cycles of its disable (the
-specification asks for 400), a template commit that starts while a record is
-in flight, a tick bit that needs 27 s of stream time, and one history clock
-gate held open by an inverted test enable, whose effect no run shows and
-which has not been analysed further. The 24-bit and 32-bit arrival wraps are
-too long to simulate and are argued in the specification only.
+Known weaknesses of the bench: one mutant survives on the default draw,
+`u_matcher.rec_tick[30]` stuck at 0, which needs 2^30 ticks (about 27 s of
+stream time). On a second draw (`--seed 2`) four survive: a frame order that
+needs seven frames waiting at an enable, above the rated input rate; a clock
+gate's clock inverted on one merger entry, which loads the same value half a
+cycle early and changes no output in simulation; bit 14 of a drop counter
+(16,384 drops); and a context SRAM wrapper that reads every cycle, which the
+SRAM model cannot tell apart. The 24-bit and 32-bit arrival wraps are too long
+to simulate and are argued in the specification only.
