@@ -139,6 +139,13 @@ dict for {name entries} $sram_pins {
 estimate_parasitics -placement
 clock_tree_report "after the tree" $reports/clock_tree.rpt
 
+# GATED BRANCH BALANCE
+# Off unless CTS_GATE_BALANCE names a tolerance in ps; run r07 judged it and left it off.
+if {[info exists ::env(CTS_GATE_BALANCE)] && $::env(CTS_GATE_BALANCE) ne ""} {
+  set gate_tolerance $::env(CTS_GATE_BALANCE)
+  source [file dirname [info script]]/cts_gate_balance.tcl
+}
+
 # TREE BALANCE
 # clk reaches far more registers than aclk and has the deeper tree. Buffers at the aclk root
 # bring the two mean arrivals together at both corners, since every crossing between the two

@@ -84,3 +84,13 @@ review or a failing test, named in its commit.
      - 0 router, sign-off drc passed
      - 14,922
      - ``r06_whole_signoff.rst``
+   * - r07
+     - see record
+     - clock tree study of r06; gated branch balance (``ct_3``) to global route, not taken
+     - +3.0 (SS), +210.2 (FF)
+     - 0
+     - +23.7 (SS), +7.0 (FF)
+     - 0
+     - not routed
+     - 14,993
+     - ``r07_clock_tree_study.rst``
