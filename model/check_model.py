@@ -114,10 +114,18 @@ def check_matcher():
     expected = [dm.pack_event(1750, 4, 1, 3, 16, 0x80)]
     check(events == expected, "tracker ignores a duplicate, counts in range, restarts past PRI_MAX")
 
+    matcher = dm.Matcher()
+    matcher.active[2] = template
+    events = []
+    for arrival, tick in ((0xFFFF80, 0xFFFFFF90), (0xFFFFF0, 0x00000004), (0x0000A0, 0x000000B0)):
+        events += matcher.match(dm.pack_record(arrival, 16, 0, 0x80, 1, 0, 0, 0), tick)
+    expected = [dm.pack_event(0x000000A0, 2, 0, 3, 16, 0x80)]
+    check(events == expected, "arrival32 borrows across the 32-bit wrap of the tick counter")
+
     merger = dm.Merger()
     for subchannel in (3, 4, 9):
-        merger.take(0, 0, subchannel, 100)
-    merger.take(0, 1, 5, 100)
+        merger.take(0, 0, subchannel, 100, 0)
+    merger.take(0, 1, 5, 100, 2)
     merger.end_frame(0, 1, 4095)
     check(merger.readable(0) == [], "a closed pulse waits for the open pulse in the earlier slot")
     merger.end_frame(0, 2, 4095)

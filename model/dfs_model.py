@@ -361,6 +361,7 @@ class Entry:
     sum_p: int
     sum_pk: int
     slot: int
+    tick: int               # tick of the first frame
 
 
 def widen(subchannel):
@@ -396,7 +397,7 @@ class Merger:
     def open_count(self, stream):
         return sum(entry is not None for entry in self.pools[stream])
 
-    def take(self, stream, frame, subchannel, power_value):
+    def take(self, stream, frame, subchannel, power_value, tick):
         pool = self.pools[stream]
         matches = [index for index, entry in enumerate(pool) if entry and entry.mask >> subchannel & 1]
         if len(matches) > 1:
@@ -419,7 +420,7 @@ class Merger:
             return
         pool[free[0]] = Entry(
             widen(subchannel), subchannel, subchannel, frame, frame, power_value,
-            power_value, power_value * subchannel, self.reserved[stream],
+            power_value, power_value * subchannel, self.reserved[stream], tick,
         )
         self.reserved[stream] += 1
 
@@ -452,7 +453,7 @@ class Merger:
         else:
             centre = 16 * entry.lowest
         word = pack_record(
-            arrival=(entry.first * ticks) & 0xFFFFFF,
+            arrival=entry.tick & 0xFFFFFF,
             width=min((entry.last - entry.first + 1) * ticks, 4095),
             peak=encode(entry.peak, 7),
             centre=centre,
@@ -568,6 +569,8 @@ class DfsModel:
         self.events_dropped = 0
         self.history = [[] for _ in range(STREAMS)]
         self.frames = [0] * STREAMS
+        self.tick_offset = [0] * STREAMS
+        self.tick_move = None
         self.records = [[] for _ in range(STREAMS)]
         self.events = [[] for _ in range(STREAMS)]
         for stream in range(STREAMS):
@@ -577,6 +580,7 @@ class DfsModel:
     def restart(self, stream):
         self.history[stream] = []
         self.frames[stream] = 0
+        self.tick_offset[stream] = 0
         self.detector.restart(stream)
         self.merger.restart(stream)
         self.matcher.clear_stream(stream)
@@ -587,7 +591,11 @@ class DfsModel:
         self.deliver(stream)
 
     def tick(self, stream):
-        return (max(self.frames[stream] - 1, 0) * TICKS_PER_FRAME[stream]) & 0xFFFFFFFF
+        return (max(self.frames[stream] - 1, 0) * TICKS_PER_FRAME[stream] + self.tick_offset[stream]) & 0xFFFFFFFF
+
+    def move_tick(self, at, offset):
+        """From the frame whose tick is `at` on, each stream's tick counter runs `offset` ahead (a bench deposit)."""
+        self.tick_move = (at, offset)
 
     def feed(self, stream, samples):
         if not self.config.enables >> stream & 1:
@@ -601,11 +609,13 @@ class DfsModel:
     def process_frame(self, stream):
         frame = self.frames[stream]
         self.frames[stream] += 1
+        if self.tick_move and frame * TICKS_PER_FRAME[stream] == self.tick_move[0]:
+            self.tick_offset[stream] = self.tick_move[1]
         learn_count = min(frame, LEARN_LIMIT)
         powers = channelize(self.history[stream], frame)
         for subchannel, power_value in enumerate(powers):
             if self.detector.decide(stream, subchannel, power_value, learn_count, self.config):
-                self.merger.take(stream, frame, subchannel, power_value)
+                self.merger.take(stream, frame, subchannel, power_value, self.tick(stream))
         self.merger.end_frame(stream, frame, self.config.max_width)
         self.matcher.expire(stream, self.tick(stream))
         self.deliver(stream)

@@ -48,8 +48,9 @@ class Pulse:
 
 
 class Scene:
-    def __init__(self, duration, noise=12.0, seed=1):
+    def __init__(self, duration, noise=12.0, seed=1, streams=(0, 1)):
         self.duration = duration
+        self.streams = streams
         self.noise = [[(0.0, noise)], [(0.0, noise)]]
         self.seed = seed
         self.pulses = []
@@ -114,6 +115,8 @@ class Scene:
         return signal
 
     def samples(self, stream):
+        if stream not in self.streams:
+            return []
         signal = self.waveform(stream)
         parts_i = np.clip(np.round(signal.real), -2048, 2047).astype(int)
         parts_q = np.clip(np.round(signal.imag), -2048, 2047).astype(int)
@@ -183,6 +186,8 @@ class Case:
     ready: int = READY_ALWAYS
     cut: float = 0.5                # share of phase A fed before a reset
     pulses_dropped: tuple = None    # PULSES_DROPPED at the end when the model cannot tell
+    pulses_dropped_over: tuple = (0, 0)     # PULSES_DROPPED the case must reach
+    tick_move: tuple = None         # phase A: the tick at which the bench moves both tick counters, and where to
     reenable: Reenable = None       # after the phases, the bench's last step
 
 
@@ -357,6 +362,29 @@ def matcher():
     )
 
 
+def tick_wrap():
+    # The bench moves both tick counters from 480 to 400 ticks short of the 32-bit wrap in a quiet
+    # gap, which only its bound checks can do. Radar A leaves its trackers at a count of 3 before
+    # the move, which takes them 2^30 ticks stale, so the sweep clears them. Radar B then matches
+    # with bit 30 of the tick set, pulse S opens before the wrap and closes after it, and radar A'
+    # comes back at a distance in A's PRI window from A's last pulse, so only the sweep keeps it
+    # from counting on from 3.
+    scene = Scene(47.0, noise=12, seed=141)
+    scene.radar(4.0, 3, 2.5, 0.5, (20.0, 40.0), 120)
+    scene.radar(13.5, 2, 4.0, 1.5, (-30.0, -60.0), 120)
+    scene.pulse(21.0, 2.5, (50.0, 100.0), 120)
+    scene.radar(36.0, 4, 2.5, 0.5, (20.0, 40.0), 120)
+    config = (
+        detector(learn=64)
+        + template(0, (16, 40), (80, 600), 4)
+        + template(1, (50, 80), (150, 170), 2)
+        + template(2, (95, 125), (0, 0xFFFFF), 1)
+        + commit(0x07)
+        + enable()
+    )
+    return Case("tick_wrap", Phase(scene, config, events_expected=(0, 1)), tick_move=(480, (1 << 32) - 400))
+
+
 def readback():
     scene = Scene(44, noise=12, seed=81)
     scene.pulse(8.0, 1.0, (-20.0, -40.0), 30)
@@ -426,7 +454,28 @@ def registers():
             enable=number % 2,
         )
     config += commit(0x55) + enable(0)
-    return Case("registers", Phase(None, config, contexts=0))
+
+    # rx0 alone. A long tone on subchannel 15 keeps its record slot reserved, so the matcher waits
+    # while short pulses on the even subchannels take the stream's other 255 slots. A comb on
+    # subchannels 0 to 12 then has its 13 decisions a frame dropped for 1300 frames, which takes
+    # PULSES_DROPPED0 past 2^14. The long tone ends just short of MAX_WIDTH.
+    storm = Scene(112.0, noise=12, seed=131, streams=(0,))
+    storm.tone(7.0, 100.5, 15, 100, 0)
+    at = 8.0
+    while at < 40.0:
+        for subchannel in range(0, 13, 2):
+            offset = (subchannel - 8) * RATES_MHZ[0] / dm.SUBCHANNELS
+            storm.pulse(at, 0.3, (offset, 0.0), 100, ramp=0.1, phase=0.4 * subchannel * subchannel, streams=(0,))
+        at += 0.8
+    for subchannel in range(13):
+        storm.tone(41.0, 65.0, subchannel, 150, 0, phase=0.4 * subchannel * subchannel)
+    return Case(
+        "registers",
+        Phase(None, config, contexts=0),
+        Phase(storm, detector() + enable(0b01), contexts=0b01),
+        action=CONTINUE,
+        pulses_dropped_over=(1 << 14, 0),
+    )
 
 
 def crowd():
@@ -500,7 +549,7 @@ def crowd():
 
 CASES = [
     workload, reset_core, reset_fabric, level_step, subchannel_order, disable,
-    matcher, readback, packing, overload, registers, crowd,
+    matcher, readback, packing, overload, registers, crowd, tick_wrap,
 ]
 
 
@@ -574,6 +623,8 @@ def run_case(case):
     configure(model, case.phase_a.config)
     records_mark, events_mark = marks(model)
     start = begin_phase(model)
+    if case.tick_move:
+        model.move_tick(case.tick_move[0], (case.tick_move[1] - case.tick_move[0]) & 0xFFFFFFFF)
     if case.action in (CORE_RESET, FABRIC_RESET):
         samples = run_phase(model, case.phase_a, case.cut)
         if case.action == FABRIC_RESET:
@@ -583,6 +634,8 @@ def run_case(case):
         samples = run_phase(model, case.phase_a)
         if case.phase_a.compare:
             check_closed(model, case.phase_a, f"{case.name} phase A")
+        if case.tick_move:
+            check_tick_move(case, model)
     if case.action == DRAIN_DISABLE:
         model.write(dm.CTRL, 0)
     results.append(snapshot(model, case.phase_a, records_mark, samples, events_mark))
@@ -602,6 +655,21 @@ def run_case(case):
         results.append(snapshot(model, case.phase_b, records_mark, samples, events_mark))
         check_hazards(case, case.phase_b, model, start, "B")
     return model, results
+
+
+# The bench moves a tick counter at the edge where it reaches the given tick, a few cycles into that
+# frame's decisions, and a record is matched some tens of cycles after its pulse closes. The frames
+# around the move must therefore hold no pulse, so that no arrival or match sees half of it.
+TICK_MOVE_QUIET = (6, 2)    # frames before and after the move
+
+
+def check_tick_move(case, model):
+    for stream in range(dm.STREAMS):
+        frame = case.tick_move[0] // dm.TICKS_PER_FRAME[stream]
+        require(model.frames[stream] > frame, f"{case.name}: rx{stream} ends before its tick reaches {case.tick_move[0]}")
+        for first, close in model.merger.lifetimes[stream]:
+            require(close < frame - TICK_MOVE_QUIET[0] or first > frame + TICK_MOVE_QUIET[1],
+                    f"{case.name}: rx{stream} pulse in frames {first} to {close} is too close to the tick move")
 
 
 # QUICK RE-ENABLE
@@ -800,9 +868,10 @@ def write_case(case, model, results, root, reenable=None):
     counts += case.pulses_dropped or model.pulses_dropped
     counts += [0 if case.ready != READY_HELD else NOT_COMPARED, case.ready]
     counts += write_reenable(case, reenable, folder)
-    counts += [0] * (32 - len(counts))
-    comments += END_LABELS + (REENABLE_LABELS if reenable else [])
-    comments += [None] * (32 - len(comments))
+    counts += [0] * (30 - len(counts))
+    counts += list(case.tick_move) if case.tick_move else [0, 0]
+    comments += END_LABELS + (REENABLE_LABELS if reenable else [None] * len(REENABLE_LABELS))
+    comments += ["tick moved at A", "tick moved to A"] if case.tick_move else [None, None]
     write_memh(folder, "counts.memh", counts, 8, comments)
     return counts
 
@@ -814,6 +883,9 @@ def check_results(case, model, results):
             require(len(result.records[stream]) <= dm.RING_SLOTS, f"{case.name}: more records than ring slots")
             if stream in phase.events_expected:
                 require(result.events[stream], f"{case.name}: rx{stream} produced no events")
+    for stream in range(2):
+        require(model.pulses_dropped[stream] >= case.pulses_dropped_over[stream],
+                f"{case.name}: rx{stream} dropped {model.pulses_dropped[stream]} pulses, short of {case.pulses_dropped_over[stream]}")
     if case.feed == FEED_EVERY_CYCLE:
         require(model.pulses_dropped == [0, 0], f"{case.name}: pulses dropped even at full rate")
     if case.action in (CORE_RESET, FABRIC_RESET):

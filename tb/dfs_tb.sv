@@ -29,6 +29,8 @@ module dfs_tb;
   localparam int WORD_REENABLE_WRITES  = 27;
   localparam int WORD_REENABLE_RECORDS = 28;
   localparam int WORD_REENABLE_REPEATS = 29;
+  localparam int WORD_TICK_MOVE_AT     = 30;
+  localparam int WORD_TICK_MOVE_TO     = 31;
 
   localparam int ACTION_NONE         = 0;
   localparam int ACTION_CORE_RESET   = 1;
@@ -86,6 +88,7 @@ module dfs_tb;
   logic   rst_n = 1'b0;
   logic   aresetn = 1'b0;
   real    period_ns = 0.941;
+  realtime clk_rise_time = 0.0;
   int     clk_high_ps = 470;
   int     clk_low_ps = 471;
   longint clk_cycle = 0;
@@ -236,6 +239,20 @@ module dfs_tb;
   longint      fabric_quiet_to = -2;
   logic [63:0] received_events [2][2][$];
 
+  // BOUND CHECKS
+  // tb/dfs_bound_checks.sv binds its checks into the RTL for the runs with +bound. They reach
+  // inside the design, so the sign-off bench leaves them out.
+  bit          bound_checks = 1'b0;
+  bit          tick_move_present = 1'b0;
+  bit          tick_move_armed = 1'b0;
+  logic [31:0] tick_move_at = '0;
+  logic [31:0] tick_move_to = '0;
+  bit   [1:0]  tick_moved = '0;
+  bit          context_macro_present = 1'b0;
+  longint      context_macro_reads = 0;
+  int          gated_clocks = 0;
+  longint      gated_clock_rises = 0;
+
   // MESSAGES
   function automatic string phase_name(input int phase);
     return (phase == 0) ? "A" : "B";
@@ -266,6 +283,7 @@ module dfs_tb;
     clk_low_ps  = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
     forever begin
       #(clk_low_ps / 1000.0);
+      clk_rise_time = $realtime;
       {clk, aclk} = {1'b1, ~aclk};
       #(clk_high_ps / 1000.0);
       clk = 1'b0;
@@ -980,16 +998,19 @@ module dfs_tb;
     records_since_restart[stream] = total;
   endtask
 
+  // The feed has stopped, so the context macro is read once for each low half and at no other time.
   task automatic check_contexts(input int phase);
     logic [31:0] mask;
     logic [63:0] value;
     logic [45:0] expected;
     bit          okay;
     int          wrong;
+    longint      reads_before;
     mask = phase_count(phase, FIELD_CONTEXT_MASK);
     for (int stream = 0; stream < 2; stream++) begin
       if (!mask[stream]) continue;
       wrong = 0;
+      reads_before = context_macro_reads;
       for (int subchannel = 0; subchannel < 16; subchannel++) begin
         read_context(16 * stream + subchannel, value, okay);
         expected = expected_contexts[phase][16 * stream + subchannel][45:0];
@@ -999,21 +1020,32 @@ module dfs_tb;
                            phase_name(phase), 16 * stream + subchannel, stream, subchannel, expected, value[63:32], value[31:0]));
         end
       end
+      if (bound_checks && context_macro_reads - reads_before != 16)
+        report($sformatf("phase %s contexts rx%0d: %0d reads of the context macro for 16 readbacks",
+                         phase_name(phase), stream, context_macro_reads - reads_before));
       $display("CHECK %s phase %s contexts rx%0d: 16 compared, %0d wrong", test_name, phase_name(phase), stream, wrong);
     end
   endtask
 
-  // The tick counter holds the tick of either the last frame or the next one.
+  // The tick counter holds the tick of either the last frame or the next one. Past the rate every
+  // sample that is not dropped still goes into a frame.
   task automatic check_ticks(input int phase);
     logic [31:0] tick;
+    logic [31:0] dropped;
     int          frames;
     int          per_frame;
     for (int stream = 0; stream < 2; stream++) begin
-      if (feed_pattern == FEED_OVERLOAD || phase_count(phase, FIELD_RECORDS + stream) == NOT_COMPARED) continue;
-      frames = restart_samples[stream] / 8;
+      if (feed_pattern == FEED_OVERLOAD && phase == 0) begin
+        read_okay(SAMPLES_DROPPED_ADDRESS + 16'(4 * stream), dropped, $sformatf("SAMPLES_DROPPED%0d", stream));
+        frames = (restart_samples[stream] - int'(dropped)) / 8;
+      end else if (feed_pattern == FEED_OVERLOAD || phase_count(phase, FIELD_RECORDS + stream) == NOT_COMPARED)
+        continue;
+      else
+        frames = restart_samples[stream] / 8;
       if (frames == 0) continue;
       per_frame = (stream == 0) ? 2 : 1;
       read_okay(TICK_ADDRESS + 16'(4 * stream), tick, $sformatf("TICK%0d", stream));
+      if (tick_moved[stream]) tick -= tick_move_to - tick_move_at;
       if (tick != 32'(per_frame * frames) && tick != 32'(per_frame * (frames - 1)))
         report($sformatf("phase %s TICK%0d after %0d frames: expected %0d or %0d, got %0d",
                          phase_name(phase), stream, frames, per_frame * (frames - 1), per_frame * frames, tick));
@@ -1830,9 +1862,100 @@ module dfs_tb;
              test_name, round, stream, records, wrong);
   endtask
 
+  // RE-ENABLE PAST THE RATE
+  // Both streams run at one sample a cycle until the FIFOs and the queue of ready frames are full.
+  // rx0 is then disabled and at once enabled again, so that its new frames join a queue that rx1
+  // still fills, and rx1 stops a while later. Every frame that rx0 takes after the enable must be
+  // computed, so TICK0 must account for every sample it took. The re-enable moves by four clk
+  // cycles a round across two frames of the filter bank.
+  localparam int PAST_RATE_ROUNDS = 8;
+  localparam int PAST_RATE_FILL   = 160;    // both streams before the re-enable, clk cycles
+  localparam int PAST_RATE_BOTH   = 100;    // both streams after it
+  localparam int PAST_RATE_TAIL   = 300;    // rx0 alone
+
+  task automatic check_reenable_past_rate();
+    int wrong;
+    wrong = 0;
+    for (int round = 0; round < PAST_RATE_ROUNDS; round++)
+      reenable_past_rate_round(round, wrong);
+    $display("CHECK %s re-enable past the rate: %0d rounds, %0d wrong", test_name, PAST_RATE_ROUNDS, wrong);
+  endtask
+
+  task automatic reenable_past_rate_round(input int round, inout int wrong);
+    int          lead;
+    int          disable_ticket;
+    int          enable_ticket;
+    int          read_from;
+    int          unsure_from;
+    int          unsure_to;
+    int          dropped;
+    int          least;
+    int          most;
+    logic [1:0]  response;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    logic [31:0] tick;
+
+    lead = PAST_RATE_FILL + 4 * round;
+    start_feed_range(2'b11, 0, lead + PAST_RATE_BOTH);
+    feed_length[0] = lead + PAST_RATE_BOTH + PAST_RATE_TAIL;
+    while (feed_index[0] < lead) @(posedge clk);
+
+    // Samples offered between the read and the enable's response may belong to either run.
+    read_from = feed_index[0];
+    read_okay(SAMPLES_DROPPED_ADDRESS, dropped_before, "SAMPLES_DROPPED0");
+    unsure_from = feed_index[0];
+    axi_write_issue(CTRL_ADDRESS, 32'h2, 4'hF, disable_ticket);
+    axi_write_issue(CTRL_ADDRESS, 32'h3, 4'hF, enable_ticket);
+    axi_write_wait(disable_ticket, response);
+    if (response != OKAY) report($sformatf("re-enable past the rate round %0d CTRL disable: response %0d", round, response));
+    axi_write_wait(enable_ticket, response);
+    if (response != OKAY) report($sformatf("re-enable past the rate round %0d CTRL enable: response %0d", round, response));
+    unsure_to = feed_index[0];
+    while (feed_active) @(posedge clk);
+    repeat (DRAIN_CYCLES) @(posedge clk);
+
+    read_okay(SAMPLES_DROPPED_ADDRESS, dropped_after, "SAMPLES_DROPPED0");
+    read_okay(TICK_ADDRESS, tick, "TICK0");
+    dropped = int'(dropped_after - dropped_before);
+    least = (feed_index[0] - unsure_to - dropped) / 8;
+    most = (feed_index[0] - unsure_from - dropped + unsure_to - read_from) / 8;
+    if (dropped == 0 || int'(tick) < 2 * (least - 1) || int'(tick) > 2 * most) begin
+      wrong++;
+      report($sformatf("re-enable past the rate round %0d: TICK0 %0d with %0d rx0 samples dropped, expected %0d to %0d",
+                       round, tick, dropped, 2 * (least - 1), 2 * most));
+    end
+  endtask
+
+  // TICK MOVE
+  // Phase A's results assume that both tick counters jump from tick_move_at to tick_move_to, which
+  // only the bound tick mover can do.
+  task automatic arm_tick_move();
+    if (!tick_move_present) stop_run("the case moves the tick counters, which needs tb/dfs_bound_checks.sv");
+    tick_move_at = counts[WORD_TICK_MOVE_AT];
+    tick_move_to = counts[WORD_TICK_MOVE_TO];
+    tick_move_armed = 1'b1;
+  endtask
+
+  task automatic check_tick_move();
+    if (tick_moved != 2'b11)
+      report($sformatf("tick counters moved %b, expected both at tick %0d", tick_moved, tick_move_at));
+    $display("CHECK %s tick counters moved from %0d to 0x%08h: %b", test_name, tick_move_at, tick_move_to, tick_moved);
+  endtask
+
+  // BOUND CHECK SUMMARY
+  task automatic check_bound();
+    if (gated_clocks == 0) report("+bound without the gated clock check");
+    if (!context_macro_present) report("+bound without the context read count");
+    if (!tick_move_present) report("+bound without the tick mover");
+    $display("CHECK %s bound checks: %0d clock gates, %0d gated rising edges, %0d context macro reads",
+             test_name, gated_clocks, gated_clock_rises, context_macro_reads);
+  endtask
+
   // CASE SEQUENCE
   task automatic run_phase_a();
     apply_config(0);
+    if (counts[WORD_TICK_MOVE_AT] != 0) arm_tick_move();
     start_feed(0);
     case (action)
       ACTION_CORE_RESET: begin
@@ -1854,6 +1977,7 @@ module dfs_tb;
       default: begin
         feed_until_done(0);
         drain(0);
+        if (tick_move_armed) check_tick_move();
         if (feed_pattern == FEED_OVERLOAD) check_overload(0);
         if (action == ACTION_DISABLE) begin
           write_expect(CTRL_ADDRESS, 32'h0, 4'hF, OKAY, "CTRL disable");
@@ -1929,6 +2053,7 @@ module dfs_tb;
     context_latch = new(1);
 
     if (!$value$plusargs("test=%s", test_name)) stop_run("no +test=<case> given");
+    bound_checks = $test$plusargs("bound");
     load_case();
     cycle_budget = run_budget();
     watchdog_armed = 1'b1;
@@ -1946,6 +2071,8 @@ module dfs_tb;
     if (phases == 2) run_phase_b();
     final_checks();
     if (counts[WORD_REENABLE_REPEATS] != 0) check_quick_reenable();
+    if (test_name == "overload") check_reenable_past_rate();
+    if (bound_checks) check_bound();
     print_figures();
 
     if (error_count == 0) begin
