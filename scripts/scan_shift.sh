@@ -42,160 +42,21 @@ cat > "$out/chains.tcl" <<'EOF'
 read_db $::env(PLACE_ODB)
 write_verilog $::env(NETLIST)
 
-proc is_flop {master_name} {
-  return [regexp {^(DFF|SDF|DHL|DLL)} $master_name]
-}
-
-proc single_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
-}
-
-# Port behind a clock pin, through buffers and clock gates. Clock nets have thousands of pins,
-# so the answer is kept for each net.
-set clock_of_net [dict create]
-
-proc clock_port {iterm} {
-  global clock_of_net
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return "none"
-  }
-  set name [$net getName]
-  if {![dict exists $clock_of_net $name]} {
-    dict set clock_of_net $name [clock_source $iterm]
-  }
-  return [dict get $clock_of_net $name]
-}
-
-proc clock_source {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return "none"
-    }
-    set next "NULL"
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        set next $driver
-      }
-    }
-    if {$next eq "NULL"} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-          return [$bterm getName]
-        }
-      }
-      return "none"
-    }
-    set inst [$next getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set iterm [$inst findITerm CLK]
-    } else {
-      set iterm [single_input $inst]
-      if {$iterm eq "NULL"} {
-        return "none"
-      }
-    }
-  }
-}
-
-# Scan inputs and scan outputs that a net reaches through buffers and inverters, each with the
-# number of inverters on the way.
-proc chain_successors {net} {
-  set found {}
-  set pending [list [list $net 0]]
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net inverters
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-        lappend found [list port [$bterm getName] $inverters]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[is_flop $master_name]} {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          lappend found [list flop $inst $inverters]
-        }
-      } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
-        set step [string match INV* $master_name]
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [list [$output getNet] [expr {$inverters + $step}]]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
+source scripts/scan_chains.tcl
 
 set block [ord::get_db_block]
 set table [open $::env(CHAINS) w]
-set on_chain [dict create]
 set broken 0
 for {set index 0} {$index < 16} {incr index} {
-  set bterm [$block findBTerm "scan_in\[$index\]"]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    puts "chain $index: no scan_in\[$index\] net"
+  if {[catch {trace_chain $block $index} chain]} {
+    puts $chain
     incr broken
     continue
   }
-  set net [$bterm getNet]
-  set flops {}
-  set clocks {}
-  set inverters 0
-  while {1} {
-    set next [chain_successors $net]
-    if {[llength $next] != 1} {
-      puts "chain $index: [llength $next] successors after [llength $flops] flip-flops"
-      incr broken
-      break
-    }
-    lassign [lindex $next 0] kind object step
-    incr inverters $step
-    if {$kind eq "port"} {
-      if {$object ne "scan_out\[$index\]"} {
-        puts "chain $index ends on $object"
-        incr broken
-      }
-      break
-    }
-    set name [$object getName]
-    if {[dict exists $on_chain $name]} {
-      puts "chain $index: $name is already on chain [dict get $on_chain $name]"
-      incr broken
-      break
-    }
-    dict set on_chain $name $index
-    lappend flops $object
-    lappend clocks [clock_port [$object findITerm CLK]]
-    set net [[$object findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      puts "chain $index: $name drives nothing"
-      incr broken
-      break
-    }
-  }
-
-  # Every SDFH inverts, and so does every inverter between two of them.
-  set clocks [lsort -unique $clocks]
-  set clock [expr {[llength $clocks] == 1 ? [lindex $clocks 0] : [join $clocks +]}]
+  lassign $chain flops clocks inverted
   set length [llength $flops]
-  set inverted [expr {($length + $inverters) % 2}]
-  set middle [expr {$length ? [string map {\\ {}} [[lindex $flops [expr {$length / 2}]] getName]] : "none"}]
-  puts $table "$index $clock $length $inverted $middle"
+  set middle [expr {$length ? [lindex $flops [expr {$length / 2}] 0] : "none"}]
+  puts $table "$index [join $clocks +] $length $inverted $middle"
 }
 close $table
 exit [expr {$broken ? 1 : 0}]

@@ -47,6 +47,23 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
 reason = "registers are 32-bit and word-aligned, the protection type is ignored, and no writable register has a field in bits 30 to 28"
 
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/dfs.lef"
+built = "build/flow/views/dfs.lef"
+
+[[rebuilt]]
+committed = "views/dfs_slow.lib"
+built = "build/flow/views/dfs_slow.lib"
+
+[[rebuilt]]
+committed = "views/dfs_typical.lib"
+built = "build/flow/views/dfs_typical.lib"
+
+[[rebuilt]]
+committed = "views/dfs_fast.lib"
+built = "build/flow/views/dfs_fast.lib"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
