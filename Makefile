@@ -55,10 +55,13 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	SYNTH_RTL_LIST=$(SYNTH_RTL_LIST) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR) \
 	SYNTH_THREADS=$(THREADS) YOSYS_MAX_THREADS=$(THREADS) \
 	ASAP7_VT='$(ASAP7_VT)' FLOW_HOME=$(FLOW_HOME) \
-	yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	$(STAGE_TIME) synth yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
+
+STAGE_TIMES := $(BUILD_DIR)/stage_times.txt
+STAGE_TIME  := python3 scripts/stage_time.py $(STAGE_TIMES)
 
 # PHYSICAL STAGES
 # Each stage is one OpenROAD session that reads the previous stage's database.
@@ -66,9 +69,11 @@ OPENROAD_VERSION := openroad $(shell openroad -version)
 PYTHON_EXE       ?= python3
 
 # A fourth argument sets the stage's own thread count.
+# Each stage's wall time and peak memory are added to $(STAGE_TIMES).
 define openroad_stage
 	@mkdir -p $(@D)
-	$(1) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(or $(4),$(THREADS)) $(2) > $(3) 2>&1 \
+	$(STAGE_TIME) $(notdir $(basename $(3))) env $(1) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(or $(4),$(THREADS)) $(2) > $(3) 2>&1 \
 	  || { tail -n 30 $(3); exit 1; }
 endef
 
@@ -159,10 +164,13 @@ check-floorplan-rotated: $(PLACE_ODB)
 
 # CLOCK TREE
 # Trees for clk and aclk with the SRAMs on register leaves, then setup and hold repair at SS and FF.
-CTS_SDC      ?= $(PLACE_SDC)
-CTS_DIR      ?= $(BUILD_DIR)/cts
-CTS_INPUTS   := flow/cts.tcl flow/corners.tcl scripts/clock_report.tcl $(CTS_SDC) $(PLACE_ODB)
-CTS_SETTINGS := threads=$(THREADS) $(OPENROAD_VERSION)
+# CTS_GATE_BALANCE (ps) evens out the gated branches. Left empty it gives the r06 trees.
+CTS_SDC          ?= $(PLACE_SDC)
+CTS_DIR          ?= $(BUILD_DIR)/cts
+CTS_GATE_BALANCE ?=
+CTS_INPUTS   := flow/cts.tcl flow/cts_gate_balance.tcl flow/corners.tcl scripts/clock_report.tcl $(CTS_SDC) $(PLACE_ODB)
+CTS_SETTINGS := threads=$(THREADS) $(OPENROAD_VERSION) \
+                $(if $(CTS_GATE_BALANCE),gate_balance=$(CTS_GATE_BALANCE))
 CTS_ODB      := $(CTS_DIR)/$(DESIGN).odb
 
 .PHONY: cts clean-cts
@@ -172,7 +180,8 @@ $(CTS_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha256
-	$(call openroad_stage,INPUT_ODB=$(PLACE_ODB) OUTPUT_ODB=$@ SDC=$(CTS_SDC) REPORTS=$(CTS_DIR), \
+	$(call openroad_stage,INPUT_ODB=$(PLACE_ODB) OUTPUT_ODB=$@ SDC=$(CTS_SDC) REPORTS=$(CTS_DIR) \
+	  CTS_GATE_BALANCE='$(CTS_GATE_BALANCE)', \
 	  flow/cts.tcl,$(CTS_DIR)/cts.log)
 
 clean-cts:
@@ -275,22 +284,40 @@ $(ECO_DIR)/inputs.sha256: $(RECOVER_ODB) $(RECOVER_DIR)/vt_after.rpt FORCE
 
 # A route that stops on a pin without access point (DRT-1231) is tried again with that pin's net
 # cleared as well, up to four times.
-$(ECO_ODB): $(ECO_DIR)/inputs.sha256
-	@rm -f $(ECO_DIR)/cut_pins.txt
+define eco_route
+	@mkdir -p $(5)
+	@rm -f $(5)/cut_pins.txt
 	for attempt in 1 2 3 4; do \
-	  if INPUT_ODB=$(RECOVER_ODB) INPUT_SPEF=$(DRT_SPEF) OUTPUT_ODB=$@ OUTPUT_SPEF=$(ECO_SPEF) \
-	    SDC=$(CTS_SDC) REPORTS=$(ECO_DIR) CUT_PINS=$(ECO_DIR)/cut_pins.txt FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_init -threads $(DRT_THREADS) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1; then \
+	  if $(6) INPUT_ODB=$(1) INPUT_SPEF=$(2) OUTPUT_ODB=$(3) OUTPUT_SPEF=$(4) \
+	    SDC=$(CTS_SDC) REPORTS=$(5) CUT_PINS=$(5)/cut_pins.txt FLOW_HOME=$(FLOW_HOME) \
+	    $(STAGE_TIME) $(notdir $(5)) openroad -exit -no_init -threads $(7) flow/eco.tcl > $(5)/eco.log 2>&1; then \
 	    exit 0; \
 	  fi; \
-	  cp $(ECO_DIR)/eco.log $(ECO_DIR)/eco_attempt_$$attempt.log; \
-	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(ECO_DIR)/eco.log \
-	    > $(ECO_DIR)/cut_pins.new; \
-	  if [ ! -s $(ECO_DIR)/cut_pins.new ]; then tail -n 30 $(ECO_DIR)/eco.log; exit 1; fi; \
-	  cat $(ECO_DIR)/cut_pins.new >> $(ECO_DIR)/cut_pins.txt; \
-	  echo "ECO route attempt $$attempt stopped on: $$(cat $(ECO_DIR)/cut_pins.new)"; \
+	  cp $(5)/eco.log $(5)/eco_attempt_$$attempt.log; \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(5)/eco.log \
+	    > $(5)/cut_pins.new; \
+	  if [ ! -s $(5)/cut_pins.new ]; then tail -n 30 $(5)/eco.log; exit 1; fi; \
+	  cat $(5)/cut_pins.new >> $(5)/cut_pins.txt; \
+	  echo "ECO route attempt $$attempt stopped on: $$(cat $(5)/cut_pins.new)"; \
 	done; \
 	exit 1
+endef
+
+$(ECO_ODB): $(ECO_DIR)/inputs.sha256
+	$(call eco_route,$(RECOVER_ODB),$(DRT_SPEF),$@,$(ECO_SPEF),$(ECO_DIR),,$(DRT_THREADS))
+
+# ECO ROUTE PROOF
+# The buffer path of the ECO, run on a copy of the routed database with a forced set of hold
+# buffers, must end with no router violation and no timing miss. It is not part of the flow.
+ECO_TEST_DIR     := $(BUILD_DIR)/eco_test
+ECO_TEST_BUFFERS := 12
+ECO_TEST_THREADS := 8
+
+.PHONY: eco-route-test
+eco-route-test: $(RECOVER_ODB) $(DRT_SPEF)
+	$(call eco_route,$(RECOVER_ODB),$(DRT_SPEF),$(ECO_TEST_DIR)/$(DESIGN).odb,$(ECO_TEST_DIR)/$(DESIGN).spef,$(ECO_TEST_DIR),ECO_FORCE_HOLD_BUFFERS=$(ECO_TEST_BUFFERS),$(ECO_TEST_THREADS))
+	! grep -n '^ERROR' $(ECO_TEST_DIR)/eco.log
+	grep -E '^(ECO|Timing)' $(ECO_TEST_DIR)/eco.log
 
 clean-eco:
 	rm -rf $(ECO_DIR)
@@ -332,26 +359,31 @@ $(GDS_DIR)/inputs.sha256: $(FINISH_ODB) FORCE
 	$(call content_stamp,$(GDS_INPUTS),$(GDS_SETTINGS))
 
 $(GDS_FILE): $(GDS_DIR)/inputs.sha256
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py $(FINISH_DEF) $@ \
+	FLOW_HOME=$(FLOW_HOME) $(STAGE_TIME) gds $(PYTHON_EXE) flow/gds.py $(FINISH_DEF) $@ \
 	  > $(GDS_DIR)/gds.log 2>&1 || { tail -n 30 $(GDS_DIR)/gds.log; exit 1; }
 
 clean-gds:
 	rm -rf $(GDS_DIR)
 
 # HAND-OFF VIEWS
-# Liberty and SPEF for each corner, each from a session of its own, then the LEF abstract, the
-# netlist and the SDC.
+# Liberty of the functional mode and SPEF for each corner, each from a session of its own, then
+# the LEF abstract, the netlist and the scan chain report, and the SDC of each mode. The GDS and
+# the Vt reports of the recovery stage are copied in, so the folder holds the whole hand-off.
+SHIFT_SDC      := constraints/dfs_shift.sdc
 VIEWS_DIR      ?= $(BUILD_DIR)/views
-VIEWS_INPUTS   := flow/views.tcl $(CTS_SDC) $(FINISH_ODB)
+VIEWS_INPUTS   := flow/views.tcl scripts/scan_chains.tcl $(CTS_SDC) $(SHIFT_SDC) $(FINISH_ODB)
 VIEWS_SETTINGS := $(OPENROAD_VERSION)
 VIEWS_LEF      := $(VIEWS_DIR)/$(DESIGN).lef
+VIEWS_LIBS     := $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEWS_COPIES   := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/vt_before.rpt $(VIEWS_DIR)/vt_after.rpt
 
-.PHONY: views clean-views
-views: $(VIEWS_LEF)
+.PHONY: views clean-views update-views
+views: $(VIEWS_LEF) $(VIEWS_COPIES)
 
 $(VIEWS_DIR)/inputs.sha256: $(FINISH_ODB) FORCE
 	$(call content_stamp,$(VIEWS_INPUTS),$(VIEWS_SETTINGS))
 
+# The mode sessions resolve their SDC against the slow extraction, so they come after it.
 $(VIEWS_LEF): $(VIEWS_DIR)/inputs.sha256
 	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) SDC=$(CTS_SDC) VIEW=slow OUTPUT_DIR=$(VIEWS_DIR), \
 	  flow/views.tcl,$(VIEWS_DIR)/slow.log)
@@ -359,8 +391,25 @@ $(VIEWS_LEF): $(VIEWS_DIR)/inputs.sha256
 	  flow/views.tcl,$(VIEWS_DIR)/typical.log)
 	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) SDC=$(CTS_SDC) VIEW=fast OUTPUT_DIR=$(VIEWS_DIR), \
 	  flow/views.tcl,$(VIEWS_DIR)/fast.log)
-	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) SDC=$(CTS_SDC) VIEW=abstract OUTPUT_DIR=$(VIEWS_DIR), \
+	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) SDC=$(CTS_SDC) VIEW=func OUTPUT_DIR=$(VIEWS_DIR), \
+	  flow/views.tcl,$(VIEWS_DIR)/func.log)
+	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) SDC=$(SHIFT_SDC) VIEW=shift OUTPUT_DIR=$(VIEWS_DIR), \
+	  flow/views.tcl,$(VIEWS_DIR)/shift.log)
+	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) VIEW=abstract OUTPUT_DIR=$(VIEWS_DIR), \
 	  flow/views.tcl,$(VIEWS_DIR)/abstract.log)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(GDS_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/vt_%.rpt: $(RECOVER_DIR)/vt_%.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The LEF and the Liberty files are committed under views/, and sign-off compares them with the
+# ones just built. A release run refreshes them here.
+update-views: $(VIEWS_LEF)
+	cp $(VIEWS_LEF) $(VIEWS_LIBS) views/
 
 clean-views:
 	rm -rf $(VIEWS_DIR)
@@ -376,6 +425,16 @@ model-check:
 
 xcheck:
 	scripts/xcheck.sh
+
+# Bench runs with tb/dfs_bound_checks.sv, which the sign-off bench may not use since it reaches
+# inside the design: gated clock edges, context macro reads, and tick counters moved past 2^30 and
+# the 32-bit wrap. The second target must see three faults in a copy of the RTL reported.
+.PHONY: bench-bound bench-bound-broken
+bench-bound:
+	scripts/bench_bound.sh
+
+bench-bound-broken:
+	scripts/bench_bound.sh --broken
 
 check-supplies: $(PLACE_ODB)
 	PLACE_ODB=$(PLACE_ODB) openroad -exit -no_init scripts/check_supplies.tcl | tee $(PLACE_DIR)/check_supplies.log
@@ -427,6 +486,62 @@ check-clock-trees-unpadded: $(FINISH_ODB)
 	grep -q '^FAIL  insertion match at slow ' $(FINISH_DIR)/check_unpadded.log
 	grep -E '^(pass|FAIL|CLOCK)' $(FINISH_DIR)/check_unpadded.log
 
+# LIBERTY MODEL AT THE BOUNDARY
+# A top holding the SS and FF models is timed against the final database with the SPEF of the
+# views, port by port. The second target must see the check fail on an SS model written with the
+# driving cell counted in.
+BOUNDARY_DIR  := $(BUILD_DIR)/boundary
+BOUNDARY_BAD  := $(BOUNDARY_DIR)/driver_counted
+BOUNDARY_FLAT := FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(FINISH_ODB) SDC=$(CTS_SDC) \
+                 SPEF_SLOW=$(VIEWS_DIR)/$(DESIGN)_slow.spef SPEF_FAST=$(VIEWS_DIR)/$(DESIGN)_fast.spef
+
+.PHONY: check-boundary check-boundary-driver
+check-boundary: $(VIEWS_LEF)
+	@mkdir -p $(BOUNDARY_DIR)
+	$(BOUNDARY_FLAT) MODEL_SLOW=$(VIEWS_DIR)/$(DESIGN)_slow.lib MODEL_FAST=$(VIEWS_DIR)/$(DESIGN)_fast.lib \
+	  OUTPUT_DIR=$(BOUNDARY_DIR) REPORT=$(BOUNDARY_DIR)/boundary.rpt \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_boundary.tcl \
+	  > $(BOUNDARY_DIR)/check_boundary.log 2>&1 || { tail -n 12 $(BOUNDARY_DIR)/check_boundary.log; exit 1; }
+	grep -E '^(pass|FAIL|note|BOUNDARY)' $(BOUNDARY_DIR)/check_boundary.log
+
+check-boundary-driver: $(VIEWS_LEF)
+	@mkdir -p $(BOUNDARY_BAD)
+	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(FINISH_ODB) INPUT_SPEF=$(VIEWS_DIR)/$(DESIGN)_slow.spef \
+	  SDC=$(CTS_SDC) OUTPUT_LIB=$(BOUNDARY_BAD)/$(DESIGN)_slow.lib \
+	  openroad -exit -no_init -threads $(THREADS) tests/cases/liberty_driver_counted/build.tcl \
+	  > $(BOUNDARY_BAD)/build.log 2>&1
+	! $(BOUNDARY_FLAT) MODEL_SLOW=$(BOUNDARY_BAD)/$(DESIGN)_slow.lib MODEL_FAST=$(VIEWS_DIR)/$(DESIGN)_fast.lib \
+	  OUTPUT_DIR=$(BOUNDARY_BAD) REPORT=$(BOUNDARY_BAD)/boundary.rpt \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_boundary.tcl > $(BOUNDARY_BAD)/check.log 2>&1
+	grep -q '^FAIL  slow  output_max ' $(BOUNDARY_BAD)/check.log
+	grep -q '^FAIL  slow  setup ' $(BOUNDARY_BAD)/check.log
+	grep -E '^(pass|FAIL|BOUNDARY)' $(BOUNDARY_BAD)/check.log
+
+# CLOCK TREE STUDY
+# Insertion spread by unit, gate and level, leaf nets, clock layers and the aclk padding. It reads
+# the databases as they are and builds no stage; without a SPEF the wires are estimated.
+CLOCK_STUDY_ODB    ?= $(FINISH_ODB)
+CLOCK_STUDY_SPEF   ?= $(ECO_SPEF)
+CLOCK_STUDY_REPORT ?= $(FINISH_DIR)/clock_tree_study.rpt
+
+.PHONY: clock-tree-study
+clock-tree-study:
+	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(CLOCK_STUDY_ODB) INPUT_SPEF=$(CLOCK_STUDY_SPEF) SDC=$(CTS_SDC) \
+	  REPORT=$(CLOCK_STUDY_REPORT) openroad -exit -no_init -threads $(THREADS) scripts/clock_tree_study.tcl \
+	  > $(basename $(CLOCK_STUDY_REPORT)).log 2>&1 || { tail -n 12 $(basename $(CLOCK_STUDY_REPORT)).log; exit 1; }
+
+# Insertion delay of both trees at SS, TT and FF, one corner a session, for the integration notes.
+.PHONY: clock-insertion
+clock-insertion: $(FINISH_ODB)
+	@rm -f $(FINISH_DIR)/clock_insertion.rpt
+	for corner in SS TT FF; do \
+	  FLOW_HOME=$(FLOW_HOME) CORNER=$$corner INPUT_ODB=$(FINISH_ODB) INPUT_SPEF=$(ECO_SPEF) SDC=$(CTS_SDC) \
+	    REPORT=$(FINISH_DIR)/clock_insertion.rpt openroad -exit -no_init -threads 2 \
+	    scripts/clock_insertion.tcl > $(FINISH_DIR)/clock_insertion_$$corner.log 2>&1 \
+	    || { tail -n 12 $(FINISH_DIR)/clock_insertion_$$corner.log; exit 1; }; \
+	done
+	cat $(FINISH_DIR)/clock_insertion.rpt
+
 # scan-shift-broken cuts chain 5 in a copy of the placed netlist and must see that chain fail alone.
 SCAN_BROKEN_CHAIN := 5
 SCAN_BROKEN_LOG   := build/scan/broken_chain_$(SCAN_BROKEN_CHAIN)/dfs_scan.log
@@ -445,6 +560,48 @@ scan-shift-broken: $(PLACE_ODB)
 	grep -q '^SCAN FAIL: 1 of 16 chains' $(SCAN_BROKEN_LOG)
 	grep -E '^(chain .* FAIL|SCAN)' $(SCAN_BROKEN_LOG)
 
+# PATH, PORT AND UNIT RECORDS
+# Worst paths, port slacks and a placement picture by unit of the final database. Each mode and
+# corner is timed in a session of its own. RECORDS_ODB and RECORDS_SPEF can name another
+# database, which is then read as it is, without building the flow.
+RECORDS_DIR     ?= $(BUILD_DIR)/records
+RECORDS_ODB     ?= $(FINISH_ODB)
+RECORDS_SPEF    ?= $(ECO_SPEF)
+RECORDS_THREADS ?= 2
+RECORDS_MODES   := func shift
+RECORDS_CORNERS := SS FF
+
+# $(1) is path or port. The tables of scripts/$(1)_report.tcl go into $(RECORDS_DIR)/$(1)s.rpt.
+define records_report
+	@mkdir -p $(RECORDS_DIR)
+	@rm -f $(RECORDS_DIR)/$(1)s.rpt
+	for mode in $(RECORDS_MODES); do \
+	  for corner in $(RECORDS_CORNERS); do \
+	    name=$(RECORDS_DIR)/$(1)_$${mode}_$${corner}; \
+	    FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(RECORDS_ODB) INPUT_SPEF=$(RECORDS_SPEF) \
+	      SDC=constraints/$(DESIGN)_$${mode}.sdc MODE=$${mode} CORNER=$${corner} REPORT=$${name}.rpt \
+	      openroad -exit -no_init -threads $(RECORDS_THREADS) scripts/$(1)_report.tcl > $${name}.log 2>&1 \
+	      || { tail -n 20 $${name}.log; exit 1; }; \
+	    { cat $${name}.rpt; echo; } >> $(RECORDS_DIR)/$(1)s.rpt; \
+	  done; \
+	done
+	cat $(RECORDS_DIR)/$(1)s.rpt
+endef
+
+.PHONY: path-report port-report unit-picture
+path-report: $(RECORDS_ODB)
+	$(call records_report,path)
+
+port-report: $(RECORDS_ODB)
+	$(call records_report,port)
+
+unit-picture: $(RECORDS_ODB)
+	@mkdir -p $(RECORDS_DIR)
+	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(RECORDS_ODB) BOXES=$(RECORDS_DIR)/unit_boxes.tsv \
+	  openroad -exit -no_init -threads 1 scripts/unit_boxes.tcl > $(RECORDS_DIR)/unit_boxes.log 2>&1 \
+	  || { tail -n 20 $(RECORDS_DIR)/unit_boxes.log; exit 1; }
+	$(PYTHON_EXE) scripts/unit_picture.py $(RECORDS_DIR)/unit_boxes.tsv $(RECORDS_DIR)/$(DESIGN)_units.png
+
 # CONTINUOUS INTEGRATION
 # The function checks on the sources, then the flow through placement with its own checks and
 # the early sign-off of the placed database.
@@ -453,7 +610,7 @@ CI_DIR         := build/ci
 CI_THREADS     := 8
 
 .PHONY: ci
-ci: model-check xcheck
+ci: model-check xcheck bench-bound bench-bound-broken
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) place check-floorplan check-floorplan-rotated check-supplies THREADS=$(CI_THREADS)
 	signoff run $(SIGNOFF_CONFIG) --only size --out $(CI_DIR)/size
@@ -461,10 +618,16 @@ ci: model-check xcheck
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the
-# project's own checks. It takes hours and runs outside CI.
+# project's own checks. It takes hours and runs outside CI. SIGNOFF_FLAGS can add --record or
+# --release.
+SIGNOFF_CORES := 12
+SIGNOFF_FLAGS :=
 .PHONY: signoff
-signoff: $(GDS_FILE) $(VIEWS_LEF) $(RECOVER_VT) $(FINISH_DIR)/$(DESIGN).png
-	$(MAKE) xcheck check-floorplan check-supplies check-supplies-unconnected \
+signoff: $(GDS_FILE) $(VIEWS_LEF) $(VIEWS_COPIES) $(RECOVER_VT) $(FINISH_DIR)/$(DESIGN).png
+	$(STAGE_TIME) checks $(MAKE) xcheck check-floorplan check-supplies check-supplies-unconnected \
 	  scan-shift scan-shift-broken scan-shift-routed \
-	  check-clock-trees check-clock-trees-unpadded check-vt check-vt-slvt
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+	  check-clock-trees check-clock-trees-unpadded check-vt check-vt-slvt \
+	  check-boundary check-boundary-driver bench-bound bench-bound-broken
+	$(STAGE_TIME) records $(MAKE) clock-insertion path-report port-report unit-picture
+	$(STAGE_TIME) signoff signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$(DESIGN)

@@ -45,7 +45,13 @@ timing_summary "before the ECO" $reports/timing.rpt
 set hold_margin 5e-12
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
-if {$setup_worst >= 0 && $hold_worst >= $hold_margin} {
+
+# ECO_FORCE_HOLD_BUFFERS asks for that many hold buffers on real endpoints whatever the slack, so
+# that the buffer path and its incremental route can be proven on a database that needs no repair.
+set forced_buffers [expr {[info exists ::env(ECO_FORCE_HOLD_BUFFERS)] ? $::env(ECO_FORCE_HOLD_BUFFERS) : 0}]
+if {$forced_buffers > 0} {
+  puts "ECO: $forced_buffers hold buffers forced"
+} elseif {$setup_worst >= 0 && $hold_worst >= $hold_margin} {
   puts "ECO: nothing to repair"
   write_db $::env(OUTPUT_ODB)
   file copy -force $::env(INPUT_SPEF) $::env(OUTPUT_SPEF)
@@ -147,7 +153,7 @@ foreach pin $misses {
 }
 puts "ECO: $clock_swaps clock cells swapped"
 sta::delays_invalid
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+if {$forced_buffers == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   timing_summary "after the clock swaps" $reports/timing.rpt
   puts "ECO: met by clock swaps alone, no wire changes"
   write_db $::env(OUTPUT_ODB)
@@ -164,6 +170,33 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 global_route -start_incremental
+
+# FORCED HOLD BUFFERS
+# The endpoints with the least hold slack at FF among those with 150 ps of setup slack at SS, one
+# each on a register's data pin, so that the added delay costs no setup.
+set forced_pins {}
+if {$forced_buffers > 0} {
+  foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $end endpoint]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [get_property $pin direction] ne "input"} continue
+    if {[get_property $pin slack_max] < 150} continue
+    lappend forced_pins $pin
+    if {[llength $forced_pins] == $forced_buffers} break
+  }
+  if {[llength $forced_pins] < $forced_buffers} {
+    error "ECO: only [llength $forced_pins] endpoints qualify for a forced hold buffer"
+  }
+  set index 0
+  foreach pin $forced_pins {
+    incr index
+    set before_slack [get_property $pin slack_min]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    puts [format "ECO: eco_hold_%d before %s, hold %.1f ps" $index [get_full_name $pin] $before_slack]
+  }
+}
 repair_timing -hold -hold_margin 5 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 
@@ -239,6 +272,9 @@ set drc_file [open $reports/drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
 puts "ECO: $violations router violations"
+if {$violations > 0} {
+  error "ECO: the route left $violations violations"
+}
 if {![design_is_routed -verbose]} {
   error "ECO: some nets are left unrouted"
 }
@@ -254,6 +290,13 @@ if {[catch {
     read_spef -corner $corner $::env(OUTPUT_SPEF)
   }
   timing_summary "after the ECO" $reports/timing.rpt
+  if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    puts "ERROR ECO: a timing miss after the route"
+  }
+  foreach pin $forced_pins {
+    puts [format "ECO: forced endpoint %s, hold %.1f ps, setup %.1f ps" [get_full_name $pin] \
+      [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
   foreach corner {slow fast} {
     report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
       > $reports/hold_$corner.rpt

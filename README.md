@@ -59,6 +59,8 @@ input.
 | Scan shift through all 16 chains, placed and routed | `make scan-shift scan-shift-routed` | `make scan-shift-broken` | routed netlist: pass, all 16 chains (781 to 894 flip-flops) |
 | Vt mix and TT leakage before and after recovery, and on the final database | `make recover check-vt` | `make check-vt-slvt` | pass, RVT 86.9%, SLVT 5.7% |
 | Clock insertion match, skew and utilization | `make check-clock-trees` | `make check-clock-trees-unpadded` | pass, -1.4 ps SS, +2.2 ps FF; 59.8% utilization |
+| Bench with checks bound inside the RTL: gated clock edges, context macro reads, tick counters moved past 2^30 and the 32-bit wrap | `make bench-bound` | `make bench-bound-broken` | pass on the frozen RTL (runs tick_wrap, crowd, workload; 174 clock gates), outside the numbered runs |
+| Liberty model against the flat layout with its SPEF, port by port at SS and FF (2 ps) | `make check-boundary` | `make check-boundary-driver` | pass on r06's database: setup and hold within 0.01 ps, latest clock to output within 0.8 ps. The earliest clock to output is not judged, since the model carries the latest only, and is up to 25.1 ps later than the layout's at SS |
 
 ## Layout of the repository
 
@@ -74,6 +76,7 @@ input.
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | table of runs, their records and `signoff.csv` |
+| `views/` | the hand-off LEF and Liberty, written by `flow/views.tcl` |
 
 ## Tools
 
@@ -93,6 +96,7 @@ Nothing is downloaded.
     make signoff     # all of the above from a clean checkout, the own checks and signoff run
 
 `make ci` runs the model's self-check, the four-state reset simulation,
+the bench with bound checks and its bad input,
 `signoff run signoff/dfs.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with the floorplan, rotated-macro and supply
 checks, the size check and `signoff run --early` on the placed database.
@@ -101,9 +105,14 @@ checks, the size check and `signoff run --early` on the placed database.
 `build/` is a link to a cache folder and is never committed.
 
 The hand-off views are written by `make views` into `build/flow/views`:
-`dfs.lef`, `dfs.v`, `dfs.sdc`, and `dfs_slow`, `dfs_typical` and
-`dfs_fast` Liberty and SPEF, each corner from a session of its own. The GDS
-is `build/flow/gds/dfs.gds`.
+`dfs.lef`, `dfs.v`, `dfs_func.sdc` and `dfs_shift.sdc`, the functional
+mode's `dfs_slow`, `dfs_typical` and `dfs_fast` Liberty and the SPEF of
+each corner, each corner from a session of its own, the scan chain report
+`dfs_scan_chains.rpt`, and copies of the GDS (`dfs.gds`) and of the Vt
+reports before and after recovery. The LEF and the three Liberty files are
+also committed under `views/`, written from run r06's database, and
+sign-off checks that a new build reproduces them. After a release run,
+`make update-views` refreshes them.
 
 ## Status
 
@@ -123,12 +132,31 @@ record lists what the run estimated or left out, which is summarized here.
 - The worst hold slack is 3.7 ps at FF, on scan shift paths between matcher
   event words, after the ECO stage moved six clock buffers to a lower Vt.
 
-Known weaknesses of the bench: one mutant survives on the default draw,
-`u_matcher.rec_tick[30]` stuck at 0, which needs 2^30 ticks (about 27 s of
-stream time). On a second draw (`--seed 2`) four survive: a frame order that
-needs seven frames waiting at an enable, above the rated input rate; a clock
-gate's clock inverted on one merger entry, which loads the same value half a
-cycle early and changes no output in simulation; bit 14 of a drop counter
-(16,384 drops); and a context SRAM wrapper that reads every cycle, which the
-SRAM model cannot tell apart. The 24-bit and 32-bit arrival wraps are too long
-to simulate and are argued in the specification only.
+Known weaknesses of the bench: sign-off lets it see the ports only. Since
+r06 the overload run also re-enables rx0 into a full frame queue in eight
+rounds, with the other stream stopping after each, and checks that TICK0
+accounts for every sample taken past the rated rate. The registers run ends
+with a phase in which one held record slot stalls the matcher and rx0 drops
+16,916 pulse decisions, past bit 14 of `PULSES_DROPPED0`. With these, a
+function-only `signoff run --only bench,coverage,mutants` after r06 catches
+29 of 30 and 20 of 20 mutants on the default draw and 29 of 30 and 19 of
+20 on `--seed 2` (one more set aside by rule), with 99.8% of lines and
+99.0% of branches covered.
+Three mutants survive:
+
+- `u_matcher.rec_tick[30]` stuck at 0 (default draw) needs 2^30 ticks,
+  about 27 s of stream time.
+- A clock gate of one merger entry on the inverted clock (`--seed 2`) loads
+  the same value half a cycle early, so no output changes in a zero-delay
+  simulation.
+- The context SRAM wrapper's output register loading in every cycle
+  (`--seed 2`) loads the word it already holds, because the macro's output
+  changes only on a read. Its contents are the same in every cycle, so no
+  check on simulated values can see it.
+
+`make bench-bound` catches the first two from inside the RTL, which the
+mutant runs cannot do, as their netlist is flat: the tick_wrap case moves
+both tick counters to 400 ticks short of the 32-bit wrap, through bit 30,
+the 2^30 tracker sweep and an arrival that borrows across the wrap, and a
+bound check requires every gated clock to rise with clk. The 24-bit wrap
+away from the 32-bit one is still argued in the specification only.
