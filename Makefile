@@ -282,25 +282,12 @@ eco: $(ECO_ODB)
 $(ECO_DIR)/inputs.sha256: $(RECOVER_ODB) $(RECOVER_DIR)/vt_after.rpt FORCE
 	$(call content_stamp,$(ECO_INPUTS),$(ECO_SETTINGS))
 
-# A route that stops on a pin without access point (DRT-1231) is tried again with that pin's net
-# cleared as well, up to four times.
 define eco_route
 	@mkdir -p $(5)
-	@rm -f $(5)/cut_pins.txt
-	for attempt in 1 2 3 4; do \
-	  if $(6) INPUT_ODB=$(1) INPUT_SPEF=$(2) OUTPUT_ODB=$(3) OUTPUT_SPEF=$(4) \
-	    SDC=$(CTS_SDC) REPORTS=$(5) CUT_PINS=$(5)/cut_pins.txt FLOW_HOME=$(FLOW_HOME) \
-	    $(STAGE_TIME) $(notdir $(5)) openroad -exit -no_init -threads $(7) flow/eco.tcl > $(5)/eco.log 2>&1; then \
-	    exit 0; \
-	  fi; \
-	  cp $(5)/eco.log $(5)/eco_attempt_$$attempt.log; \
-	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(5)/eco.log \
-	    > $(5)/cut_pins.new; \
-	  if [ ! -s $(5)/cut_pins.new ]; then tail -n 30 $(5)/eco.log; exit 1; fi; \
-	  cat $(5)/cut_pins.new >> $(5)/cut_pins.txt; \
-	  echo "ECO route attempt $$attempt stopped on: $$(cat $(5)/cut_pins.new)"; \
-	done; \
-	exit 1
+	$(6) INPUT_ODB=$(1) INPUT_SPEF=$(2) OUTPUT_ODB=$(3) OUTPUT_SPEF=$(4) SDC=$(CTS_SDC) REPORTS=$(5) \
+	  FLOW_HOME=$(FLOW_HOME) $(STAGE_TIME) $(notdir $(5)) \
+	  openroad -exit -no_init -threads $(7) flow/eco.tcl > $(5)/eco.log 2>&1 \
+	  || { tail -n 30 $(5)/eco.log; exit 1; }
 endef
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha256
@@ -311,7 +298,7 @@ $(ECO_ODB): $(ECO_DIR)/inputs.sha256
 # buffers, must end with no router violation and no timing miss. It is not part of the flow.
 ECO_TEST_DIR     := $(BUILD_DIR)/eco_test
 ECO_TEST_BUFFERS := 12
-ECO_TEST_THREADS := 8
+ECO_TEST_THREADS := $(DRT_THREADS)
 
 .PHONY: eco-route-test
 eco-route-test: $(RECOVER_ODB) $(DRT_SPEF)
@@ -530,17 +517,18 @@ clock-tree-study:
 	  REPORT=$(CLOCK_STUDY_REPORT) openroad -exit -no_init -threads $(THREADS) scripts/clock_tree_study.tcl \
 	  > $(basename $(CLOCK_STUDY_REPORT)).log 2>&1 || { tail -n 12 $(basename $(CLOCK_STUDY_REPORT)).log; exit 1; }
 
-# Insertion delay of both trees at SS, TT and FF, one corner a session, for the integration notes.
-.PHONY: clock-insertion
-clock-insertion: $(FINISH_ODB)
-	@rm -f $(FINISH_DIR)/clock_insertion.rpt
+# Insertion delay of both trees and leakage at SS, TT and FF, one corner a session, for the
+# integration notes.
+.PHONY: corner-report
+corner-report: $(FINISH_ODB)
+	@rm -f $(FINISH_DIR)/corner_report.rpt
 	for corner in SS TT FF; do \
 	  FLOW_HOME=$(FLOW_HOME) CORNER=$$corner INPUT_ODB=$(FINISH_ODB) INPUT_SPEF=$(ECO_SPEF) SDC=$(CTS_SDC) \
-	    REPORT=$(FINISH_DIR)/clock_insertion.rpt openroad -exit -no_init -threads 2 \
-	    scripts/clock_insertion.tcl > $(FINISH_DIR)/clock_insertion_$$corner.log 2>&1 \
-	    || { tail -n 12 $(FINISH_DIR)/clock_insertion_$$corner.log; exit 1; }; \
+	    REPORT=$(FINISH_DIR)/corner_report.rpt openroad -exit -no_init -threads 2 \
+	    scripts/corner_report.tcl > $(FINISH_DIR)/corner_report_$$corner.log 2>&1 \
+	    || { tail -n 12 $(FINISH_DIR)/corner_report_$$corner.log; exit 1; }; \
 	done
-	cat $(FINISH_DIR)/clock_insertion.rpt
+	cat $(FINISH_DIR)/corner_report.rpt
 
 # scan-shift-broken cuts chain 5 in a copy of the placed netlist and must see that chain fail alone.
 SCAN_BROKEN_CHAIN := 5
@@ -628,6 +616,6 @@ signoff: $(GDS_FILE) $(VIEWS_LEF) $(VIEWS_COPIES) $(RECOVER_VT) $(FINISH_DIR)/$(
 	  scan-shift scan-shift-broken scan-shift-routed \
 	  check-clock-trees check-clock-trees-unpadded check-vt check-vt-slvt \
 	  check-boundary check-boundary-driver bench-bound bench-bound-broken
-	$(STAGE_TIME) records $(MAKE) clock-insertion path-report port-report unit-picture
+	$(STAGE_TIME) records $(MAKE) corner-report path-report port-report unit-picture
 	$(STAGE_TIME) signoff signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(DESIGN)

@@ -220,8 +220,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $changed] new or resized cells"
 
-# WIRES OF THE CHANGED NETS
-# Nets on a new, resized or moved cell lose their wires and are routed again.
+# CHANGED NETS
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -236,34 +235,24 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $nets {
+puts "ECO: [dict size $nets] nets changed"
+global_route -end_incremental
+
+# WIRES
+# Read back into the router, the routed database shows over 600 violations in the first pass
+# and a pin without access point (DRT-1231) with no change made, and later passes do not clear
+# them (run r08). Every signal wire is therefore destroyed, and the whole block is routed again
+# from the global routes, which now include the changed nets.
+set wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr wires
   }
 }
-
-# An ECO route can stop with DRT-1231 on a pin of an untouched net whose access point was lost.
-# The nets of the pins named in CUT_PINS, one a line, lose their wires as well.
-if {[file exists $::env(CUT_PINS)]} {
-  set file [open $::env(CUT_PINS)]
-  foreach pin [split [string trim [read $file]] \n] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "ECO: no instance for the pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    dict set nets [$net getName] $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  close $file
-}
-puts "ECO: [dict size $nets] nets to route again"
-global_route -end_incremental
+puts "ECO: $wires nets to route again"
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7

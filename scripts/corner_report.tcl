@@ -1,5 +1,6 @@
 # LIBRARIES
-# One process corner a session, for the integrator's clock balancing at SS, TT and FF.
+# One process corner a session, for the integration notes: clock insertion for the top's
+# balancing, and leakage.
 set process $::env(CORNER)
 set corner [dict get {SS slow TT typical FF fast} $process]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -34,3 +35,23 @@ set_propagated_clock [all_clocks]
 source [file dirname [info script]]/clock_report.tcl
 clock_tree_report "at $process, [file tail $::env(INPUT_ODB)] with [file tail $::env(INPUT_SPEF)]" \
   $::env(REPORT)
+
+# LEAKAGE
+# Leakage needs no activity. The SRAMs have a typical view only, so their share is the same at
+# every corner.
+set scene [sta::find_scene $corner]
+set cells 0.0
+set srams 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  set leakage [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 2]
+  if {[[$inst getMaster] isBlock]} {
+    set srams [expr {$srams + $leakage}]
+  } else {
+    set cells [expr {$cells + $leakage}]
+  }
+}
+set file [open $::env(REPORT) a]
+puts $file [format "Leakage at %s: cells %.1f uW, SRAMs %.1f uW, total %.1f uW\n" $process \
+  [expr {1e6 * $cells}] [expr {1e6 * $srams}] [expr {1e6 * ($cells + $srams)}]]
+close $file
