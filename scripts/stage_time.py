@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run a flow stage and append its wall time and peak memory to a table."""
+import os
 import resource
 import subprocess
 import sys
@@ -12,6 +12,7 @@ status = subprocess.call(command)
 minutes = (time.monotonic() - start) / 60
 peak_gb = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 2**20
 
+os.makedirs(os.path.dirname(table) or ".", exist_ok=True)
 with open(table, "a") as file:
     file.write(f"{stage:<10} {minutes:8.1f} min {peak_gb:6.1f} GB  exit {status}\n")
 sys.exit(status)
