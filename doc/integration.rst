@@ -1,9 +1,11 @@
 Integration notes
 =================
 
-The ``dfs`` macro is a flat ASAP7 block with two related clocks, seven
-SRAMs inside, and its supplies on M9. These notes list what the chip
-integrator must provide and what the block assumes at its boundary.
+The ``dfs`` macro is a flat ASAP7 block of 190.512 x 138.240 um with two
+related clocks, seven SRAMs inside, and its supplies on M9. These notes list
+what the chip integrator must provide, what the block assumes at its
+boundary, and the figures of the signed-off layout. Every figure below comes
+from run r09 unless another run is named.
 
 Clocks
 ------
@@ -19,20 +21,60 @@ Clocks
   directly to every crossing path.
 * In scan shift both clocks run at 100 MHz with ``scan_en`` high.
 
+The insertion delay from each clock pin to the block's registers is given
+below for balancing at the top (``make corner-report``, one corner a
+session, extracted parasitics). The mean is what the port budgets count
+from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS mean (min to max), ps
+     - TT mean (min to max), ps
+     - FF mean (min to max), ps
+   * - ``clk``
+     - 12,502
+     - 358.9 (311.2 to 409.7)
+     - 252.9 (219.0 to 287.6)
+     - 192.0 (166.1 to 218.1)
+   * - ``aclk``
+     - 1,563
+     - 360.3 (339.6 to 373.7)
+     - 251.5 (235.7 to 261.3)
+     - 189.9 (175.9 to 197.8)
+
+The seven SRAM clock pins sit on ``clk`` leaf buffers of their own and are
+clocked 9 to 40 ps after the register mean at SS.
+
 Resets
 ------
 
 ``rst_n`` and ``aresetn`` are asynchronous, active low, and each enters a
-two-stage synchronizer on its own clock. Both clocks must run while a reset
-is asserted and for at least four cycles after it is released. The effects of
-each reset alone are given in the specification (Clocks and resets), and the
-register effects in the interface document.
+two-stage synchronizer on its own clock. The reset sequence is:
+
+1. Keep the AXI4-Lite valid signals low and assert both resets, with both
+   clocks running. Their assertion and release need no alignment to a
+   clock edge.
+2. Keep both clocks running while a reset is asserted and for at least four
+   cycles after it is released.
+3. The ready outputs rise two ``aclk`` cycles after ``aresetn`` is released,
+   and only then may the first AXI4-Lite access start.
+
+A core reset alone (``rst_n``) clears the datapath, counters and status and
+keeps the configuration registers, and core registers answer SLVERR while
+the core is in reset. The effects of each reset are given in the
+specification (Clocks and resets) and in the interface document.
 
 Port timing
 -----------
 
 The budgets below are the specification's. Each counts from the mean clock
 arrival at the block's registers, and the block keeps the rest of the period.
+Every input goes straight into a flip-flop and every output comes from one.
+Inputs are characterized with a ``BUFx4_ASAP7_75t_R`` driver and outputs
+with a 10 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -58,47 +100,190 @@ arrival at the block's registers, and the block keeps the rest of the period.
      - half the period
      - half the period
 
-Every input goes straight into a flip-flop and every output comes from one.
-Inputs are characterized with a ``BUFx4_ASAP7_75t_R`` driver and outputs
-with a 10 fF load.
+The worst slack of each interface against those budgets, in the functional
+mode (``make port-report``, minimum external delay 0 ps for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input setup SS / FF, ps
+     - Input hold SS / FF, ps
+     - Output setup SS / FF, ps
+     - Output hold SS / FF, ps
+   * - Sample streams (376 ps)
+     - +295.3 / +422.0
+     - +44.8 / +18.5
+     - no outputs
+     - no outputs
+   * - Event port (424 ps)
+     - +15.6 / +195.0
+     - +35.5 / +14.2
+     - +228.2 / +369.5
+     - +160.9 / +72.0
+   * - AXI4-Lite (940 ps)
+     - +697.7 / +804.3
+     - +29.9 / +11.8
+     - +635.6 / +790.9
+     - +153.6 / +65.1
+   * - Scan in the functional mode (470.5 ps)
+     - +182.8 / +319.6
+     - +46.2 / +15.9
+     - +42.1 / +245.1
+     - +162.6 / +70.3
+
+Flat timing of the chip usually reads hold inside a block a few ps worse
+than the block alone. The block keeps at least 11.8 ps of hold on its
+input paths and 65.1 ps on its output paths at FF, so a top-level hold
+miss at these ports points at the top's own clock skew. Inside the block the
+worst hold path keeps 3.7 ps at FF, on a scan shift path between
+two matcher event words, which is less than that usual difference; a flat
+check of the chip must include the block's netlist and SPEF rather than
+rely on the Liberty model for it.
+
+The Liberty model carries the latest clock-to-output arc only. Its earliest
+clock to output is up to 25.1 ps later than the layout's at SS and
+11.1 ps at FF (``make check-boundary``), so hold at the top on paths
+that leave the block reads that much better from the model than from flat
+timing. The output hold slack above covers it with room to spare.
 
 Pins and layers
 ---------------
 
-* West edge: ``rx0_*``, ``rx1_*``, ``scan_en`` and ``scan_in[15:0]``.
-* East edge, below the keep-out: ``evt_*``, ``irq`` and ``scan_out[15:0]``.
-* South edge: the AXI4-Lite pins, with ``clk``, ``rst_n``, ``aclk`` and
-  ``aresetn`` in the middle.
-* Signal routing uses M1 to M7. M8 and M9 carry the power mesh, and ``VDD``
+Pin positions are taken from the LEF abstract (``views/dfs.lef``), in um from
+the block's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``scan_in[15:0]``, ``scan_en``
+     - west
+     - M4
+     - y 53.3 to 61.0
+   * - ``rx1_i``, ``rx1_q``, ``rx1_valid``
+     - west
+     - M4
+     - y 61.5 to 73.0
+   * - ``rx0_i``, ``rx0_q``, ``rx0_valid``
+     - west
+     - M4
+     - y 73.5 to 85.0
+   * - ``evt_data[63:0]``, ``evt_ready``, ``evt_valid``, ``irq``
+     - east
+     - M4
+     - y 60.4 to 92.1
+   * - ``scan_out[15:0]``
+     - east
+     - M4
+     - y 92.6 to 99.8
+   * - ``s_axi_*``
+     - south
+     - M5
+     - x 19.2 to 76.3
+   * - ``clk``, ``rst_n``, ``aclk``, ``aresetn``
+     - south
+     - M5
+     - x 94.5 to 96.0
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - straps of 1.6 um at a 7.2 um pitch over the whole block
+
+* Signal routing uses M2 to M7. M8 and M9 carry the power mesh, and ``VDD``
   and ``VSS`` are pins on M9.
 * The northeast corner holds a 20 x 20 um keep-out for the radio's process
   and thermal monitor. It has no cells and no block routing on M1 to M5, the
   power grid included, so the monitor's own wiring can use those layers.
+  M6 and above may cross it.
 
 Power
 -----
 
-The block's static IR drop is held within 2% of the supply on each rail,
-with the SRAMs at their stated powers. The top level's own drop down to the
-block's M9 pins comes on top of that, so the SoC's IR budget for this block
-must allow for the block's share.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the sustained workload, TT
+     - 78.4 mW, of which the SRAMs 44.7 mW
+   * - Leakage at TT
+     - 956.7 uW, of which the SRAMs 902.3 uW
+   * - Leakage at SS
+     - 1,332.5 uW, of which the SRAMs 902.3 uW
+   * - Static IR drop, worst of VDD and VSS
+     - 0.91 (VDD; 0.88 on VSS) % of the supply
+
+The SRAMs have a typical view only, so their power and leakage are the same
+at every corner and are estimates from the specification's figures. The IR
+drop is computed with every M9 strap of the block fed as an ideal supply.
+The top level's own drop down to the block's M9 pins comes on top of it, so
+the SoC's IR budget for this block must allow for the block's share, which
+the specification holds within 2% of the supply.
 
 Scan
 ----
 
 Every flip-flop is a scan flip-flop (ASAP7 ``SDFHx1``, inverting output) on
 one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``, each chain on one
-clock. The chains are stitched by placement, so their order changes with
-every layout. A chain inverts at each flip-flop, so the expected shift-out
-of a pattern depends on the number of flip-flops on the chain, which the
-layout's chain report gives. Clock gates pass the clock while ``scan_en`` is
-high.
+clock. Clock gates pass the clock while ``scan_en`` is high.
+
+To shift, hold ``scan_en`` high, run both clocks at 100 MHz, and apply one
+bit a ``clk`` cycle to each ``scan_in``. A chain of N flip-flops returns its
+first bit at ``scan_out`` after N cycles. The chains are stitched by
+placement, so their order and length change with every layout. The chain
+report of the views (``dfs_scan_chains.rpt``) gives, for each chain, its
+ports, clock, length, the flip-flops in order from ``scan_in`` to
+``scan_out`` and the inversion at each, so that expected shift data can be
+computed. Run r09 has 14,065 flip-flops on 14 ``clk`` chains of 892 to
+894 and two ``aclk`` chains of 781 and 782.
 
 Views
 -----
 
-The block is delivered as GDS, LEF, Liberty for the slow, typical and fast
-corners (each written from a session with that corner alone), the final
-Verilog netlist, SPEF for each corner and the SDC for each mode. The SRAMs
-inside have typical-only Liberty, so paths through them carry a 10% derate,
-and their timing figures are estimates.
+``make views`` writes every view into ``build/flow/views``. The LEF and the
+three Liberty files are also committed under ``views/``, and sign-off checks
+that each build reproduces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corners and notes
+   * - Layout abstract
+     - ``dfs.lef``
+     - pins, obstructions on M1 to M9
+   * - Timing model
+     - ``dfs_slow.lib``, ``dfs_typical.lib``, ``dfs_fast.lib``
+     - SS, TT and FF, functional mode, each written in a session of its own
+       from constraints without the port drivers, loads and budgets
+   * - Netlist
+     - ``dfs.v``
+     - final, without taps and fill
+   * - Constraints
+     - ``dfs_func.sdc``, ``dfs_shift.sdc``
+     - one for each mode, port budgets resolved against the slow extraction
+   * - Parasitics
+     - ``dfs_slow.spef``, ``dfs_typical.spef``, ``dfs_fast.spef``
+     - ASAP7 has one RC set, so the three are the same extraction
+   * - Layout
+     - ``dfs.gds``
+     - streamed from the final database
+   * - Scan chains
+     - ``dfs_scan_chains.rpt``
+     - order and inversion of every chain
+   * - Threshold voltage mix
+     - ``vt_before.rpt``, ``vt_after.rpt``
+     - cell count and TT leakage by Vt before and after leakage recovery
+
+Known limitations of the views:
+
+* The SRAMs have typical-only timing views, so every path through an SRAM
+  carries a 10% derate and its timing is an estimate at SS and FF.
+* The Liberty model has no earliest clock-to-output arc (see Port timing).
+* The model's setup and hold are single values taken at an ideal input
+  slew. Input pin capacitances come from the cells behind the pins.

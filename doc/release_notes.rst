@@ -1,0 +1,119 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of the ``dfs`` hard macro: the DFS radar
+detector with two sample streams, the 16-subchannel polyphase channelizer,
+the pulse detectors, merger and radar matcher, the event port and the
+AXI4-Lite register block, at 1.0625 GHz on ASAP7. The RTL is the one frozen
+for the first full pass, and the layout is the one that run r09 rebuilt from
+a clean checkout and signed off. The README names the release commit and
+the release run.
+
+The release contains:
+
+* the RTL, the reference model and the testbench with its twelve runs,
+* the constraints of both modes (``func`` and ``shift``),
+* the flow scripts from synthesis to GDS, with the ECO stage,
+* the committed LEF abstract and the Liberty models at SS, TT and FF under
+  ``views/``,
+* the sign-off configuration with the specification's locked limits, and
+* the run records under ``runs/``.
+
+Netlists, GDS and SPEF are built by ``make signoff`` and are not stored in
+the repository.
+
+Views and corners
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corners
+     - Notes
+   * - LEF abstract
+     - none
+     - pins on M4 (west and east edges), M5 (south edge) and M9 (supplies)
+   * - Liberty
+     - SS, TT, FF
+     - functional mode, latest clock-to-output only
+   * - Verilog netlist
+     - none
+     - final, without taps and fill
+   * - SDC
+     - none
+     - ``func`` and ``shift``
+   * - SPEF
+     - SS, TT, FF
+     - one RC set in ASAP7, so the three are the same extraction
+   * - GDS
+     - none
+     - streamed from the final database
+   * - Scan chain report
+     - none
+     - order and inversion of the 16 chains
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Release 1.0 (run r09)
+   * - Setup at SS, ``clk`` 941 ps
+     - met, 28 ps uncertainty, 5% OCV
+     - +3.1 ps
+   * - Hold, every mode and corner
+     - met
+     - +3.7 ps at FF
+   * - Sustained throughput
+     - at least 480 MS/s
+     - 480.1 MS/s, none dropped
+   * - Die
+     - 26,336 um2 at the frozen outline
+     - 190.512 x 138.240 um
+   * - Placed cells
+     - about 50,000 (an estimate)
+     - 85,149
+   * - Power on the workload, TT
+     - reported
+     - 78.4 mW, of which the SRAMs 44.7 mW
+   * - Leakage of the cells, TT and SS
+     - reported
+     - 54.4 uW and 430.2 uW (SRAMs 902.3 uW)
+   * - Static IR drop
+     - within 2%
+     - 0.91%
+   * - Lines and branches covered
+     - 90%
+     - 99.8% and 99.0%
+
+Known limitations
+-----------------
+
+* The SRAMs have typical-only timing and power views. Paths through an
+  SRAM carry a 10% derate, and their timing at SS and FF, the SRAMs' power
+  and leakage, and the IR drop that follows from them are estimates from
+  the specification's figures.
+* DRC ran on the sign-off deck's sampled windows of the die (56 of 280),
+  not on the whole layout.
+* LVS compares the layout's connectivity traced in metal with the netlist.
+  The kit has no device extraction deck, so devices are not extracted.
+* Of the 43,325 compare points between RTL and netlist, 703 rest on random
+  simulation rather than a proof.
+* The Liberty model has no earliest clock-to-output arc. Hold at the top on
+  paths leaving the block reads up to 25.1 ps better from the model
+  than from flat timing at SS (11.1 ps at FF).
+* Hold inside the block keeps 3.7 ps at FF on its worst path, less
+  than the few ps by which a chip's flat timing usually reads worse.
+* Three mutants survive in sign-off's draws: bit 30 of the matcher's tick
+  counter stuck at 0 (it needs 2^30 ticks), a merger clock gate on the
+  inverted clock (no output changes in a zero-delay simulation) and a
+  context SRAM wrapper whose output register loads in every cycle (it
+  reloads the word it holds). ``make bench-bound`` catches the first two
+  with checks bound inside the RTL; the third changes no simulated value.
