@@ -85,7 +85,7 @@ review or a failing test, named in its commit.
      - 14,922
      - ``r06_whole_signoff.rst``
    * - r07
-     - see record
+     - 81fa4b4
      - clock tree study of r06; gated branch balance (``ct_3``) to global route, not taken
      - +3.0 (SS), +210.2 (FF)
      - 0
@@ -94,3 +94,13 @@ review or a failing test, named in its commit.
      - not routed
      - 14,993
      - ``r07_clock_tree_study.rst``
+   * - r09
+     - 84dbebf
+     - ``make signoff`` from a clean checkout, ``SIGNOFF PASS``; databases equal to r06's
+     - +3.1 (SS), +195.0 (FF)
+     - 0
+     - +17.9 (SS), +3.7 (FF)
+     - 0
+     - 0 router, sign-off drc passed
+     - 14,922
+     - ``r09_clean_signoff.rst``

@@ -13,32 +13,34 @@ hierarchy is needed.
 
 ![routed layout](runs/r06_routed.png)
 
-The design is **signed off**: `signoff run signoff/dfs.toml` on the routed,
-filled full-size database ended in `SIGNOFF PASS` (28 checks passed, six not
-applicable) in run r06, in both modes at SS, TT and FF. Nothing is on a
-pending list.
+The design is **signed off** and released as 1.0. Run r09 rebuilt it with
+one `make signoff` from a clean checkout, reproduced r06's databases byte
+for byte, and ended in `SIGNOFF PASS` (30 checks passed, four not
+applicable) in both modes at SS, TT and FF. `signoff run --release` on that
+database passed with nothing pending. The routed picture is r06's, since
+the two layouts are equal.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup at SS (0.63 V, 100 C) | 941 ps, 28 ps uncertainty, 5% OCV | +3.1 ps (func); +450 ps in scan shift | r06 sign-off |
-| Fabric clock `aclk` | 1882 ps, edge-aligned with `clk` | met; the worst setup of both clocks is the +3.1 ps above | r06 sign-off |
-| Hold, every mode and corner | met | +17.9 ps SS, +9.7 ps TT, +3.7 ps FF | r06 sign-off |
-| Sample-stream, event and AXI4-Lite port budgets | 376, 424 and 940 ps | met; port register skew 38.8 ps (`clk`, limit 47.1) | r06 sign-off |
-| Sustained throughput, both streams | at least 480 MS/s, none dropped | 480.1 MS/s, 0 dropped | r06 sign-off (bench) |
-| Placed cells | about 50,000 (an estimate) | 85,149 placed (78,734 at synthesis; r01 explains the difference) | r01, r06 |
-| Outline | aspect 1.4:1 at 52% | core 186.192 x 133.920 um (1.39), 52.0% at the start, 60.2% routed; die 190.512 x 138.240 um | r03, r06 |
+| Core clock `clk`, setup at SS (0.63 V, 100 C) | 941 ps, 28 ps uncertainty, 5% OCV | +3.1 ps (func); +450 ps in scan shift | r09 sign-off |
+| Fabric clock `aclk` | 1882 ps, edge-aligned with `clk` | met; the worst setup of both clocks is the +3.1 ps above | r09 sign-off |
+| Hold, every mode and corner | met | +17.9 ps SS, +9.7 ps TT, +3.7 ps FF | r09 sign-off |
+| Sample-stream, event and AXI4-Lite port budgets | 376, 424 and 940 ps | met; port register skew 38.8 ps (`clk`, limit 47.1) | r09 sign-off |
+| Sustained throughput, both streams | at least 480 MS/s, none dropped | 480.1 MS/s, 0 dropped | r09 sign-off (bench) |
+| Placed cells | about 50,000 (an estimate) | 85,149 placed (78,734 at synthesis; r01 explains the difference) | r01, r09 |
+| Outline | aspect 1.4:1 at 52% | core 186.192 x 133.920 um (1.39), 52.0% at the start, 60.2% routed; die 190.512 x 138.240 um (26,336 um2, the locked goal) | r03, r09 |
 | Keep-out, northeast | 20 x 20 um, no cells, no M1 to M5 | no cells, M1 to M5 obstructed and free of grid (placed database) | floorplan check |
 | Pins | samples west, events east, AXI4-Lite south | as specified | floorplan check |
-| Layers | signals M1 to M7, grid M8 and M9 | no signal above M7 | r06 sign-off |
-| `clk` and `aclk` mean insertion delay | within 20 ps at SS and FF | -1.4 ps at SS, +2.2 ps at FF | r06 clock check |
-| Clock slew | 60 ps | 39.7 ps at TT | r06 sign-off |
-| Vt mix after leakage recovery | RVT at least 35%, SLVT at most 25% | RVT 86.9%, LVT 7.3%, SLVT 5.7% (before: 77.2%, 5.7%, 17.1%) | r06 |
-| TT leakage, standard cells | reported | 54.1 uW after recovery, 129.9 uW before; SRAMs 902.3 uW | r06 |
-| Static IR drop at the workload's power | within 2% per rail | 0.91% VDD, 0.88% VSS (78.4 mW at TT) | r06 sign-off |
-| Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass; ASAP7 has no antenna rules | r06 sign-off |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.0%; 29 of 30, 20 of 20 | r06 sign-off |
+| Layers | signals M1 to M7, grid M8 and M9 | no signal above M7 | r09 sign-off |
+| `clk` and `aclk` mean insertion delay | within 20 ps at SS and FF | -1.4 ps at SS, +2.2 ps at FF | r09 clock check |
+| Clock slew | 60 ps | 39.7 ps at TT | r09 sign-off |
+| Vt mix after leakage recovery | RVT at least 35%, SLVT at most 25% | RVT 86.9%, LVT 7.3%, SLVT 5.7% (before: 77.2%, 5.7%, 17.1%) | r09 |
+| TT leakage, standard cells | reported | 54.1 uW after recovery, 129.9 uW before; SRAMs 902.3 uW; 430.2 uW at SS | r09 |
+| Static IR drop at the workload's power | within 2% per rail | 0.91% VDD, 0.88% VSS (78.4 mW at TT) | r09 sign-off |
+| Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass; ASAP7 has no antenna rules | r09 sign-off |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.0%; 29 of 30, 20 of 20 | r09 sign-off |
 
 Figures name the run that gave them; `runs/runs.rst` has the table of runs
 and a record of each. Paths that touch an SRAM are estimates, since the
@@ -50,7 +52,7 @@ Sign-off is the installed `signoff` command. These scripts cover what it
 does not measure, and each has a target that shows it failing on a bad
 input.
 
-| Check | Target | Bad input (must fail) | Result, run r06 |
+| Check | Target | Bad input (must fail) | Result, run r09 |
 |---|---|---|---|
 | Model self-check | `make model-check` | `python3 model/check_model.py --break` | pass |
 | Four-state reset simulation (Icarus) | `make xcheck` | `scripts/xcheck.sh +skip_core_reset` | pass |
@@ -59,8 +61,8 @@ input.
 | Scan shift through all 16 chains, placed and routed | `make scan-shift scan-shift-routed` | `make scan-shift-broken` | routed netlist: pass, all 16 chains (781 to 894 flip-flops) |
 | Vt mix and TT leakage before and after recovery, and on the final database | `make recover check-vt` | `make check-vt-slvt` | pass, RVT 86.9%, SLVT 5.7% |
 | Clock insertion match, skew and utilization | `make check-clock-trees` | `make check-clock-trees-unpadded` | pass, -1.4 ps SS, +2.2 ps FF; 59.8% utilization |
-| Bench with checks bound inside the RTL: gated clock edges, context macro reads, tick counters moved past 2^30 and the 32-bit wrap | `make bench-bound` | `make bench-bound-broken` | pass on the frozen RTL (runs tick_wrap, crowd, workload; 174 clock gates), outside the numbered runs |
-| Liberty model against the flat layout with its SPEF, port by port at SS and FF (2 ps) | `make check-boundary` | `make check-boundary-driver` | pass on r06's database: setup and hold within 0.01 ps, latest clock to output within 0.8 ps. The earliest clock to output is not judged, since the model carries the latest only, and is up to 25.1 ps later than the layout's at SS |
+| Bench with checks bound inside the RTL: gated clock edges, context macro reads, tick counters moved past 2^30 and the 32-bit wrap | `make bench-bound` | `make bench-bound-broken` | pass on the frozen RTL (runs tick_wrap, crowd, workload; 174 clock gates) |
+| Liberty model against the flat layout with its SPEF, port by port at SS and FF (2 ps) | `make check-boundary` | `make check-boundary-driver` | pass: setup and hold within 0.01 ps, latest clock to output within 0.8 ps. The earliest clock to output is not judged, since the model carries the latest only, and is up to 25.1 ps later than the layout's at SS |
 
 ## Layout of the repository
 
@@ -100,8 +102,10 @@ the bench with bound checks and its bad input,
 `signoff run signoff/dfs.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with the floorplan, rotated-macro and supply
 checks, the size check and `signoff run --early` on the placed database.
-`make signoff` takes about three and a half hours on 8 to 10 threads
-(detailed route alone about 110 minutes and 31 GB) and runs outside CI.
+`make signoff` took 2 h 52 min in run r09, 75 minutes and 31 GB of it in
+detailed route, and runs outside CI. Each stage adds its wall time and peak
+memory to `build/flow/stage_times.txt`. `make eco-route-test` proves the
+ECO stage's buffer path on a copy of the routed database (run r08).
 `build/` is a link to a cache folder and is never committed.
 
 The hand-off views are written by `make views` into `build/flow/views`:
@@ -110,16 +114,31 @@ mode's `dfs_slow`, `dfs_typical` and `dfs_fast` Liberty and the SPEF of
 each corner, each corner from a session of its own, the scan chain report
 `dfs_scan_chains.rpt`, and copies of the GDS (`dfs.gds`) and of the Vt
 reports before and after recovery. The LEF and the three Liberty files are
-also committed under `views/`, written from run r06's database, and
-sign-off checks that a new build reproduces them. After a release run,
-`make update-views` refreshes them.
+also committed under `views/`, and sign-off checks that a new build
+reproduces them (r06 and r09 wrote the same files). After a layout change,
+`make update-views` refreshes them. `make corner-report path-report
+port-report unit-picture` write the clock insertion and leakage at each
+corner, the worst paths by unit, the port slack of each interface and the
+placement picture by unit; `doc/integration.rst` quotes them.
 
-## Status
+## Release 1.0
 
-The RTL is frozen as of run r03, with the outline fixed at a core of
-186.192 x 133.920 um in a die of 190.512 x 138.240 um. Run r06 went from a
-clean build through every stage, the ECO stage and the whole sign-off; its
-record lists what the run estimated or left out, which is summarized here.
+Release 1.0 is commit c845e76. Its database is the one run r09 built with
+`make signoff` from a clean checkout of commit 84dbebf. The two commits
+differ only in the ECO stage's buffer path, which r09 did not take (the
+stage's output is byte for byte equal with either script), in report
+targets and in documents. `signoff run signoff/dfs.toml --release` on it
+ended in `SIGNOFF PASS` (30 checks passed, four not applicable, nothing
+pending), and `signoff run --record` wrote `runs/signoff.csv` with the same
+figures as r06's. `doc/release_notes.rst` lists what the release
+contains and its known limitations, and `doc/integration.rst` gives the
+integrator's figures.
+
+Closed with 1.0: the whole flow from a clean checkout, the hand-off views
+and their boundary check, the clock tree study (r07, no change taken) and
+the ECO stage's buffer path (r08).
+
+Open or estimated, each for the reason given:
 
 - Paths that touch an SRAM, the SRAMs' power and the IR drop are estimates,
   because the SRAMs' timing views are typical only and their power is the
@@ -131,6 +150,14 @@ record lists what the run estimated or left out, which is summarized here.
   points; the rest are proved.
 - The worst hold slack is 3.7 ps at FF, on scan shift paths between matcher
   event words, after the ECO stage moved six clock buffers to a lower Vt.
+  That is less than the few ps by which a chip's flat timing usually reads
+  hold worse than the block alone. The port paths keep at least 11.8 ps.
+- The Liberty model has no earliest clock-to-output arc, so hold on paths
+  leaving the block reads up to 25.1 ps better from it than from flat
+  timing at SS.
+- An ECO that adds cells reroutes the whole block (about 80 minutes and
+  34 GB), since the router does not accept this routed database back
+  without violations (r08).
 
 Known weaknesses of the bench: sign-off lets it see the ports only. Since
 r06 the overload run also re-enables rx0 into a full frame queue in eight
