@@ -37,7 +37,7 @@ the two layouts are equal.
 | `clk` and `aclk` mean insertion delay | within 20 ps at SS and FF | -1.4 ps at SS, +2.2 ps at FF | r09 clock check |
 | Clock slew | 60 ps | 39.7 ps at TT | r09 sign-off |
 | Vt mix after leakage recovery | RVT at least 35%, SLVT at most 25% | RVT 86.9%, LVT 7.3%, SLVT 5.7% (before: 77.2%, 5.7%, 17.1%) | r09 |
-| TT leakage, standard cells | reported | 54.1 uW after recovery, 129.9 uW before; SRAMs 902.3 uW; 430.2 uW at SS | r09 |
+| TT leakage, standard cells | reported | 54.1 uW after recovery, 129.9 uW before, 54.4 uW on the final database (430.2 uW at SS); SRAMs 902.3 uW | r09 |
 | Static IR drop at the workload's power | within 2% per rail | 0.91% VDD, 0.88% VSS (78.4 mW at TT) | r09 sign-off |
 | Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass; ASAP7 has no antenna rules | r09 sign-off |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.0%; 29 of 30, 20 of 20 | r09 sign-off |
