@@ -94,6 +94,16 @@ review or a failing test, named in its commit.
      - not routed
      - 14,993
      - ``r07_clock_tree_study.rst``
+   * - r08
+     - 48aa5f3
+     - ECO buffer path on a copy of r06's routed database, 12 forced hold buffers
+     - not timed, route not finished
+     - n/a
+     - not timed
+     - 0
+     - 14 router after five passes, not finished
+     - r06 plus 12 BUFx2
+     - ``r08_eco_route.rst``
    * - r09
      - 84dbebf
      - ``make signoff`` from a clean checkout, ``SIGNOFF PASS``; databases equal to r06's

@@ -135,8 +135,7 @@ contains and its known limitations, and `doc/integration.rst` gives the
 integrator's figures.
 
 Closed with 1.0: the whole flow from a clean checkout, the hand-off views
-and their boundary check, the clock tree study (r07, no change taken) and
-the ECO stage's buffer path (r08).
+and their boundary check, and the clock tree study (r07, no change taken).
 
 Open or estimated, each for the reason given:
 
@@ -155,9 +154,10 @@ Open or estimated, each for the reason given:
 - The Liberty model has no earliest clock-to-output arc, so hold on paths
   leaving the block reads up to 25.1 ps better from it than from flat
   timing at SS.
-- An ECO that adds cells reroutes the whole block (about 80 minutes and
-  34 GB), since the router does not accept this routed database back
-  without violations (r08).
+- An ECO that adds cells reroutes the whole block, since the router does
+  not accept this routed database back without violations. That buffer
+  path (r08) had not finished at the landing: 14 violations were left
+  after five passes and 90 minutes, and its timing is not yet known.
 
 Known weaknesses of the bench: sign-off lets it see the ports only. Since
 r06 the overload run also re-enables rx0 into a full frame queue in eight
