@@ -371,19 +371,24 @@ $(VIEWS_DIR)/inputs.sha256: $(FINISH_ODB) FORCE
 	$(call content_stamp,$(VIEWS_INPUTS),$(VIEWS_SETTINGS))
 
 # The mode sessions resolve their SDC against the slow extraction, so they come after it.
+# $(1) database, $(2) folder
+define write_views
+	$(call openroad_stage,INPUT_ODB=$(1) SDC=$(CTS_SDC) VIEW=slow OUTPUT_DIR=$(2), \
+	  flow/views.tcl,$(2)/slow.log)
+	$(call openroad_stage,INPUT_ODB=$(1) SDC=$(CTS_SDC) VIEW=typical OUTPUT_DIR=$(2), \
+	  flow/views.tcl,$(2)/typical.log)
+	$(call openroad_stage,INPUT_ODB=$(1) SDC=$(CTS_SDC) VIEW=fast OUTPUT_DIR=$(2), \
+	  flow/views.tcl,$(2)/fast.log)
+	$(call openroad_stage,INPUT_ODB=$(1) SDC=$(CTS_SDC) VIEW=func OUTPUT_DIR=$(2), \
+	  flow/views.tcl,$(2)/func.log)
+	$(call openroad_stage,INPUT_ODB=$(1) SDC=$(SHIFT_SDC) VIEW=shift OUTPUT_DIR=$(2), \
+	  flow/views.tcl,$(2)/shift.log)
+	$(call openroad_stage,INPUT_ODB=$(1) VIEW=abstract OUTPUT_DIR=$(2), \
+	  flow/views.tcl,$(2)/abstract.log)
+endef
+
 $(VIEWS_LEF): $(VIEWS_DIR)/inputs.sha256
-	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) SDC=$(CTS_SDC) VIEW=slow OUTPUT_DIR=$(VIEWS_DIR), \
-	  flow/views.tcl,$(VIEWS_DIR)/slow.log)
-	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) SDC=$(CTS_SDC) VIEW=typical OUTPUT_DIR=$(VIEWS_DIR), \
-	  flow/views.tcl,$(VIEWS_DIR)/typical.log)
-	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) SDC=$(CTS_SDC) VIEW=fast OUTPUT_DIR=$(VIEWS_DIR), \
-	  flow/views.tcl,$(VIEWS_DIR)/fast.log)
-	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) SDC=$(CTS_SDC) VIEW=func OUTPUT_DIR=$(VIEWS_DIR), \
-	  flow/views.tcl,$(VIEWS_DIR)/func.log)
-	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) SDC=$(SHIFT_SDC) VIEW=shift OUTPUT_DIR=$(VIEWS_DIR), \
-	  flow/views.tcl,$(VIEWS_DIR)/shift.log)
-	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) VIEW=abstract OUTPUT_DIR=$(VIEWS_DIR), \
-	  flow/views.tcl,$(VIEWS_DIR)/abstract.log)
+	$(call write_views,$(FINISH_ODB),$(VIEWS_DIR))
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(GDS_FILE)
 	@mkdir -p $(@D)
@@ -598,8 +603,9 @@ CI_DIR         := build/ci
 CI_THREADS     := 8
 
 .PHONY: ci
-ci: model-check xcheck bench-bound bench-bound-broken
+ci: model-check xcheck bench-bound bench-bound-broken eco1-sources eco1-xcheck eco1-cones-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco1
 	$(MAKE) place check-floorplan check-floorplan-rotated check-supplies THREADS=$(CI_THREADS)
 	signoff run $(SIGNOFF_CONFIG) --only size --out $(CI_DIR)/size
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(CI_DIR)/early
@@ -619,3 +625,234 @@ signoff: $(GDS_FILE) $(VIEWS_LEF) $(VIEWS_COPIES) $(RECOVER_VT) $(FINISH_DIR)/$(
 	$(STAGE_TIME) records $(MAKE) corner-report path-report port-report unit-picture
 	$(STAGE_TIME) signoff signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(DESIGN)
+	$(MAKE) signoff-eco1
+
+# RELEASE 1.1 ECO
+# Release 1.1 changes the RTL by eco/eco1.patch, applied to a copy of rtl/ and tb/, and reaches
+# the layout as an ECO on the 1.0 final database: the copied fan-in cones of the registers whose
+# function changed, hold repair, legalization with every other cell locked and an incremental
+# route. rtl/, tb/ and every 1.0 stage stay as they are.
+ECO1_DIR        := build/eco1
+ECO1_SRC        := $(ECO1_DIR)/src
+ECO1_PATCH      := eco/eco1.patch
+ECO1_STAMP      := $(ECO1_SRC)/patch.sha256
+ECO1_RTL_LIST   := $(ECO1_SRC)/rtl/files.txt
+ECO1_DESIGN     := $(ECO1_DIR)/design.json
+ECO1_SOURCES    := $(ECO1_SRC)/applied
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SOURCES) $(ECO1_DESIGN)
+
+$(ECO1_STAMP): FORCE
+	$(call content_stamp,$(ECO1_PATCH) $(SYNTH_RTL_LIST) $(SYNTH_RTL) rtl/macros/*.sv tb/*.sv,)
+
+# The copy holds all of rtl/ and tb/, with the list of RTL files rewritten to point into it.
+$(ECO1_SOURCES): $(ECO1_STAMP)
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	patch -d $(ECO1_SRC) -p1 --batch --no-backup-if-mismatch < $(ECO1_PATCH)
+	sed -i -e 's|^rtl/|$(ECO1_SRC)/rtl/|' $(ECO1_RTL_LIST)
+	touch $@
+
+$(ECO1_DESIGN): $(ECO1_SOURCES) design.json scripts/eco_design.py
+	python3 scripts/eco_design.py design.json $(ECO1_SRC) $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and settings as the 1.0 netlist; this netlist is what the ECO copies cones from
+# and what sign-off of 1.1 proves the final netlist against.
+ECO1_SYNTH_DIR  := $(ECO1_DIR)/synth
+ECO1_SYNTH      := $(ECO1_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH)
+
+$(ECO1_SYNTH_DIR)/inputs.sha256: $(ECO1_SOURCES) FORCE
+	$(call content_stamp,flow/synth.tcl $(ECO1_RTL_LIST) $(shell sed -e 's/\#.*//' $(ECO1_RTL_LIST) 2>/dev/null) $(SYNTH_LIBS),$(SYNTH_SETTINGS))
+
+$(ECO1_SYNTH): $(ECO1_SYNTH_DIR)/inputs.sha256
+	SYNTH_TOP=$(SYNTH_TOP) SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' \
+	SYNTH_RTL_LIST=$(ECO1_RTL_LIST) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO1_SYNTH_DIR) \
+	SYNTH_THREADS=$(THREADS) YOSYS_MAX_THREADS=$(THREADS) \
+	ASAP7_VT='$(ASAP7_VT)' FLOW_HOME=$(FLOW_HOME) \
+	$(STAGE_TIME) eco1_synth yosys -q -l $(ECO1_SYNTH_DIR)/synth.log -c flow/synth.tcl
+
+# FUNCTIONAL PATCH
+# Registers, clock gates and macros whose inputs compute another function in the patched netlist,
+# by random simulation of both netlists, and the fan-in cones to copy for them. Every other net
+# of a cone is taken from the 1.0 layout's netlist where one computes the same function.
+ECO1_CONES_DIR := $(ECO1_DIR)/cones
+ECO1_CONES     := $(ECO1_CONES_DIR)/cones.json
+ECO1_LAYOUT_V  := $(ECO1_CONES_DIR)/$(DESIGN)_1.0.v
+
+.PHONY: eco1-cones eco1-cones-test
+eco1-cones: $(ECO1_CONES)
+
+# The finder must report no change between renamed copies of a netlist and exactly the changed
+# register between two that differ in one gate.
+eco1-cones-test:
+	tests/cases/eco_cones/run.sh
+
+$(ECO1_LAYOUT_V): $(FINISH_ODB)
+	@mkdir -p $(@D)
+	echo 'read_db $(FINISH_ODB); write_verilog $@' > $(ECO1_CONES_DIR)/write_netlist.tcl
+	openroad -exit -no_init $(ECO1_CONES_DIR)/write_netlist.tcl > $(ECO1_CONES_DIR)/write_netlist.log 2>&1
+
+$(ECO1_CONES): $(SYNTH_NETLIST) $(ECO1_SYNTH) $(ECO1_LAYOUT_V) scripts/eco_cones.py
+	@mkdir -p $(@D)
+	$(STAGE_TIME) eco1_cones python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO1_SYNTH) \
+	  --liberty $(SYNTH_LIBS) --reuse-netlist $(ECO1_LAYOUT_V) --out $@ --report $(ECO1_CONES_DIR)/cones.rpt
+	tail -n 1 $(ECO1_CONES_DIR)/cones.rpt
+
+# ECO STAGES
+# The patch stage works on the 1.0 final database with its extraction: fill out, the functional
+# patch, hold repair to the 1.1 target plus a guard, legalization with every unchanged cell
+# locked, and the global routes of the changed nets, whose wires it removes. The route stage
+# routes those nets alone, then fills and extracts. changes.rpt lists every cell and net touched.
+ECO1_HOLD_TARGET_PS := 6.0
+ECO1_HOLD_GUARD_PS  := 1.0
+ECO1_PATCH_DIR      := $(ECO1_DIR)/patch
+ECO1_PATCH_ODB      := $(ECO1_PATCH_DIR)/$(DESIGN).odb
+ECO1_PATCH_INPUTS   := flow/eco1_patch.tcl flow/corners.tcl $(CTS_SDC) $(FINISH_ODB) $(ECO_SPEF) $(ECO1_CONES)
+ECO1_PATCH_SETTINGS := target=$(ECO1_HOLD_TARGET_PS) guard=$(ECO1_HOLD_GUARD_PS) adjustment=$(GRT_ADJUSTMENT) \
+                       threads=$(THREADS) $(OPENROAD_VERSION)
+
+.PHONY: eco1-patch eco1
+eco1-patch: $(ECO1_PATCH_ODB)
+
+$(ECO1_PATCH_DIR)/inputs.sha256: $(FINISH_ODB) $(ECO1_CONES) FORCE
+	$(call content_stamp,$(ECO1_PATCH_INPUTS),$(ECO1_PATCH_SETTINGS))
+
+$(ECO1_PATCH_ODB): $(ECO1_PATCH_DIR)/inputs.sha256
+	$(call openroad_stage, \
+	  INPUT_ODB=$(FINISH_ODB) INPUT_SPEF=$(ECO_SPEF) CONES=$(ECO1_CONES) SDC=$(CTS_SDC) \
+	  HOLD_TARGET_PS=$(ECO1_HOLD_TARGET_PS) HOLD_GUARD_PS=$(ECO1_HOLD_GUARD_PS) \
+	  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) REPORTS=$(ECO1_PATCH_DIR) OUTPUT_ODB=$@, \
+	  flow/eco1_patch.tcl,$(ECO1_PATCH_DIR)/eco1_patch.log)
+
+ECO1_STAGE_DIR      := $(ECO1_DIR)/final
+ECO1_ROUTE_INPUTS   := flow/eco1_route.tcl $(ECO1_PATCH_ODB)
+ECO1_ROUTE_SETTINGS := threads=$(DRT_THREADS) $(OPENROAD_VERSION)
+ECO1_ODB            := $(ECO1_STAGE_DIR)/$(DESIGN).odb
+ECO1_DEF            := $(ECO1_STAGE_DIR)/$(DESIGN).def
+ECO1_SPEF           := $(ECO1_STAGE_DIR)/$(DESIGN).spef
+
+eco1: $(ECO1_ODB)
+
+$(ECO1_STAGE_DIR)/inputs.sha256: $(ECO1_PATCH_ODB) FORCE
+	$(call content_stamp,$(ECO1_ROUTE_INPUTS),$(ECO1_ROUTE_SETTINGS))
+
+$(ECO1_ODB): $(ECO1_STAGE_DIR)/inputs.sha256
+	$(call openroad_stage, \
+	  INPUT_ODB=$(ECO1_PATCH_ODB) REPORTS=$(ECO1_STAGE_DIR) \
+	  OUTPUT_ODB=$@ OUTPUT_DEF=$(ECO1_DEF) OUTPUT_SPEF=$(ECO1_SPEF), \
+	  flow/eco1_route.tcl,$(ECO1_STAGE_DIR)/eco1_route.log,$(DRT_THREADS))
+
+$(ECO1_STAGE_DIR)/$(DESIGN).png: $(ECO1_ODB) flow/picture.py
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/picture.py $(ECO1_DEF) $@ --routed
+
+# TIMING OF 1.1
+# Each mode at SS, TT and FF in a session of its own, against the 1.1 hold target. The second
+# target must see the check fail on 1.0, whose scan shift paths hold less than the target.
+ECO1_JUDGE_DIR := $(ECO1_DIR)/timing
+ECO1_CORNERS   := SS TT FF
+
+# $(1) database, $(2) extraction, $(3) folder
+define timing_judge
+	@mkdir -p $(3)
+	@rm -f $(3)/judge.rpt
+	for mode in $(RECORDS_MODES); do \
+	  for corner in $(ECO1_CORNERS); do \
+	    name=$(3)/$${mode}_$${corner}; \
+	    FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(1) INPUT_SPEF=$(2) SDC=constraints/$(DESIGN)_$${mode}.sdc \
+	      MODE=$${mode} CORNER=$${corner} HOLD_TARGET_PS=$(ECO1_HOLD_TARGET_PS) REPORT=$${name}.rpt \
+	      openroad -exit -no_init -threads 2 scripts/timing_judge.tcl > $${name}.log 2>&1 \
+	      || { tail -n 20 $${name}.log; exit 1; }; \
+	    tail -n +2 $${name}.rpt >> $(3)/judge.rpt; \
+	  done; \
+	done
+	cat $(3)/judge.rpt
+endef
+
+.PHONY: eco1-timing eco1-timing-1.0
+eco1-timing: $(ECO1_ODB)
+	$(call timing_judge,$(ECO1_ODB),$(ECO1_SPEF),$(ECO1_JUDGE_DIR))
+	! grep -q '^FAIL' $(ECO1_JUDGE_DIR)/judge.rpt
+
+eco1-timing-1.0: $(FINISH_ODB)
+	$(call timing_judge,$(FINISH_ODB),$(ECO_SPEF),$(ECO1_DIR)/timing_1.0)
+	grep -q '^FAIL  *shift FF hold at least' $(ECO1_DIR)/timing_1.0/judge.rpt
+
+# GDS AND VIEWS OF 1.1
+ECO1_GDS_DIR   := $(ECO1_DIR)/gds
+ECO1_GDS       := $(ECO1_GDS_DIR)/$(DESIGN).gds
+ECO1_VIEWS_DIR := $(ECO1_DIR)/views
+ECO1_VIEWS_LEF := $(ECO1_VIEWS_DIR)/$(DESIGN).lef
+ECO1_VIEWS_LIBS := $(foreach corner,slow typical fast,$(ECO1_VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+.PHONY: eco1-gds eco1-views eco1-update-views
+eco1-gds: $(ECO1_GDS)
+eco1-views: $(ECO1_VIEWS_LEF)
+
+$(ECO1_GDS_DIR)/inputs.sha256: $(ECO1_ODB) FORCE
+	$(call content_stamp,flow/gds.py $(ECO1_DEF),$(GDS_SETTINGS))
+
+$(ECO1_GDS): $(ECO1_GDS_DIR)/inputs.sha256
+	FLOW_HOME=$(FLOW_HOME) $(STAGE_TIME) eco1_gds $(PYTHON_EXE) flow/gds.py $(ECO1_DEF) $@ \
+	  > $(ECO1_GDS_DIR)/gds.log 2>&1 || { tail -n 30 $(ECO1_GDS_DIR)/gds.log; exit 1; }
+
+$(ECO1_VIEWS_DIR)/inputs.sha256: $(ECO1_ODB) FORCE
+	$(call content_stamp,flow/views.tcl scripts/scan_chains.tcl $(CTS_SDC) $(SHIFT_SDC) $(ECO1_ODB),$(VIEWS_SETTINGS))
+
+$(ECO1_VIEWS_LEF): $(ECO1_VIEWS_DIR)/inputs.sha256
+	$(call write_views,$(ECO1_ODB),$(ECO1_VIEWS_DIR))
+
+eco1-update-views: $(ECO1_VIEWS_LEF)
+	mkdir -p views/eco1
+	cp $(ECO1_VIEWS_LEF) $(ECO1_VIEWS_LIBS) views/eco1/
+
+# OWN CHECKS OF 1.1
+# The same scripts as for 1.0, on the 1.1 database, views and patched sources. check-vt reports
+# the mix and TT leakage of both releases.
+.PHONY: eco1-checks eco1-xcheck eco1-scan-shift eco1-check-vt eco1-check-clock-trees eco1-check-boundary
+eco1-checks: eco1-xcheck eco1-scan-shift eco1-check-vt eco1-check-clock-trees eco1-check-boundary
+
+eco1-xcheck: $(ECO1_SOURCES)
+	XCHECK_SOURCES=$(ECO1_SRC) XCHECK_DIR=$(CURDIR)/$(ECO1_DIR)/xcheck scripts/xcheck.sh
+
+eco1-scan-shift: $(ECO1_ODB)
+	PLACE_ODB=$(ECO1_ODB) SCAN_DIR=$(CURDIR)/$(ECO1_DIR)/scan FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh
+
+eco1-check-vt: $(ECO1_ODB) $(FINISH_ODB)
+	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) REPORT=$(ECO1_STAGE_DIR)/vt_1.0.rpt, \
+	  scripts/vt_report.tcl,$(ECO1_STAGE_DIR)/vt_1.0.log)
+	$(call openroad_stage, \
+	  INPUT_ODB=$(ECO1_ODB) REPORT=$(ECO1_STAGE_DIR)/vt.rpt VT_MIN_RVT=$(RECOVER_MIN_RVT) \
+	  VT_MAX_SLVT=$(RECOVER_MAX_SLVT),scripts/vt_report.tcl,$(ECO1_STAGE_DIR)/vt.log)
+	cat $(ECO1_STAGE_DIR)/vt_1.0.rpt $(ECO1_STAGE_DIR)/vt.rpt
+
+eco1-check-clock-trees: $(ECO1_ODB)
+	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(ECO1_ODB) INPUT_SPEF=$(ECO1_SPEF) SDC=$(CTS_SDC) \
+	  REPORT=$(ECO1_STAGE_DIR)/clock_trees.rpt \
+	  openroad -exit -no_init scripts/check_clock_trees.tcl > $(ECO1_STAGE_DIR)/check_clock_trees.log 2>&1 \
+	  || { tail -n 12 $(ECO1_STAGE_DIR)/check_clock_trees.log; exit 1; }
+	grep -E '^(pass|FAIL|Utilization|CLOCK)' $(ECO1_STAGE_DIR)/check_clock_trees.log
+
+eco1-check-boundary: $(ECO1_VIEWS_LEF)
+	@mkdir -p $(ECO1_DIR)/boundary
+	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(ECO1_ODB) SDC=$(CTS_SDC) \
+	  SPEF_SLOW=$(ECO1_VIEWS_DIR)/$(DESIGN)_slow.spef SPEF_FAST=$(ECO1_VIEWS_DIR)/$(DESIGN)_fast.spef \
+	  MODEL_SLOW=$(ECO1_VIEWS_DIR)/$(DESIGN)_slow.lib MODEL_FAST=$(ECO1_VIEWS_DIR)/$(DESIGN)_fast.lib \
+	  OUTPUT_DIR=$(ECO1_DIR)/boundary REPORT=$(ECO1_DIR)/boundary/boundary.rpt \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_boundary.tcl \
+	  > $(ECO1_DIR)/boundary/check_boundary.log 2>&1 || { tail -n 12 $(ECO1_DIR)/boundary/check_boundary.log; exit 1; }
+	grep -E '^(pass|FAIL|note|BOUNDARY)' $(ECO1_DIR)/boundary/check_boundary.log
+
+# SIGN-OFF OF 1.1
+ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
+
+.PHONY: signoff-eco1
+signoff-eco1: $(ECO1_GDS) $(ECO1_VIEWS_LEF) $(ECO1_STAGE_DIR)/$(DESIGN).png $(ECO1_DESIGN)
+	$(STAGE_TIME) eco1_checks $(MAKE) eco1-timing eco1-timing-1.0 eco1-checks
+	$(STAGE_TIME) eco1_signoff signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$(DESIGN)_eco1

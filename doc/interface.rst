@@ -145,8 +145,8 @@ the reset values below.
    * - 0x0000
      - ``ID``
      - RO
-     - 0xDF5A0100
-     - Block identifier
+     - see below
+     - Block identifier and release
    * - 0x0004
      - ``CTRL``
      - RW
@@ -209,6 +209,19 @@ the reset values below.
      - 0x0
      - [7:0] ``COUNT``, [12:8] ``SPAN_MIN``, [20:16] ``SPAN_MAX``,
        [31] enable
+
+``ID`` tells the releases apart. Its upper half is the block's code and
+its lower half the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+   * - 1.0
+     - 0xDF5A0100
+   * - 1.1
+     - 0xDF5A0101
 
 Template registers read back the shadow values. ``TPL_COMMIT`` copies the
 shadow of each named template into the active set between two records, and

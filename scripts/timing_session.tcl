@@ -2,8 +2,8 @@
 # One corner a session, as sign-off times the design, since with two corners loaded the fast
 # view takes the slow clock-to-output.
 set corner $::env(CORNER)
-if {$corner ni {SS FF}} {
-  error "CORNER must be SS or FF, not $corner"
+if {$corner ni {SS TT FF}} {
+  error "CORNER must be SS, TT or FF, not $corner"
 }
 foreach path [list $::env(INPUT_ODB) $::env(INPUT_SPEF) $::env(SDC)] {
   if {![file readable $path]} {
