@@ -730,9 +730,12 @@ $(ECO1_PATCH_ODB): $(ECO1_PATCH_DIR)/inputs.sha256
 	  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) REPORTS=$(ECO1_PATCH_DIR) OUTPUT_ODB=$@, \
 	  flow/eco1_patch.tcl,$(ECO1_PATCH_DIR)/eco1_patch.log)
 
+# The pins that the router reports without an access point when it reads the unchanged 1.0
+# database back (the readback study of run r10).
+ECO1_ROUTER_PINS    := u_merger.g_entry[2].peak_n[0]$$_DFF_P_/D u_matcher.g_tracker[7].count[6]$$_DFF_P_/D
 ECO1_STAGE_DIR      := $(ECO1_DIR)/final
 ECO1_ROUTE_INPUTS   := flow/eco1_route.tcl $(ECO1_PATCH_ODB)
-ECO1_ROUTE_SETTINGS := threads=$(DRT_THREADS) $(OPENROAD_VERSION)
+ECO1_ROUTE_SETTINGS := pins=$(ECO1_ROUTER_PINS) threads=$(DRT_THREADS) $(OPENROAD_VERSION)
 ECO1_ODB            := $(ECO1_STAGE_DIR)/$(DESIGN).odb
 ECO1_DEF            := $(ECO1_STAGE_DIR)/$(DESIGN).def
 ECO1_SPEF           := $(ECO1_STAGE_DIR)/$(DESIGN).spef
@@ -744,7 +747,7 @@ $(ECO1_STAGE_DIR)/inputs.sha256: $(ECO1_PATCH_ODB) FORCE
 
 $(ECO1_ODB): $(ECO1_STAGE_DIR)/inputs.sha256
 	$(call openroad_stage, \
-	  INPUT_ODB=$(ECO1_PATCH_ODB) REPORTS=$(ECO1_STAGE_DIR) \
+	  INPUT_ODB=$(ECO1_PATCH_ODB) REPORTS=$(ECO1_STAGE_DIR) ROUTER_PINS='$(ECO1_ROUTER_PINS)' \
 	  OUTPUT_ODB=$@ OUTPUT_DEF=$(ECO1_DEF) OUTPUT_SPEF=$(ECO1_SPEF), \
 	  flow/eco1_route.tcl,$(ECO1_STAGE_DIR)/eco1_route.log,$(DRT_THREADS))
 
@@ -856,3 +859,33 @@ signoff-eco1: $(ECO1_GDS) $(ECO1_VIEWS_LEF) $(ECO1_STAGE_DIR)/$(DESIGN).png $(EC
 	$(STAGE_TIME) eco1_checks $(MAKE) eco1-timing eco1-timing-1.0 eco1-checks
 	$(STAGE_TIME) eco1_signoff signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(DESIGN)_eco1
+
+# ROUTER READBACK STUDY
+# A routed database read back into the detailed router with nothing changed, through the first
+# pass only, and the router's pin access of two databases side by side. Neither builds a stage.
+READBACK_ODB  ?= $(DRT_ODB)
+READBACK_DIR  ?= $(BUILD_DIR)/readback/$(notdir $(patsubst %/,%,$(dir $(READBACK_ODB))))
+READBACK_FILL ?= 0
+READBACK_PINS ?=
+PIN_ACCESS_BEFORE ?= $(DRT_ODB)
+PIN_ACCESS_AFTER  ?= $(RECOVER_ODB)
+
+.PHONY: route-readback pin-access-compare
+route-readback:
+	@mkdir -p $(READBACK_DIR)
+	INPUT_ODB=$(READBACK_ODB) REPORTS=$(READBACK_DIR) REMOVE_FILL=$(READBACK_FILL) READBACK_PINS='$(READBACK_PINS)' \
+	  $(STAGE_TIME) readback openroad -exit -no_init -threads $(DRT_THREADS) scripts/route_readback.tcl \
+	  > $(READBACK_DIR)/readback.log 2>&1 || { tail -n 20 $(READBACK_DIR)/readback.log; exit 1; }
+	grep -E 'Readback|violations|Viol/Layer' $(READBACK_DIR)/readback.log
+	python3 scripts/drc_markers.py $(READBACK_DIR)/drc.rpt | tee $(READBACK_DIR)/markers.rpt
+
+pin-access-compare:
+	@mkdir -p $(BUILD_DIR)/readback
+	for side in BEFORE AFTER; do \
+	  odb=$$([ $$side = BEFORE ] && echo $(PIN_ACCESS_BEFORE) || echo $(PIN_ACCESS_AFTER)); \
+	  INPUT_ODB=$$odb REPORT=$(BUILD_DIR)/readback/pin_access_$$side.txt \
+	    openroad -exit -no_init -threads 4 scripts/pin_access_dump.tcl \
+	    > $(BUILD_DIR)/readback/pin_access_$$side.log 2>&1 & \
+	done; wait
+	python3 scripts/pin_access_compare.py $(BUILD_DIR)/readback/pin_access_BEFORE.txt \
+	  $(BUILD_DIR)/readback/pin_access_AFTER.txt | tee $(BUILD_DIR)/readback/pin_access.rpt
