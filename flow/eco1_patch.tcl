@@ -77,8 +77,35 @@ proc find_named {kind name} {
 
 set new_cells {}
 set new_nets {}
-set inverters {}
+set isolating {}
 set ties {}
+
+# An existing net feeds the copied cells through a buffer or inverter of its own, placed at the
+# net's driver. Tapped directly, a register output that also starts a critical path took the new
+# wire's load and lost 36 ps of setup at SS (run r10).
+proc isolated {name master prefix} {
+  set key [list $name $master]
+  if {![dict exists $::isolating $key]} {
+    set block [ord::get_db_block]
+    set index [dict size $::isolating]
+    set net [find_named Net $name]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+    set output [odb::dbNet_create $block ${prefix}_net_$index]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $cell setLocation {*}[[$iterm getInst] getLocation]
+        $cell setPlacementStatus PLACED
+      }
+    }
+    lappend ::new_cells $cell
+    lappend ::isolating_cells $cell
+    dict set ::isolating $key $output
+  }
+  return [dict get $::isolating $key]
+}
+set isolating_cells {}
 proc reference_net {reference} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -91,19 +118,10 @@ proc reference_net {reference} {
       return [dict get $::new_nets $name]
     }
     db {
-      return [find_named Net $name]
+      return [isolated $name BUFx2_ASAP7_75t_R eco1_iso]
     }
     db_inverted {
-      if {![dict exists $::inverters $name]} {
-        set index [dict size $::inverters]
-        set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco1_inv_$index]
-        set output [odb::dbNet_create $block eco1_inv_net_$index]
-        [$inverter findITerm A] connect [find_named Net $name]
-        [$inverter findITerm Y] connect $output
-        lappend ::new_cells $inverter
-        dict set ::inverters $name $output
-      }
-      return [dict get $::inverters $name]
+      return [isolated $name INVx1_ASAP7_75t_R eco1_inv]
     }
     constant {
       if {![dict exists $::ties $name]} {
@@ -213,12 +231,13 @@ proc pin_mean {inst placed} {
 
 set placed {}
 foreach inst [$block getInsts] {
-  if {$inst ni $new_cells} {
+  if {$inst ni $new_cells || $inst in $isolating_cells} {
     dict set placed $inst 1
   }
 }
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $new_cells {
+    if {$inst in $isolating_cells} continue
     set location [pin_mean $inst $placed]
     if {$location ne ""} {
       $inst setLocation {*}$location

@@ -81,7 +81,8 @@ workload = "test=workload"
 [frozen]
 start = "build/flow/final/dfs.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is an ECO on the 1.0 layout"
+except = ["_125057_", "_125058_", "_125224_", "_125915_", "_126168_", "_126412_", "_126762_", "_126931_", "_127109_", "_127384_"]
+reason = "release 1.1 is an ECO on the 1.0 layout; the excepted cells are the old read-multiplexer gates of ID bit 0 and of the template shadows' bit 0, which the functional patch replaces (build/eco1/patch/changes.rpt)"
 
 # GOALS OF 1.1
 # Hold margin for the chip's flat timing. The Vt mix and leakage are the own check eco1-check-vt.

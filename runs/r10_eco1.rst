@@ -1,0 +1,140 @@
+r10: release 1.1 as an ECO on the 1.0 database
+===============================================
+
+Release 1.1 changes one constant of the RTL (``ID`` reads 0xDF5A0101) and
+asks for at least 6.0 ps of hold at every corner, so that the chip's flat
+timing, which usually reads a block's hold 4 to 6 ps worse, keeps a
+margin. We take both into the 1.0 layout as an ECO: ``eco/eco1.patch`` on
+a copy of the sources, synthesis of the patched RTL, the changed cones
+copied into 1.0's final database, hold repair, legalization with every
+other cell locked and a route of the changed nets alone. This run built
+1.0 on this machine, found why the router does not accept its own routed
+database back, and ran the ECO stages three times.
+
+1.0 rebuilt
+-----------
+
+``make views gds`` from a fresh build folder rebuilt 1.0 at the pinned
+thread counts. The detailed route's passes had r09's violation counts
+(25,959, 3,917 and 109 after passes 0, 1 and 3), and the LEF and the three
+Liberty files came out byte for byte equal to the committed views. This
+machine ran the single-threaded stages about twice as slowly as r09's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r10
+     - r09
+   * - placement with scan
+     - 15.5 min
+     - 7.6 min
+   * - clock trees
+     - 6.4 min
+     - 3.2 min
+   * - global route
+     - 27.1 min
+     - 12.3 min
+   * - detailed route (10 threads)
+     - 83.5 min, 30.1 GB
+     - 75.4 min, 31.1 GB
+   * - recovery, ECO, fill
+     - 13.4 min
+     - 12.2 min
+
+Functional patch
+----------------
+
+No tool computes a functional patch here, so ``scripts/eco_cones.py``
+compares the 1.0 and 1.1 netlists of the same synthesis script by
+bit-parallel random simulation. Leaves carry the same pseudo-random bits in
+both netlists, seeded from their names (register outputs, clock-gate
+outputs, macro outputs, ports), and every register, clock-gate and macro
+input is compared. Of 29,607 endpoints, 9 differ in 16,384 patterns:
+``u_regs.s_axi_rdata[0]`` (40 patterns) and ``shadow[0]`` of each of the
+eight templates (2,539 patterns each), whose data input shares the read
+multiplexer's logic in the synthesized netlist. Their cones in the 1.1
+netlist hold 232 cells. The finder then simulates the 1.0 layout's netlist
+the same way and takes every cone net that an existing net already
+computes, so that only 22 cells are copied, 38 existing nets are reused
+and one is needed in its complement. The finder's own test
+(``make eco1-cones-test``) must see no change between two renamed copies of
+a netlist, exactly one register between two that differ in one gate, and
+it refuses a layout that already has the new function.
+
+Random simulation can miss a rare difference (the ``rdata[0]`` change
+shows in 40 of 16,384 patterns) or match a net that only agrees on the
+patterns drawn. Sign-off's equivalence check of the 1.1 configuration
+proves the final netlist against the 1.1 synthesis; it has not been run
+yet.
+
+Router readback study
+---------------------
+
+r08 found that the recover database, read back into the detailed router
+with nothing changed, shows 637 violations at 30% of the first pass and
+stops on ``DRT-1231`` (a pin without access point) at 40%. We read back, in
+turn, the detailed route stage's own output and looked at the markers
+(``make route-readback``, first pass only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database read back
+     - First pass
+   * - detailed route output, unchanged
+     - 637 violations at 30%, ``DRT-1231`` on
+       ``u_merger.g_entry[2].peak_n[0]/D`` at 40%, as r08 saw on the
+       recover output
+   * - the same, with the wires of that pin's net removed
+     - 1,513 markers after the pass (16 min, 30 GB)
+
+The recover stage's threshold swaps are therefore not the cause. The
+1,513 markers are 773 ``Metal Spacing`` on M1 and 721 on M2, and 19 others
+(short, end of line, cut spacing, recheck). Each of the 1,494 spacing
+markers names one of the 365 clock nets that the tree builder gave a
+non-default rule of double spacing (``CTS_NDR_*``), against a supply rail,
+a cell's own pin or another net, in boxes of 36 x 18 nm at the pins. The
+19 others all name the net whose wires were removed, which the pass routed
+anew. While routing, the router lets the default spacing stand where a
+clock net reaches a pin; read back, it holds the rule against those same
+shapes. The first route is clean by the technology rules, and sign-off's
+routing check passed it.
+
+The Vt-swapped masters are not involved either. The R, L and SL LEF views
+of all 212 cells differ only in their implant layers, and the router's pin
+access of the detailed route output found the same preferred access point
+for all 300,418 signal pins with the wires in place and with every wire
+removed (``scripts/pin_access_dump.tcl``). ``DRT-1231`` comes from the
+passes that keep existing wires (the first three): a net routed in 1.0 is
+given a pin whose access points all lie outside the routing window. Both
+pins it named are data inputs on nets of 16 flip-flops driven by one
+placement buffer.
+
+Fix
+---
+
+``flow/eco1_route.tcl`` takes the clock nets' rule off for the route,
+which changes no clock net, and puts it back before the database is
+written. It also routes again the nets of the pins that the router names
+with ``DRT-1231`` (``ECO1_ROUTER_PINS`` in the Makefile), as the issue of
+access points allows no other fix from outside the router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Router pins
+     - Result
+   * - r08, whole block from the global routes
+     - none
+     - 14 violations after five passes and 90 minutes, not finished
+   * - 1
+     - one (``peak_n[0]``)
+     - 458 violations after pass 0 (the changed nets, 6 min), 36 after
+       pass 1, then ``DRT-1231`` on
+       ``u_matcher.g_tracker[7].count[6]/D`` in pass 2
+   * - 2
+     - both
+     - 454, then 0 after pass 5; detailed route 12 min, stage 15.8 min at
+       27.2 GB
