@@ -287,3 +287,33 @@ Known limitations of the views:
 * The Liberty model has no earliest clock-to-output arc (see Port timing).
 * The model's setup and hold are single values taken at an ideal input
   slew. Input pin capacitances come from the cells behind the pins.
+
+Release 1.1
+-----------
+
+Release 1.1 (run r10) reads 0xDF5A0101 from ``ID`` and is otherwise the
+same block at the pins. Its LEF abstract is equal to 1.0's. What changes
+for the integrator is timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Hold inside the block at FF, both modes
+     - +3.7 ps
+     - +6.8 ps
+   * - Hold on port paths at FF
+     - +11.8 ps
+     - +11.6 ps
+   * - Setup at SS, ``func``
+     - +3.1 ps
+     - +3.1 ps
+   * - Mean insertion, ``clk`` minus ``aclk``, SS and FF
+     - -1.4 ps and +2.2 ps
+     - -2.2 ps and +1.8 ps
+
+The 1.1 figures come from the project's own timing sessions, one mode and
+corner each, on the 1.1 extraction. The hold margin of 6.8 ps covers the 4
+to 6 ps by which flat chip timing usually reads a block's hold worse.

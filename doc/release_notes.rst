@@ -117,3 +117,30 @@ Known limitations
   context SRAM wrapper whose output register loads in every cycle (it
   reloads the word it holds). ``make bench-bound`` catches the first two
   with checks bound inside the RTL; the third changes no simulated value.
+
+Release 1.1 (candidate)
+-----------------------
+
+Release 1.1 is not yet released: its database has been built and timed on
+one machine (run r10), and the clean-checkout ``make signoff`` of both
+releases and the release run are still to come. It changes the block in
+two ways and nothing else.
+
+* ``ID`` reads 0xDF5A0101. No other register, port or function changes,
+  and the 1.1 bench is 1.0's with that one expected value.
+* Hold inside the block is at least +6.8 ps at FF in both modes (+3.7 ps in
+  1.0), +15.2 ps at TT and +25.3 ps at SS. Port paths keep at least
+  +11.6 ps at FF. Setup at SS stays at 1.0's +3.1 ps.
+
+The LEF abstract of 1.1 is equal to 1.0's, so the pins, the blockages and
+the outline are unchanged. The Liberty models carry the same arcs, with
+values that differ where the ECO touched a path.
+
+1.1 is an ECO on the 1.0 layout. The 1.0 layout has no spare cells, so the
+functional patch adds 22 copied gates, 38 buffers and one inverter that
+isolate the existing nets it reuses, and 19 hold buffers, and removes 10
+gates: it is a base-layer change and needs every mask. A metal-only change
+in a later layout would need spare gates and flip-flops placed after global
+placement across the die, most of all beside the register block, with
+their inputs tied and kept out of optimization, so that a patch only
+rewires them.

@@ -117,8 +117,8 @@ Fix
 ``flow/eco1_route.tcl`` takes the clock nets' rule off for the route,
 which changes no clock net, and puts it back before the database is
 written. It also routes again the nets of the pins that the router names
-with ``DRT-1231`` (``ECO1_ROUTER_PINS`` in the Makefile), as the issue of
-access points allows no other fix from outside the router.
+with ``DRT-1231`` (``ECO1_ROUTER_PINS`` in the Makefile), since the choice
+of a worker's pins lies inside the router and no setting reaches it.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +138,121 @@ access points allows no other fix from outside the router.
      - both
      - 454, then 0 after pass 5; detailed route 12 min, stage 15.8 min at
        27.2 GB
+   * - 3 (the record's database)
+     - both
+     - 530, 53, 57, 1 and 0 after passes 0 to 4; detailed route 11.8 min,
+       stage 15.4 min at 27.1 GB
+
+The ECO route therefore costs a sixth of a whole route and a third of its
+memory less, and needs no global route of the unchanged nets.
+
+Setup after the first route
+---------------------------
+
+Attempt 2 connected the copied cells straight to the reused nets. After the
+route, setup at SS read -36.3 ps from ``u_regs.cfg_det_factor[0]`` to the
+detector's ``floor_product_c4`` registers: the register feeds both the
+read multiplexer and a critical ``aclk`` to ``clk`` path, and the new wire
+to the copied cells loaded it. The patch stage had not seen it, since it
+times the new nets without wire. Every reused net now feeds the copied
+cells through a BUFx2 of its own, placed at the net's driver (38 buffers
+and the one inverter), and attempt 3 kept the 1.0 setup slack.
+
+Changes
+-------
+
+``build/eco1/patch/changes.rpt`` lists every cell and net. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Count
+   * - copied cone cells
+     - 22
+   * - isolating buffers and inverter on reused nets
+     - 39
+   * - hold buffers (BUFx2, RVT)
+     - 19
+   * - gates removed (old multiplexer gates of bit 0)
+     - 10
+   * - cells resized or moved
+     - 0
+   * - nets routed by design (new, changed pins, router-named)
+     - 146
+   * - other nets whose wires the router changed
+     - 44 signal nets and one clock net
+
+The router's repair passes rerouted 44 unchanged signal nets next to the
+new wires and the root net of ``u_regs.templates[1]``'s shadow clock. It
+also wrote the other 360 clock nets back with the same geometry but with
+every segment marked as default width (``TAPER`` in the DEF), since their
+rule was off during the route. The frozen check counts these as rerouted.
+Keeping the original wires of clock nets whose geometry did not change is
+the next step.
+
+Timing of 1.1
+-------------
+
+``make eco1-timing`` times each mode at SS, TT and FF in a session of its
+own with the ECO's extraction, against the 1.1 target of 6.0 ps. Its bad
+input, ``make eco1-timing-1.0``, must fail on the 1.0 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Hold on port paths (ps)
+   * - func SS
+     - +3.1
+     - +25.3
+     - +29.2
+   * - func TT
+     - +132.1
+     - +15.2
+     - +17.6
+   * - func FF
+     - +195.1
+     - +6.8
+     - +11.6
+   * - shift SS
+     - +452.4
+     - +25.3
+     - +29.2
+   * - shift TT
+     - +600.2
+     - +15.2
+     - +17.6
+   * - shift FF
+     - +684.5
+     - +6.8
+     - +11.6
+
+Hold at FF rose from +3.7 to +6.8 ps, setup at SS is 1.0's +3.1 ps. The
+patch stage repaired hold to 7.0 ps on 1.0's extraction; the route took
+0.2 ps of it.
+
+Threshold voltages and leakage (``make eco1-check-vt``, TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - RVT
+     - SLVT
+     - Cells
+     - Cell leakage
+   * - 1.0 final
+     - 86.9%
+     - 5.7%
+     - 85,149
+     - 54.12 uW
+   * - 1.1 final
+     - 86.9%
+     - 5.8%
+     - 85,219
+     - 54.27 uW
+
+The 1.1 LEF abstract is byte for byte 1.0's, so no pin moved.

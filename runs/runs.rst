@@ -114,3 +114,13 @@ review or a failing test, named in its commit.
      - 0 router, sign-off drc passed
      - 14,922
      - ``r09_clean_signoff.rst``
+   * - r10
+     - see record
+     - release 1.1 ECO on the rebuilt 1.0 database: patch, hold repair, route of the changed nets
+     - +3.1 (SS), +195.1 (FF)
+     - 0
+     - +25.3 (SS), +6.8 (FF)
+     - 0
+     - 0 router
+     - 1.0 plus 80 cells, less 10
+     - ``r10_eco1.rst``

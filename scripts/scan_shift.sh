@@ -40,7 +40,15 @@ fi
 # NETLIST AND CHAINS FROM THE DATABASE
 cat > "$out/chains.tcl" <<'EOF'
 read_db $::env(PLACE_ODB)
-write_verilog $::env(NETLIST)
+set fill {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fill [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $fill $::env(NETLIST)
 
 source scripts/scan_chains.tcl
 

@@ -95,11 +95,16 @@ Nothing is downloaded.
     make place       # floorplan, power grid, placement with scan
     make cts grt drt # clock trees, global and detailed route
     make recover eco finish gds views   # leakage recovery, ECO, fill, GDS, hand-off views
-    make signoff     # all of the above from a clean checkout, the own checks and signoff run
+    make signoff     # all of the above from a clean checkout, the own checks and signoff run,
+                     # then the release 1.1 ECO and its sign-off (make signoff-eco1)
+    make eco1        # release 1.1: patched sources, synthesis, cones, patch and route stages
 
 `make ci` runs the model's self-check, the four-state reset simulation,
 the bench with bound checks and its bad input,
 `signoff run signoff/dfs.toml --only lock,design,bench,coverage,mutants`,
+the release 1.1 sources with their reset simulation, bench
+(`signoff run signoff/dfs_eco1.toml --only lock,design,bench`) and the
+cone finder's test,
 the flow through placement with the floorplan, rotated-macro and supply
 checks, the size check and `signoff run --early` on the placed database.
 `make signoff` took 2 h 52 min in run r09, 75 minutes and 31 GB of it in
@@ -154,10 +159,9 @@ Open or estimated, each for the reason given:
 - The Liberty model has no earliest clock-to-output arc, so hold on paths
   leaving the block reads up to 25.1 ps better from it than from flat
   timing at SS.
-- An ECO that adds cells reroutes the whole block, since the router does
-  not accept this routed database back without violations. That buffer
-  path (r08) had not finished at the landing: 14 violations were left
-  after five passes and 90 minutes, and its timing is not yet known.
+- The 1.0 ECO stage's buffer path still reroutes the whole block (r08, not
+  seen to finish). The 1.1 ECO (run r10) found why the router does not
+  accept this routed database back and routes the changed nets alone.
 
 Known weaknesses of the bench: sign-off lets it see the ports only. Since
 r06 the overload run also re-enables rx0 into a full frame queue in eight
@@ -187,3 +191,33 @@ both tick counters to 400 ticks short of the 32-bit wrap, through bit 30,
 the 2^30 tracker sweep and an arrival that borrows across the wrap, and a
 bound check requires every gated clock to rise with clk. The 24-bit wrap
 away from the 32-bit one is still argued in the specification only.
+
+## Release 1.1 (in preparation)
+
+Release 1.1 changes one constant, so that `ID` reads 0xDF5A0101, and
+raises hold to at least 6.0 ps at every corner in both modes, which leaves
+the chip's flat timing the margin it usually takes from a block. It is an
+ECO on the 1.0 final database, so that every unchanged cell and wire stays
+where 1.0 put it. `eco/eco1.patch` changes the RTL and the bench's expected
+`ID` in a copy of the sources (`make eco1-sources`); `rtl/` and `tb/` stay
+at 1.0. `make eco1` synthesizes the patched RTL, finds the registers whose
+function changed by simulating both netlists (`scripts/eco_cones.py`),
+copies their cones into the 1.0 database reusing its equal nets, repairs
+hold, legalizes with every other cell locked and routes the changed nets.
+`signoff/dfs_eco1.toml` signs it off with the locked limits, a `[frozen]`
+table on the 1.0 final database and its own goals. Run r10 holds the
+details.
+
+| Target | Specification | 1.0 (r09) | 1.1 candidate (r10) |
+|---|---|---|---|
+| `ID` | 0xDF5A0101 in 1.1 | 0xDF5A0100 | 0xDF5A0101 (bench, both releases in CI) |
+| Setup at SS, `func` | met | +3.1 ps | +3.1 ps |
+| Hold at FF, both modes | 1.1: at least 6.0 ps | +3.7 ps | +6.8 ps (ports +11.6 ps) |
+| Hold at TT and SS | 1.1: at least 6.0 ps | met | +15.2 ps and +25.3 ps |
+| Pins | unchanged | | LEF abstract equal to 1.0's |
+| Vt mix | RVT at least 35%, SLVT at most 25% | 86.9%, 5.7% | 86.9%, 5.8% |
+| TT leakage of the cells | reported | 54.12 uW | 54.27 uW |
+| Cells | | 85,149 | 85,219 (80 added, 10 removed, none moved or resized) |
+
+The 1.1 timing figures are the project's own sessions, one mode and corner
+each (`make eco1-timing`).
