@@ -64,9 +64,9 @@ it refuses a layout that already has the new function.
 
 Random simulation can miss a rare difference (the ``rdata[0]`` change
 shows in 40 of 16,384 patterns) or match a net that only agrees on the
-patterns drawn. Sign-off's equivalence check of the 1.1 configuration
-proves the final netlist against the 1.1 synthesis; it has not been run
-yet.
+patterns drawn. Sign-off's equivalence check proved the 1.1 final netlist
+equal to the 1.1 synthesis, register by register, so neither happened
+here.
 
 Router readback study
 ---------------------
@@ -182,6 +182,8 @@ Changes
      - 146
    * - other nets whose wires the router changed
      - 44 signal nets and one clock net
+   * - sign-off's ``nets_rerouted``
+     - 559
 
 The router's repair passes rerouted 44 unchanged signal nets next to the
 new wires and the root net of ``u_regs.templates[1]``'s shadow clock. It
@@ -256,3 +258,67 @@ Threshold voltages and leakage (``make eco1-check-vt``, TT):
      - 54.27 uW
 
 The 1.1 LEF abstract is byte for byte 1.0's, so no pin moved.
+
+Own checks on 1.1
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Result
+   * - Timing against the 1.1 target, six sessions
+     - ``make eco1-timing``
+     - pass (table above); the bad input ``make eco1-timing-1.0`` fails
+       1.0 at FF in both modes (+3.7 ps, 7 endpoints under 6.0 ps) and
+       reads 1.0's sign-off figures at SS and TT
+   * - Scan shift through all 16 chains, routed 1.1 netlist
+     - ``make eco1-scan-shift``
+     - pass, 781 to 894 flip-flops a chain
+   * - Four-state reset simulation of the patched RTL
+     - ``make eco1-xcheck``
+     - pass
+   * - Vt mix and TT leakage, 1.0 and 1.1
+     - ``make eco1-check-vt``
+     - pass (table above)
+   * - Clock insertion match
+     - ``make eco1-check-clock-trees``
+     - pass, ``clk`` minus ``aclk`` -2.2 ps at SS and +1.8 ps at FF
+   * - 1.1 Liberty against the flat layout, port by port
+     - ``make eco1-check-boundary``
+     - pass, within 0.8 ps
+
+The scan shift script wrote fill cells into its netlist, which the 1.0
+checks never met since they run ahead of fill. It now leaves them out.
+
+Sign-off
+--------
+
+``signoff run signoff/dfs_eco1.toml`` on this database passed 30 checks,
+with antenna, levels and faults not applicable, and failed only
+``record``, because ``runs/signoff.csv`` had no row for ``dfs_eco1`` yet.
+A second run with ``--record`` wrote its 15 figures beside 1.0's, which
+stay unchanged, and ended in ``SIGNOFF PASS`` (30 passed; antenna, levels,
+faults and record not applicable).
+``frozen`` passed with ports, pins, pin order, outline, placement and clock
+tree kept, the 10 replaced gates excepted, and gave cells_added 80,
+cells_removed 10, cells_resized 0, cells_moved 0 and nets_rerouted 559.
+The goals passed: hold_slack_ns 0.006828 (at least 0.006) and
+setup_slack_ns 0.003139. Power is 78.43 mW and IR drop 0.915%, as in 1.0.
+
+What is open
+------------
+
+* This database was built on one machine from the working tree, not by one
+  ``make signoff`` from a clean checkout, and 1.0 was not signed off again
+  in this run. The release run of 1.1 has not been made.
+* The router rewrites the clock nets under their rule with default-rule
+  segments of the same geometry, and reroutes 44 unchanged neighbours and
+  one clock net in its repair passes. Keeping the original wires of every
+  clock net whose geometry is unchanged would bring the rerouted nets down
+  to the changed ones and those neighbours.
+* ``DRT-1231`` is met by naming the pins; another layout or ECO may meet a
+  new one, which then stops the route stage with the pin's name.
+* The 1.0 ECO stage's forced-buffer path (r08) still reroutes the whole
+  block; it could take the same route as 1.1.

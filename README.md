@@ -13,7 +13,10 @@ hierarchy is needed.
 
 ![routed layout](runs/r06_routed.png)
 
-The design is **signed off** and released as 1.0. Run r09 rebuilt it with
+The design is **signed off** and released as 1.0. Release 1.1 (a new
+`ID` and more hold margin, taken in as an ECO) reached `SIGNOFF PASS` on a
+database built on one machine (run r10); its clean-checkout run and release
+are still to come. Run r09 rebuilt it with
 one `make signoff` from a clean checkout, reproduced r06's databases byte
 for byte, and ended in `SIGNOFF PASS` (30 checks passed, four not
 applicable) in both modes at SS, TT and FF. `signoff run --release` on that
@@ -219,5 +222,16 @@ details.
 | TT leakage of the cells | reported | 54.12 uW | 54.27 uW |
 | Cells | | 85,149 | 85,219 (80 added, 10 removed, none moved or resized) |
 
-The 1.1 timing figures are the project's own sessions, one mode and corner
-each (`make eco1-timing`).
+The timing figures are sign-off's for the database of run r10, and equal
+the project's own sessions (`make eco1-timing`, one mode and corner each).
+`signoff run signoff/dfs_eco1.toml` on it passed 30 checks, `frozen`,
+`equiv` and the goals among them, with antenna, levels and faults not
+applicable; the `--record` run that wrote its figures into
+`runs/signoff.csv` ended in `SIGNOFF PASS`.
+
+Not yet done for the release: one `make signoff` from a clean checkout
+that signs off 1.0 and then 1.1, and `signoff run signoff/dfs_eco1.toml
+--release`. Also open: the router rewrites the clock nets that carry a
+non-default rule with the same geometry but default-rule segments, and its
+repair passes reroute 44 unchanged neighbours and one clock net, so
+sign-off counts 559 nets rerouted where the patch changed 146.
