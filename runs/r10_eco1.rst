@@ -185,8 +185,10 @@ Changes
    * - sign-off's ``nets_rerouted``
      - 559
 
-The router's repair passes rerouted 44 unchanged signal nets next to the
-new wires and the root net of ``u_regs.templates[1]``'s shadow clock. It
+The route stage found 175 nets without wires: these 146 and 29 single-pin
+nets that 1.0 never wired. The other counts come from comparing the routing
+statements of every net in the two final DEF files. The router's repair
+passes rerouted 44 unchanged signal nets next to the new wires and the root net of ``u_regs.templates[1]``'s shadow clock. It
 also wrote the other 360 clock nets back with the same geometry but with
 every segment marked as default width (``TAPER`` in the DEF), since their
 rule was off during the route. The frozen check counts these as rerouted.
