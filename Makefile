@@ -603,7 +603,8 @@ CI_DIR         := build/ci
 CI_THREADS     := 8
 
 .PHONY: ci
-ci: model-check xcheck bench-bound bench-bound-broken eco1-sources eco1-xcheck eco1-cones-test
+ci: model-check xcheck bench-bound bench-bound-broken eco1-sources eco1-xcheck eco1-cones-test \
+  def-route-compare-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco1
 	$(MAKE) place check-floorplan check-floorplan-rotated check-supplies THREADS=$(CI_THREADS)
@@ -614,18 +615,27 @@ ci: model-check xcheck bench-bound bench-bound-broken eco1-sources eco1-xcheck e
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the
 # project's own checks. It takes hours and runs outside CI. SIGNOFF_FLAGS can add --record or
 # --release.
+# Once 1.0's final database and views stand, its checks, records and sign-off run in one lane
+# and the 1.1 chain, which reads only that database, in a second (make -j2). Each stage keeps
+# its pinned thread count, so no database depends on the lanes; the two sign-off runs take a
+# lock in turn, which keeps the peak to the ECO route and one sign-off run (about 37 GB).
 SIGNOFF_CORES := 12
 SIGNOFF_FLAGS :=
-.PHONY: signoff
-signoff: $(GDS_FILE) $(VIEWS_LEF) $(VIEWS_COPIES) $(RECOVER_VT) $(FINISH_DIR)/$(DESIGN).png
-	$(STAGE_TIME) checks $(MAKE) xcheck check-floorplan check-supplies check-supplies-unconnected \
+SIGNOFF_LOCK  := build/signoff.lock
+SIGNOFF_1_0_INPUTS := $(GDS_FILE) $(VIEWS_LEF) $(VIEWS_COPIES) $(RECOVER_VT) \
+  $(FINISH_DIR)/$(DESIGN).png
+.PHONY: signoff signoff-1.0
+signoff: $(SIGNOFF_1_0_INPUTS)
+	$(MAKE) -j2 signoff-1.0 signoff-eco1
+
+signoff-1.0: $(SIGNOFF_1_0_INPUTS)
+	$(STAGE_TIME) checks $(MAKE) -j1 xcheck check-floorplan check-supplies check-supplies-unconnected \
 	  scan-shift scan-shift-broken scan-shift-routed \
 	  check-clock-trees check-clock-trees-unpadded check-vt check-vt-slvt \
 	  check-boundary check-boundary-driver bench-bound bench-bound-broken
-	$(STAGE_TIME) records $(MAKE) corner-report path-report port-report unit-picture
-	$(STAGE_TIME) signoff signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  --out build/signoff/$(DESIGN)
-	$(MAKE) signoff-eco1
+	$(STAGE_TIME) records $(MAKE) -j1 corner-report path-report port-report unit-picture
+	$(STAGE_TIME) signoff flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) \
+	  $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 
 # RELEASE 1.1 ECO
 # Release 1.1 changes the RTL by eco/eco1.patch, applied to a copy of rtl/ and tb/, and reaches
@@ -818,7 +828,8 @@ eco1-update-views: $(ECO1_VIEWS_LEF)
 # The same scripts as for 1.0, on the 1.1 database, views and patched sources. check-vt reports
 # the mix and TT leakage of both releases.
 .PHONY: eco1-checks eco1-xcheck eco1-scan-shift eco1-check-vt eco1-check-clock-trees eco1-check-boundary
-eco1-checks: eco1-xcheck eco1-scan-shift eco1-check-vt eco1-check-clock-trees eco1-check-boundary
+eco1-checks: eco1-xcheck eco1-scan-shift eco1-check-vt eco1-check-clock-trees eco1-check-boundary \
+  eco1-route-compare
 
 eco1-xcheck: $(ECO1_SOURCES)
 	XCHECK_SOURCES=$(ECO1_SRC) XCHECK_DIR=$(CURDIR)/$(ECO1_DIR)/xcheck scripts/xcheck.sh
@@ -841,6 +852,18 @@ eco1-check-clock-trees: $(ECO1_ODB)
 	  || { tail -n 12 $(ECO1_STAGE_DIR)/check_clock_trees.log; exit 1; }
 	grep -E '^(pass|FAIL|Utilization|CLOCK)' $(ECO1_STAGE_DIR)/check_clock_trees.log
 
+# Every net of the two final DEF files by its routing statements: a net that the ECO did not
+# change must leave it with its wires and rule (none may differ in its rule marks alone), and
+# the counts of changed, router-named and moved nets go into the run record.
+.PHONY: eco1-route-compare def-route-compare-test
+eco1-route-compare: $(ECO1_ODB) $(FINISH_ODB)
+	python3 scripts/def_route_compare.py $(FINISH_DEF) $(ECO1_DEF) \
+	  --changed $(ECO1_PATCH_DIR)/changes.rpt --named $(ECO1_STAGE_DIR)/route.rpt \
+	  --report $(ECO1_STAGE_DIR)/route_compare.txt | tee $(ECO1_STAGE_DIR)/route_compare.rpt
+
+def-route-compare-test:
+	tests/cases/def_route_compare/run.sh
+
 eco1-check-boundary: $(ECO1_VIEWS_LEF)
 	@mkdir -p $(ECO1_DIR)/boundary
 	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(ECO1_ODB) SDC=$(CTS_SDC) \
@@ -856,9 +879,9 @@ ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
 
 .PHONY: signoff-eco1
 signoff-eco1: $(ECO1_GDS) $(ECO1_VIEWS_LEF) $(ECO1_STAGE_DIR)/$(DESIGN).png $(ECO1_DESIGN)
-	$(STAGE_TIME) eco1_checks $(MAKE) eco1-timing eco1-timing-1.0 eco1-checks
-	$(STAGE_TIME) eco1_signoff signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  --out build/signoff/$(DESIGN)_eco1
+	$(STAGE_TIME) eco1_checks $(MAKE) -j1 eco1-timing eco1-timing-1.0 eco1-checks
+	$(STAGE_TIME) eco1_signoff flock $(SIGNOFF_LOCK) signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) \
+	  $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco1
 
 # ROUTER READBACK STUDY
 # A routed database read back into the detailed router with nothing changed, through the first

@@ -43,26 +43,70 @@ foreach name [split [string trim $::env(ROUTER_PINS)]] {
 # The clock root nets carry a non-default rule of double spacing. Read back, the router holds
 # that spacing against their own unchanged wires at the pins on M1 and M2, where it let the
 # default spacing stand while routing, and reports about 1,500 spacing markers on a database it
-# routed clean. The rules are taken off for this route, which changes no clock net, and put back.
+# routed clean. The rules are taken off for this route and put back after it. With the rule off,
+# the router writes every clock net out again as default-width segments, so each one's wire is
+# first copied into a wire of the block that no net owns; after the route, a clock net whose
+# shapes are unchanged gets its copy back, and with it 1.0's wire and rule.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set name [$via getName]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
 set rules {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
-    if {[$net getWire] eq "NULL"} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
       error "ECO1: [$net getName] has a non-default rule and no wires"
     }
-    lappend rules $net $rule
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    if {[wire_shapes $copy] ne [wire_shapes $wire]} {
+      error "ECO1: the copy of [$net getName]'s wire differs from it"
+    }
+    lappend rules $net $rule $copy
     $net setNonDefaultRule NULL
   }
 }
-change "[expr {[llength $rules] / 2}] clock nets routed under their rule, taken off for the route"
+change "[expr {[llength $rules] / 3}] clock nets routed under their rule, taken off for the route"
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/drc.rpt -verbose 1
-foreach {net rule} $rules {
+set kept 0
+foreach {net rule copy} $rules {
   $net setNonDefaultRule $rule
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $copy]} {
+    odb::dbWire_destroy $wire
+    $copy attach $net
+    incr kept
+  } else {
+    odb::dbWire_destroy $copy
+    change "clock net rerouted by the router: [$net getName]"
+  }
 }
+change "$kept clock nets unchanged by the router keep their 1.0 wires"
 set drc_file [open $reports/drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
