@@ -56,7 +56,7 @@ A hierarchical run of the same RTL split the count by unit:
      - 2,891
      - 443
 
-We then tried two synthesis settings and the smallest tap count on the same
+Two synthesis settings and the smallest tap count were then tried on the same
 RTL:
 
 .. list-table::

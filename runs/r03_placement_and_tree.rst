@@ -48,8 +48,8 @@ The worst ``clk`` path still runs in the merger, from ``upd_new`` into an
 entry's ``sum_pk`` register, with 11 ps to spare. Design area after the tree
 is 14,860 um2 (60% of the core) in 82,944 placed instances.
 
-The ``clk`` tree's skew at SS, 99.6 ps across 12,502 registers, is larger than
-we would like; the port registers must also lie within 30 ps of the mean
+The ``clk`` tree's skew at SS, 99.6 ps across 12,502 registers, is large; the
+port registers must also lie within 30 ps of the mean
 arrival for sign-off's port check, which is still to be run. Routing,
 extraction and every sign-off check after the tree are still to be run on
 this database.

@@ -12,7 +12,7 @@ wires estimated on M5, hangs the seven SRAM clock pins on leaf buffers
 
 r06 recorded a ``clk`` skew of 99.6 ps at SS after the tree, 98.9 ps after
 repair and a mean insertion of 358.9 ps on the routed database, with
-+3.1 ps of setup at SS and +3.7 ps of hold at FF at sign-off. We studied
++3.1 ps of setup at SS and +3.7 ps of hold at FF at sign-off. This run studied
 where the skew comes from with ``scripts/clock_tree_study.tcl``
 (``make clock-tree-study``), on r06's tree database (placement estimate,
 wires on M5) and on its final database with ``final.spef``. Arrivals are
@@ -209,7 +209,7 @@ tree stage sources only when ``CTS_GATE_BALANCE`` is set.
 ``ct_0``, no variable set: the tree stage wrote a database byte for byte
 equal to r06's, and the global route stage's timing and clock tree reports
 are equal to r06's to the last digit (the global route database differs
-from r06's in a few bytes, which we did not trace). The r06 columns below
+from r06's in a few bytes, which were not traced). The r06 columns below
 therefore stand for the defaults at 4 threads as well.
 
 ``ct_1``, ``-balance_levels`` added to ``clock_tree_synthesis``: the option is meant to even out the
@@ -353,8 +353,8 @@ repair. A second run of that script gave its own database again, byte for
 byte, and the script as committed (the pass in a file of its own, sourced
 only when asked for) gives r06's database (``4770215f`` in both). The
 detailed placer breaks ties in a way that follows the session's memory
-layout, so a script edit that adds no command can still move a cell. We
-keep flow scripts unchanged unless a change is meant to move the result.
+layout, so a script edit that adds no command can still move a cell. The
+flow scripts stay unchanged unless a change is meant to move the result.
 
 ``CTS_GATE_BALANCE=15`` stays available. It halves the ``clk`` skew at
 both stages and saves about 420 hold buffers at the tree stage and 290

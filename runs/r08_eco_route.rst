@@ -6,7 +6,7 @@ capture-clock buffers to a lower Vt, which needs no wire change. Only when
 that is not enough does it insert buffers, legalize them with every other
 cell locked, and route again. That buffer path is the one a later
 functional or metal-only change will take, and in r06 it had never been
-seen to finish. We ran it with ``make eco-route-test`` on a copy of r06's
+seen to finish. This run ran it with ``make eco-route-test`` on a copy of r06's
 routed database (the recover stage's output and its extraction), with
 ``ECO_FORCE_HOLD_BUFFERS=12``. The stage then places a BUFx2 RVT hold
 buffer in front of each of the twelve endpoints with the least hold slack
@@ -40,7 +40,7 @@ nets) and ran the detailed router on the whole block.
        had 1,525 left at 60% and was stopped
 
 The second pass did not reduce the violations, so the route would not have
-converged. To find out whether the change caused them, we read the
+converged. To find out whether the change caused them, this run read the
 unchanged recover database into the detailed router with no edit at all
 (``detailed_route -droute_end_iter 0``). It showed 637 violations at 30% of
 the first pass and stopped on the same ``DRT-1231`` at 40%. The violations

@@ -4,7 +4,7 @@ r10: release 1.1 as an ECO on the 1.0 database
 Release 1.1 changes one constant of the RTL (``ID`` reads 0xDF5A0101) and
 asks for at least 6.0 ps of hold at every corner, so that the chip's flat
 timing, which usually reads a block's hold 4 to 6 ps worse, keeps a
-margin. We take both into the 1.0 layout as an ECO: ``eco/eco1.patch`` on
+margin. Both go into the 1.0 layout as an ECO: ``eco/eco1.patch`` on
 a copy of the sources, synthesis of the patched RTL, the changed cones
 copied into 1.0's final database, hold repair, legalization with every
 other cell locked and a route of the changed nets alone. This run built
@@ -73,7 +73,7 @@ Router readback study
 
 r08 found that the recover database, read back into the detailed router
 with nothing changed, shows 637 violations at 30% of the first pass and
-stops on ``DRT-1231`` (a pin without access point) at 40%. We read back, in
+stops on ``DRT-1231`` (a pin without access point) at 40%. This run read back, in
 turn, the detailed route stage's own output and looked at the markers
 (``make route-readback``, first pass only).
 
