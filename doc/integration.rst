@@ -291,9 +291,11 @@ Known limitations of the views:
 Release 1.1
 -----------
 
-Release 1.1 (run r10) reads 0xDF5A0101 from ``ID`` and is otherwise the
-same block at the pins. Its LEF abstract is equal to 1.0's. What changes
-for the integrator is timing:
+Release 1.1 (run r11) reads 0xDF5A0101 from ``ID`` (1.0: 0xDF5A0100) and
+is otherwise the same block at the pins: its LEF abstract is byte for byte
+1.0's, so the pins, the blockages and the outline are unchanged and a top
+floorplan made for 1.0 takes 1.1 as it is. What changes for the integrator
+is timing, in the 1.1 Liberty views under ``views/eco1``:
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +306,9 @@ for the integrator is timing:
    * - Hold inside the block at FF, both modes
      - +3.7 ps
      - +6.8 ps
+   * - Hold inside the block at TT and SS
+     - +9.7 ps and +17.9 ps
+     - +15.2 ps and +25.3 ps
    * - Hold on port paths at FF
      - +11.8 ps
      - +11.6 ps
@@ -312,8 +317,14 @@ for the integrator is timing:
      - +3.1 ps
    * - Mean insertion, ``clk`` minus ``aclk``, SS and FF
      - -1.4 ps and +2.2 ps
-     - -2.2 ps and +1.8 ps
+     - -2.1 ps and +1.9 ps
 
-The 1.1 figures come from the project's own timing sessions, one mode and
-corner each, on the 1.1 extraction. The hold margin of 6.8 ps covers the 4
-to 6 ps by which flat chip timing usually reads a block's hold worse.
+The 1.1 figures are sign-off's for the database of run r11 and equal the
+project's own timing sessions, one mode and corner each, on the 1.1
+extraction. The hold margin of 6.8 ps covers the 4 to 6 ps by which flat
+chip timing usually reads a block's hold worse.
+
+A rebuild from a clean checkout (``make signoff``, both releases) took
+over 4.5 hours in run r11 on 15 cores, with a peak of 31.5 GB in the
+detailed route;
+``runs/r11_release.rst`` gives each stage's time and memory beside r09's.

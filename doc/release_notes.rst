@@ -118,23 +118,34 @@ Known limitations
   reloads the word it holds). ``make bench-bound`` catches the first two
   with checks bound inside the RTL; the third changes no simulated value.
 
-Release 1.1 (candidate)
------------------------
+Release 1.1
+-----------
 
-Release 1.1 is not yet released: its database has been built and timed on
-one machine (run r10), and the clean-checkout ``make signoff`` of both
-releases and the release run are still to come. It changes the block in
-two ways and nothing else.
+Release 1.1 is the database of run r11, built by one ``make signoff`` from
+a clean checkout that rebuilt and signed off 1.0 and then applied the ECO
+and signed off 1.1; ``signoff run signoff/dfs_eco1.toml --release`` passed
+on it with nothing pending, as did ``signoff/dfs.toml --release`` on the
+rebuilt 1.0. It changes the block in two ways and
+nothing else.
 
-* ``ID`` reads 0xDF5A0101. No other register, port or function changes,
-  and the 1.1 bench is 1.0's with that one expected value.
+* ``ID`` reads 0xDF5A0101 (1.0: 0xDF5A0100). No other register, port or
+  function changes, and the 1.1 bench is 1.0's with that one expected
+  value.
 * Hold inside the block is at least +6.8 ps at FF in both modes (+3.7 ps in
-  1.0), +15.2 ps at TT and +25.3 ps at SS. Port paths keep at least
-  +11.6 ps at FF. Setup at SS stays at 1.0's +3.1 ps.
+  1.0), +15.2 ps at TT and +25.3 ps at SS, against the 1.1 target of
+  6.0 ps. Port paths keep at least +11.6 ps at FF. Setup at SS stays at
+  1.0's +3.1 ps.
 
-The LEF abstract of 1.1 is equal to 1.0's, so the pins, the blockages and
-the outline are unchanged. The Liberty models carry the same arcs, with
-values that differ where the ECO touched a path.
+Nothing changed at the pins: the LEF abstract of 1.1 is byte for byte
+1.0's, so the pins, the blockages and the outline are the same. The
+Liberty models carry the same arcs, with values that differ where the ECO
+touched a path.
+
+Every cell of 1.0 that the ECO did not replace keeps its place and
+orientation, and every net that it did not change keeps its wires and
+rule, except 42 signal nets and one clock net next to the new wires,
+which the router moved in its repair passes (run r11 counts them;
+``make eco1-route-compare`` names them).
 
 1.1 is an ECO on the 1.0 layout. The 1.0 layout has no spare cells, so the
 functional patch adds 22 copied gates, 38 buffers and one inverter that

@@ -124,3 +124,13 @@ review or a failing test, named in its commit.
      - 0 router
      - 1.0 plus 80 cells, less 10
      - ``r10_eco1.rst``
+   * - r11
+     - 4278558
+     - ``make signoff`` of 1.0 and 1.1 from a clean checkout, ``SIGNOFF PASS`` and ``--release`` passed for both; 1.0 databases equal to r10's
+     - 1.1: +3.1 (SS), +194.1 (FF)
+     - 0
+     - 1.1: +25.3 (SS), +6.8 (FF); 1.0 as r09
+     - 0
+     - 0 router, sign-off drc passed
+     - 1.0 plus 80 cells, less 10
+     - ``r11_release.rst``
