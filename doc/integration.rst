@@ -325,6 +325,6 @@ extraction. The hold margin of 6.8 ps covers the 4 to 6 ps by which flat
 chip timing usually reads a block's hold worse.
 
 A rebuild from a clean checkout (``make signoff``, both releases) took
-over 4.5 hours in run r11 on 15 cores, with a peak of 31.5 GB in the
+4 h 35 min in run r11 on 15 cores, with a peak of 31.5 GB in the
 detailed route;
 ``runs/r11_release.rst`` gives each stage's time and memory beside r09's.

@@ -7,10 +7,9 @@ pinned thread counts (8 for every stage, 10 for the detailed route and the
 ECO routes, sign-off at ``-j 12``). It rebuilt 1.0 from the RTL, ran 1.0's
 own checks, records and ``signoff run signoff/dfs.toml`` in one lane and
 the release 1.1 chain (patched synthesis, cones, patch, route, views, own
-checks and ``signoff run signoff/dfs_eco1.toml``) in a second. Lane one
-ended in ``SIGNOFF PASS``. Lane two's own checks passed, and its ``signoff
-run`` (started at 07:02, after lane one's, as the lock orders) was still
-running when this record landed, with every check so far passed.
+checks and ``signoff run signoff/dfs_eco1.toml``) in a second, and both
+ended in ``SIGNOFF PASS``; ``make signoff`` exited 0 at 07:22 UTC, 4 h 35 min
+after the second start (4 h 10 min after the restart).
 ``signoff run --release`` passed on each configuration's database of this
 run, with nothing pending.
 
@@ -219,8 +218,8 @@ clock times are those at which each stage ended.
      - 06:45
      -
    * - lane two: ``signoff run signoff/dfs_eco1.toml``
-     - still running at landing
-     - not ended
+     - 37.4 min, 10.9 GB (about 20 min of it waiting for lane one's)
+     - 07:22
      -
 
 The two lanes shared the machine with the two ``--release`` runs from
@@ -345,10 +344,9 @@ faults``, with nothing pending, ``rebuilt`` equal to ``views/eco1`` and
    figures  power_mw 78.427, wire_length_um 4.2055e5, synth_cells 78582,
             cell_area_um2 12485, timed_endpoints 57842, IR drop 0.915%
 
-In the run itself, lane two's ``signoff run signoff/dfs_eco1.toml``
-started at 07:02 and had passed its checks up to ``ir`` when this record
-landed; ``make signoff`` had not ended. The ``--release`` run above is the
-same configuration on the same database.
+In the run itself, lane two's ``signoff run signoff/dfs_eco1.toml`` (07:02
+to 07:22, after lane one's, as the lock orders) ended in ``SIGNOFF PASS
+dfs_eco1: 31 passed; not applicable: antenna, levels, faults``.
 
 Own checks
 ----------
