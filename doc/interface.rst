@@ -222,6 +222,8 @@ its lower half the release.
      - 0xDF5A0100
    * - 1.1
      - 0xDF5A0101
+   * - 2.0
+     - 0xDF5A0200
 
 Template registers read back the shadow values. ``TPL_COMMIT`` copies the
 shadow of each named template into the active set between two records, and

@@ -79,7 +79,7 @@ module dfs_regs (
   localparam int DROP_KINDS = 5;
   localparam int CORE_REGISTERS = 10;
 
-  localparam logic [31:0] BLOCK_ID = 32'hDF5A_0100;
+  localparam logic [31:0] BLOCK_ID = 32'hDF5A_0200;
 
   // Fabric-domain register offsets
   localparam logic [15:0] ID_OFFSET             = 16'h0000;

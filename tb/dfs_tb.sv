@@ -66,7 +66,7 @@ module dfs_tb;
   localparam logic [15:0] CONTEXT_BASE            = 16'h0800;
   localparam logic [15:0] RECORD_BASE             = 16'h1000;
 
-  localparam logic [31:0] ID_VALUE = 32'hDF5A_0100;
+  localparam logic [31:0] ID_VALUE = 32'hDF5A_0200;
   localparam logic [1:0]  OKAY     = 2'b00;
   localparam logic [1:0]  SLVERR   = 2'b10;
   localparam int CONFIG_COUNT      = 39;
