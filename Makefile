@@ -21,10 +21,12 @@ MACROS       := fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64
 # CONTENT STAMPS
 # A stage depends on a stamp that is rewritten only when the hash of its inputs or settings
 # changes, so touching a file without changing it reruns nothing.
+# The temporary file carries the shell's process number, so that two make processes that build
+# the same stamp at once cannot write into each other's copy.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 endef
 
 .PHONY: FORCE
@@ -124,8 +126,17 @@ clean-pdn:
 PLACE_DENSITY  ?= 0.62
 PLACE_SDC      ?= constraints/dfs_func.sdc
 PLACE_DIR      ?= $(BUILD_DIR)/place
-PLACE_INPUTS   := flow/place.tcl flow/scan.tcl flow/load_libs.tcl $(PLACE_SDC) $(PDN_ODB)
-PLACE_SETTINGS := density=$(PLACE_DENSITY) threads=$(THREADS) $(OPENROAD_VERSION)
+# Spare cells: SPARE_CLUSTERS clusters split between the clocks by their registers, and more
+# where a register would be farther than SPARE_PLACE_DISTANCE um from one of its clock's. The
+# specification's rule is SPARE_DISTANCE um, checked on the placed and final databases; the
+# placing distance leaves room for legalization.
+SPARE_CLUSTERS       ?= 80
+SPARE_PLACE_DISTANCE ?= 20
+SPARE_DISTANCE       := 25
+PLACE_INPUTS   := flow/place.tcl flow/scan.tcl flow/spares.tcl flow/mirror.tcl flow/load_libs.tcl \
+                  $(PLACE_SDC) $(PDN_ODB)
+PLACE_SETTINGS := density=$(PLACE_DENSITY) spares=$(SPARE_CLUSTERS)/$(SPARE_PLACE_DISTANCE) \
+                  threads=$(THREADS) $(OPENROAD_VERSION)
 PLACE_ODB      := $(PLACE_DIR)/$(DESIGN).odb
 
 .PHONY: place clean-place
@@ -137,7 +148,8 @@ $(PLACE_DIR)/inputs.sha256: $(PDN_ODB) FORCE
 $(PLACE_ODB): $(PLACE_DIR)/inputs.sha256
 	$(call openroad_stage, \
 	  INPUT_ODB=$(PDN_ODB) OUTPUT_ODB=$@ OUTPUT_DEF=$(PLACE_DIR)/$(DESIGN).def SDC=$(PLACE_SDC) \
-	  PLACE_DENSITY=$(PLACE_DENSITY), \
+	  PLACE_DENSITY=$(PLACE_DENSITY) SPARE_CLUSTERS=$(SPARE_CLUSTERS) \
+	  SPARE_PLACE_DISTANCE=$(SPARE_PLACE_DISTANCE), \
 	  flow/place.tcl,$(PLACE_DIR)/place.log)
 
 $(PLACE_DIR)/$(DESIGN).png: $(PLACE_ODB) flow/picture.py
@@ -168,7 +180,7 @@ check-floorplan-rotated: $(PLACE_ODB)
 CTS_SDC          ?= $(PLACE_SDC)
 CTS_DIR          ?= $(BUILD_DIR)/cts
 CTS_GATE_BALANCE ?=
-CTS_INPUTS   := flow/cts.tcl flow/cts_gate_balance.tcl flow/corners.tcl scripts/clock_report.tcl $(CTS_SDC) $(PLACE_ODB)
+CTS_INPUTS   := flow/cts.tcl flow/mirror.tcl flow/cts_gate_balance.tcl flow/corners.tcl scripts/clock_report.tcl $(CTS_SDC) $(PLACE_ODB)
 CTS_SETTINGS := threads=$(THREADS) $(OPENROAD_VERSION) \
                 $(if $(CTS_GATE_BALANCE),gate_balance=$(CTS_GATE_BALANCE))
 CTS_ODB      := $(CTS_DIR)/$(DESIGN).odb

@@ -22,6 +22,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file dirname [info script]]/../scripts/clock_report.tcl
+source [file dirname [info script]]/mirror.tcl
 
 # The port a clock net comes from through tree buffers alone, or "" behind a gate or inverter.
 proc clock_root {net} {
@@ -197,7 +198,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
-optimize_mirroring
+mirror_pass
 check_placement -verbose
 
 # OUTPUT

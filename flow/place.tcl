@@ -1,6 +1,8 @@
 read_db $::env(INPUT_ODB)
 source [file dirname [info script]]/load_libs.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/spares.tcl
+source [file dirname [info script]]/mirror.tcl
 read_sdc $::env(SDC)
 # Scan enable is left free so that its net gets a buffer tree and the shift paths are timed. Its own
 # setup counts only in scan shift at 100 MHz.
@@ -15,6 +17,12 @@ scan_swap
 set_global_routing_layer_adjustment M2-M7 0.25
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# SPARE CELLS
+# After global placement, so that the clusters follow the registers; ahead of stitching, so that
+# the spare flip-flops join the chains.
+set spare_area_before [spare_cell_area]
+spare_insert $::env(SPARE_CLUSTERS) $::env(SPARE_PLACE_DISTANCE)
+
 # SCAN CHAINS
 scan_stitch
 
@@ -27,6 +35,8 @@ foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 1 $library/$cell/$port
 }
+# The spares' tie cells come after the repair, which would give each of their pins a tie of its own.
+spare_tie
 
 # DESIGN REPAIR
 estimate_parasitics -placement
@@ -35,8 +45,10 @@ repair_design
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+mirror_pass
+spare_lock
 check_placement -verbose
+spare_utilization $spare_area_before
 
 # OUTPUT
 # Scan swaps, port buffers and repair add cells after the grid was connected.
