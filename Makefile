@@ -201,10 +201,15 @@ clean-cts:
 
 # GLOBAL ROUTE
 # Repair on the global routes and antenna repair. Overflow stops the stage.
+# Hold is repaired to the release's target (HOLD_TARGET_PS) plus the largest drop measured from
+# this stage's estimate to the routed extraction (12.6 ps at FF in run r06), rounded up.
+HOLD_TARGET_PS     := 6.0
+GRT_HOLD_MARGIN_PS ?= 19
 GRT_ADJUSTMENT ?= 0.25
 GRT_DIR        ?= $(BUILD_DIR)/grt
 GRT_INPUTS     := flow/grt.tcl flow/corners.tcl scripts/clock_report.tcl $(CTS_SDC) $(CTS_ODB)
-GRT_SETTINGS   := adjustment=$(GRT_ADJUSTMENT) threads=$(THREADS) $(OPENROAD_VERSION)
+GRT_SETTINGS   := adjustment=$(GRT_ADJUSTMENT) hold=$(GRT_HOLD_MARGIN_PS) threads=$(THREADS) \
+                  $(OPENROAD_VERSION)
 GRT_ODB        := $(GRT_DIR)/$(DESIGN).odb
 
 .PHONY: grt clean-grt
@@ -215,7 +220,8 @@ $(GRT_DIR)/inputs.sha256: $(CTS_ODB) FORCE
 
 $(GRT_ODB): $(GRT_DIR)/inputs.sha256
 	$(call openroad_stage, \
-	  INPUT_ODB=$(CTS_ODB) OUTPUT_ODB=$@ SDC=$(CTS_SDC) REPORTS=$(GRT_DIR) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT), \
+	  INPUT_ODB=$(CTS_ODB) OUTPUT_ODB=$@ SDC=$(CTS_SDC) REPORTS=$(GRT_DIR) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) \
+	  GRT_HOLD_MARGIN_PS=$(GRT_HOLD_MARGIN_PS), \
 	  flow/grt.tcl,$(GRT_DIR)/grt.log)
 
 clean-grt:
@@ -281,10 +287,16 @@ clean-recover:
 
 # ECO
 # Hold and setup misses left on the routed database are repaired in place, and only the nets of
-# new, resized or moved cells are routed again.
+# new, resized or moved cells are routed again. Hold is repaired to the target plus a guard for
+# the difference between this stage's extraction and sign-off's. ECO_ROUTER_PINS names pins that
+# the router reports without an access point (DRT-1231) on this database read back.
+HOLD_GUARD_PS   := 1.0
+ECO_ROUTER_PINS ?=
 ECO_DIR      ?= $(BUILD_DIR)/eco
-ECO_INPUTS   := flow/eco.tcl flow/corners.tcl scripts/clock_report.tcl $(CTS_SDC) $(RECOVER_ODB) $(DRT_SPEF)
-ECO_SETTINGS := threads=$(DRT_THREADS) $(OPENROAD_VERSION)
+ECO_INPUTS   := flow/eco.tcl flow/eco_route.tcl flow/corners.tcl scripts/clock_report.tcl $(CTS_SDC) \
+                $(RECOVER_ODB) $(DRT_SPEF)
+ECO_SETTINGS := hold=$(HOLD_TARGET_PS)+$(HOLD_GUARD_PS) pins=$(ECO_ROUTER_PINS) threads=$(DRT_THREADS) \
+                $(OPENROAD_VERSION)
 ECO_ODB      := $(ECO_DIR)/$(DESIGN).odb
 ECO_SPEF     := $(ECO_DIR)/$(DESIGN).spef
 
@@ -297,6 +309,7 @@ $(ECO_DIR)/inputs.sha256: $(RECOVER_ODB) $(RECOVER_DIR)/vt_after.rpt FORCE
 define eco_route
 	@mkdir -p $(5)
 	$(6) INPUT_ODB=$(1) INPUT_SPEF=$(2) OUTPUT_ODB=$(3) OUTPUT_SPEF=$(4) SDC=$(CTS_SDC) REPORTS=$(5) \
+	  HOLD_TARGET_PS=$(HOLD_TARGET_PS) HOLD_GUARD_PS=$(HOLD_GUARD_PS) ROUTER_PINS='$(ECO_ROUTER_PINS)' \
 	  FLOW_HOME=$(FLOW_HOME) $(STAGE_TIME) $(notdir $(5)) \
 	  openroad -exit -no_init -threads $(7) flow/eco.tcl > $(5)/eco.log 2>&1 \
 	  || { tail -n 30 $(5)/eco.log; exit 1; }
@@ -308,6 +321,7 @@ $(ECO_ODB): $(ECO_DIR)/inputs.sha256
 # ECO ROUTE PROOF
 # The buffer path of the ECO, run on a copy of the routed database with a forced set of hold
 # buffers, must end with no router violation and no timing miss. It is not part of the flow.
+# The forced buffers' nets are routed alone, as in the ECO stage.
 ECO_TEST_DIR     := $(BUILD_DIR)/eco_test
 ECO_TEST_BUFFERS := 12
 ECO_TEST_THREADS := $(DRT_THREADS)
@@ -377,7 +391,7 @@ VIEWS_LIBS     := $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(DESIGN)_$(co
 VIEWS_COPIES   := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/vt_before.rpt $(VIEWS_DIR)/vt_after.rpt
 
 .PHONY: views clean-views update-views
-views: $(VIEWS_LEF) $(VIEWS_COPIES)
+views: $(VIEWS_LEF) $(VIEWS_COPIES) $(SPARE_VIEW)
 
 $(VIEWS_DIR)/inputs.sha256: $(FINISH_ODB) FORCE
 	$(call content_stamp,$(VIEWS_INPUTS),$(VIEWS_SETTINGS))
@@ -412,8 +426,8 @@ $(VIEWS_DIR)/vt_%.rpt: $(RECOVER_DIR)/vt_%.rpt
 
 # The LEF and the Liberty files are committed under views/, and sign-off compares them with the
 # ones just built. A release run refreshes them here.
-update-views: $(VIEWS_LEF)
-	cp $(VIEWS_LEF) $(VIEWS_LIBS) views/
+update-views: $(VIEWS_LEF) $(SPARE_VIEW)
+	cp $(VIEWS_LEF) $(VIEWS_LIBS) $(SPARE_VIEW) views/
 
 clean-views:
 	rm -rf $(VIEWS_DIR)
@@ -615,182 +629,64 @@ CI_DIR         := build/ci
 CI_THREADS     := 8
 
 .PHONY: ci
-ci: model-check xcheck bench-bound bench-bound-broken eco1-sources eco1-xcheck eco1-cones-test \
-  def-route-compare-test
+ci: model-check xcheck bench-bound bench-bound-broken eco-cones-test def-route-compare-test \
+  lef-pin-compare-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco1
-	$(MAKE) place check-floorplan check-floorplan-rotated check-supplies THREADS=$(CI_THREADS)
+	$(MAKE) place check-floorplan check-floorplan-rotated check-supplies check-spares check-spares-broken \
+	  THREADS=$(CI_THREADS)
 	signoff run $(SIGNOFF_CONFIG) --only size --out $(CI_DIR)/size
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(CI_DIR)/early
 
 # SIGN-OFF
-# Everything from a clean checkout to GDS and the views, then the sign-off command and the
-# project's own checks. It takes hours and runs outside CI. SIGNOFF_FLAGS can add --record or
-# --release.
-# Once 1.0's final database and views stand, its checks, records and sign-off run in one lane
-# and the 1.1 chain, which reads only that database, in a second (make -j2). Each stage keeps
-# its pinned thread count, so no database depends on the lanes; the two sign-off runs take a
-# lock in turn, which keeps the peak to the ECO route and one sign-off run (about 37 GB).
+# Everything from a clean checkout to GDS and the views, then the project's own checks, the
+# records and the sign-off command. It takes hours and runs outside CI. SIGNOFF_FLAGS can add
+# --record or --release.
 SIGNOFF_CORES := 12
 SIGNOFF_FLAGS :=
-SIGNOFF_LOCK  := build/signoff.lock
-SIGNOFF_1_0_INPUTS := $(GDS_FILE) $(VIEWS_LEF) $(VIEWS_COPIES) $(RECOVER_VT) \
+SIGNOFF_INPUTS := $(GDS_FILE) $(VIEWS_LEF) $(VIEWS_COPIES) $(SPARE_VIEW) $(RECOVER_VT) \
   $(FINISH_DIR)/$(DESIGN).png
-.PHONY: signoff signoff-1.0
-signoff: $(SIGNOFF_1_0_INPUTS)
-	$(MAKE) -j2 signoff-1.0 signoff-eco1
-
-signoff-1.0: $(SIGNOFF_1_0_INPUTS)
+.PHONY: signoff
+signoff: $(SIGNOFF_INPUTS)
 	$(STAGE_TIME) checks $(MAKE) -j1 xcheck check-floorplan check-supplies check-supplies-unconnected \
-	  scan-shift scan-shift-broken scan-shift-routed \
+	  check-spares check-spares-broken check-spares-final check-pins \
+	  scan-shift scan-shift-broken scan-shift-routed timing-judge timing-judge-high \
 	  check-clock-trees check-clock-trees-unpadded check-vt check-vt-slvt \
 	  check-boundary check-boundary-driver bench-bound bench-bound-broken
 	$(STAGE_TIME) records $(MAKE) -j1 corner-report path-report port-report unit-picture
-	$(STAGE_TIME) signoff flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) \
-	  $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+	$(STAGE_TIME) signoff signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/$(DESIGN)
 
-# RELEASE 1.1 ECO
-# Release 1.1 changes the RTL by eco/eco1.patch, applied to a copy of rtl/ and tb/, and reaches
-# the layout as an ECO on the 1.0 final database: the copied fan-in cones of the registers whose
-# function changed, hold repair, legalization with every other cell locked and an incremental
-# route. rtl/, tb/ and every 1.0 stage stay as they are.
-ECO1_DIR        := build/eco1
-ECO1_SRC        := $(ECO1_DIR)/src
-ECO1_PATCH      := eco/eco1.patch
-ECO1_STAMP      := $(ECO1_SRC)/patch.sha256
-ECO1_RTL_LIST   := $(ECO1_SRC)/rtl/files.txt
-ECO1_DESIGN     := $(ECO1_DIR)/design.json
-ECO1_SOURCES    := $(ECO1_SRC)/applied
-
-.PHONY: eco1-sources
-eco1-sources: $(ECO1_SOURCES) $(ECO1_DESIGN)
-
-$(ECO1_STAMP): FORCE
-	$(call content_stamp,$(ECO1_PATCH) $(SYNTH_RTL_LIST) $(SYNTH_RTL) rtl/macros/*.sv tb/*.sv,)
-
-# The copy holds all of rtl/ and tb/, with the list of RTL files rewritten to point into it.
-$(ECO1_SOURCES): $(ECO1_STAMP)
-	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	patch -d $(ECO1_SRC) -p1 --batch --no-backup-if-mismatch < $(ECO1_PATCH)
-	sed -i -e 's|^rtl/|$(ECO1_SRC)/rtl/|' $(ECO1_RTL_LIST)
-	touch $@
-
-$(ECO1_DESIGN): $(ECO1_SOURCES) design.json scripts/eco_design.py
-	python3 scripts/eco_design.py design.json $(ECO1_SRC) $@
-
-# SYNTHESIS OF THE PATCHED RTL
-# The same script and settings as the 1.0 netlist; this netlist is what the ECO copies cones from
-# and what sign-off of 1.1 proves the final netlist against.
-ECO1_SYNTH_DIR  := $(ECO1_DIR)/synth
-ECO1_SYNTH      := $(ECO1_SYNTH_DIR)/$(DESIGN).v
-
-.PHONY: eco1-synth
-eco1-synth: $(ECO1_SYNTH)
-
-$(ECO1_SYNTH_DIR)/inputs.sha256: $(ECO1_SOURCES) FORCE
-	$(call content_stamp,flow/synth.tcl $(ECO1_RTL_LIST) $(shell sed -e 's/\#.*//' $(ECO1_RTL_LIST) 2>/dev/null) $(SYNTH_LIBS),$(SYNTH_SETTINGS))
-
-$(ECO1_SYNTH): $(ECO1_SYNTH_DIR)/inputs.sha256
-	SYNTH_TOP=$(SYNTH_TOP) SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' \
-	SYNTH_RTL_LIST=$(ECO1_RTL_LIST) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO1_SYNTH_DIR) \
-	SYNTH_THREADS=$(THREADS) YOSYS_MAX_THREADS=$(THREADS) \
-	ASAP7_VT='$(ASAP7_VT)' FLOW_HOME=$(FLOW_HOME) \
-	$(STAGE_TIME) eco1_synth yosys -q -l $(ECO1_SYNTH_DIR)/synth.log -c flow/synth.tcl
-
-# FUNCTIONAL PATCH
-# Registers, clock gates and macros whose inputs compute another function in the patched netlist,
-# by random simulation of both netlists, and the fan-in cones to copy for them. Every other net
-# of a cone is taken from the 1.0 layout's netlist where one computes the same function.
-ECO1_CONES_DIR := $(ECO1_DIR)/cones
-ECO1_CONES     := $(ECO1_CONES_DIR)/cones.json
-ECO1_LAYOUT_V  := $(ECO1_CONES_DIR)/$(DESIGN)_1.0.v
-
-.PHONY: eco1-cones eco1-cones-test
-eco1-cones: $(ECO1_CONES)
-
-# The finder must report no change between renamed copies of a netlist and exactly the changed
-# register between two that differ in one gate.
-eco1-cones-test:
+# CONE FINDER
+# Registers, clock gates and macros whose inputs compute another function in a changed netlist,
+# by random simulation of both netlists, and the fan-in cones that a change has to rebuild. The
+# test must see no change between renamed copies of a netlist and exactly the changed register
+# between two that differ in one gate.
+.PHONY: eco-cones-test
+eco-cones-test:
 	tests/cases/eco_cones/run.sh
 
-$(ECO1_LAYOUT_V): $(FINISH_ODB)
-	@mkdir -p $(@D)
-	echo 'read_db $(FINISH_ODB); write_verilog $@' > $(ECO1_CONES_DIR)/write_netlist.tcl
-	openroad -exit -no_init $(ECO1_CONES_DIR)/write_netlist.tcl > $(ECO1_CONES_DIR)/write_netlist.log 2>&1
+# ROUTE COMPARISON
+# Every net of two final DEF files by its routing statements, for a change on this layout. The
+# test must see a net that differs in its rule marks alone refused.
+.PHONY: def-route-compare-test
+def-route-compare-test:
+	tests/cases/def_route_compare/run.sh
 
-$(ECO1_CONES): $(SYNTH_NETLIST) $(ECO1_SYNTH) $(ECO1_LAYOUT_V) scripts/eco_cones.py
-	@mkdir -p $(@D)
-	$(STAGE_TIME) eco1_cones python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO1_SYNTH) \
-	  --liberty $(SYNTH_LIBS) --reuse-netlist $(ECO1_LAYOUT_V) --out $@ --report $(ECO1_CONES_DIR)/cones.rpt
-	tail -n 1 $(ECO1_CONES_DIR)/cones.rpt
+# HOLD TARGET
+# Each mode at SS, TT and FF in a session of its own, against the release's hold target. The
+# second target must see the judge fail when the target lies above the database's hold.
+JUDGE_DIR     := $(BUILD_DIR)/timing
+JUDGE_CORNERS := SS TT FF
 
-# ECO STAGES
-# The patch stage works on the 1.0 final database with its extraction: fill out, the functional
-# patch, hold repair to the 1.1 target plus a guard, legalization with every unchanged cell
-# locked, and the global routes of the changed nets, whose wires it removes. The route stage
-# routes those nets alone, then fills and extracts. changes.rpt lists every cell and net touched.
-ECO1_HOLD_TARGET_PS := 6.0
-ECO1_HOLD_GUARD_PS  := 1.0
-ECO1_PATCH_DIR      := $(ECO1_DIR)/patch
-ECO1_PATCH_ODB      := $(ECO1_PATCH_DIR)/$(DESIGN).odb
-ECO1_PATCH_INPUTS   := flow/eco1_patch.tcl flow/corners.tcl $(CTS_SDC) $(FINISH_ODB) $(ECO_SPEF) $(ECO1_CONES)
-ECO1_PATCH_SETTINGS := target=$(ECO1_HOLD_TARGET_PS) guard=$(ECO1_HOLD_GUARD_PS) adjustment=$(GRT_ADJUSTMENT) \
-                       threads=$(THREADS) $(OPENROAD_VERSION)
-
-.PHONY: eco1-patch eco1
-eco1-patch: $(ECO1_PATCH_ODB)
-
-$(ECO1_PATCH_DIR)/inputs.sha256: $(FINISH_ODB) $(ECO1_CONES) FORCE
-	$(call content_stamp,$(ECO1_PATCH_INPUTS),$(ECO1_PATCH_SETTINGS))
-
-$(ECO1_PATCH_ODB): $(ECO1_PATCH_DIR)/inputs.sha256
-	$(call openroad_stage, \
-	  INPUT_ODB=$(FINISH_ODB) INPUT_SPEF=$(ECO_SPEF) CONES=$(ECO1_CONES) SDC=$(CTS_SDC) \
-	  HOLD_TARGET_PS=$(ECO1_HOLD_TARGET_PS) HOLD_GUARD_PS=$(ECO1_HOLD_GUARD_PS) \
-	  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) REPORTS=$(ECO1_PATCH_DIR) OUTPUT_ODB=$@, \
-	  flow/eco1_patch.tcl,$(ECO1_PATCH_DIR)/eco1_patch.log)
-
-# The pins that the router reports without an access point when it reads the unchanged 1.0
-# database back (the readback study of run r10).
-ECO1_ROUTER_PINS    := u_merger.g_entry[2].peak_n[0]$$_DFF_P_/D u_matcher.g_tracker[7].count[6]$$_DFF_P_/D
-ECO1_STAGE_DIR      := $(ECO1_DIR)/final
-ECO1_ROUTE_INPUTS   := flow/eco1_route.tcl $(ECO1_PATCH_ODB)
-ECO1_ROUTE_SETTINGS := pins=$(ECO1_ROUTER_PINS) threads=$(DRT_THREADS) $(OPENROAD_VERSION)
-ECO1_ODB            := $(ECO1_STAGE_DIR)/$(DESIGN).odb
-ECO1_DEF            := $(ECO1_STAGE_DIR)/$(DESIGN).def
-ECO1_SPEF           := $(ECO1_STAGE_DIR)/$(DESIGN).spef
-
-eco1: $(ECO1_ODB)
-
-$(ECO1_STAGE_DIR)/inputs.sha256: $(ECO1_PATCH_ODB) FORCE
-	$(call content_stamp,$(ECO1_ROUTE_INPUTS),$(ECO1_ROUTE_SETTINGS))
-
-$(ECO1_ODB): $(ECO1_STAGE_DIR)/inputs.sha256
-	$(call openroad_stage, \
-	  INPUT_ODB=$(ECO1_PATCH_ODB) REPORTS=$(ECO1_STAGE_DIR) ROUTER_PINS='$(ECO1_ROUTER_PINS)' \
-	  OUTPUT_ODB=$@ OUTPUT_DEF=$(ECO1_DEF) OUTPUT_SPEF=$(ECO1_SPEF), \
-	  flow/eco1_route.tcl,$(ECO1_STAGE_DIR)/eco1_route.log,$(DRT_THREADS))
-
-$(ECO1_STAGE_DIR)/$(DESIGN).png: $(ECO1_ODB) flow/picture.py
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/picture.py $(ECO1_DEF) $@ --routed
-
-# TIMING OF 1.1
-# Each mode at SS, TT and FF in a session of its own, against the 1.1 hold target. The second
-# target must see the check fail on 1.0, whose scan shift paths hold less than the target.
-ECO1_JUDGE_DIR := $(ECO1_DIR)/timing
-ECO1_CORNERS   := SS TT FF
-
-# $(1) database, $(2) extraction, $(3) folder
+# $(1) database, $(2) extraction, $(3) folder, $(4) hold target in ps
 define timing_judge
 	@mkdir -p $(3)
 	@rm -f $(3)/judge.rpt
 	for mode in $(RECORDS_MODES); do \
-	  for corner in $(ECO1_CORNERS); do \
+	  for corner in $(JUDGE_CORNERS); do \
 	    name=$(3)/$${mode}_$${corner}; \
 	    FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(1) INPUT_SPEF=$(2) SDC=constraints/$(DESIGN)_$${mode}.sdc \
-	      MODE=$${mode} CORNER=$${corner} HOLD_TARGET_PS=$(ECO1_HOLD_TARGET_PS) REPORT=$${name}.rpt \
+	      MODE=$${mode} CORNER=$${corner} HOLD_TARGET_PS=$(4) REPORT=$${name}.rpt \
 	      openroad -exit -no_init -threads 2 scripts/timing_judge.tcl > $${name}.log 2>&1 \
 	      || { tail -n 20 $${name}.log; exit 1; }; \
 	    tail -n +2 $${name}.rpt >> $(3)/judge.rpt; \
@@ -799,101 +695,65 @@ define timing_judge
 	cat $(3)/judge.rpt
 endef
 
-.PHONY: eco1-timing eco1-timing-1.0
-eco1-timing: $(ECO1_ODB)
-	$(call timing_judge,$(ECO1_ODB),$(ECO1_SPEF),$(ECO1_JUDGE_DIR))
-	! grep -q '^FAIL' $(ECO1_JUDGE_DIR)/judge.rpt
+.PHONY: timing-judge timing-judge-high
+timing-judge: $(FINISH_ODB)
+	$(call timing_judge,$(FINISH_ODB),$(ECO_SPEF),$(JUDGE_DIR),$(HOLD_TARGET_PS))
+	! grep -q '^FAIL' $(JUDGE_DIR)/judge.rpt
 
-eco1-timing-1.0: $(FINISH_ODB)
-	$(call timing_judge,$(FINISH_ODB),$(ECO_SPEF),$(ECO1_DIR)/timing_1.0)
-	grep -q '^FAIL  *shift FF hold at least' $(ECO1_DIR)/timing_1.0/judge.rpt
+timing-judge-high: $(FINISH_ODB)
+	$(call timing_judge,$(FINISH_ODB),$(ECO_SPEF),$(JUDGE_DIR)_high,100.0)
+	grep -q '^FAIL  *func SS hold at least' $(JUDGE_DIR)_high/judge.rpt
 
-# GDS AND VIEWS OF 1.1
-ECO1_GDS_DIR   := $(ECO1_DIR)/gds
-ECO1_GDS       := $(ECO1_GDS_DIR)/$(DESIGN).gds
-ECO1_VIEWS_DIR := $(ECO1_DIR)/views
-ECO1_VIEWS_LEF := $(ECO1_VIEWS_DIR)/$(DESIGN).lef
-ECO1_VIEWS_LIBS := $(foreach corner,slow typical fast,$(ECO1_VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+# SPARE CELLS
+# The view lists every spare with its kind, drive, clock and place. The check holds the spares to
+# their ties, open outputs, clock, scan enable and chains, to the committed view, and every
+# register to a cluster of its clock within SPARE_DISTANCE um. The second target must see it fail
+# on a copy of the placed database with a spare input on a signal net, a spare output loaded and
+# a spare moved.
+SPARE_VIEW := $(VIEWS_DIR)/$(DESIGN)_spares.txt
 
-.PHONY: eco1-gds eco1-views eco1-update-views
-eco1-gds: $(ECO1_GDS)
-eco1-views: $(ECO1_VIEWS_LEF)
+.PHONY: spare-view check-spares check-spares-final check-spares-broken
+spare-view: $(SPARE_VIEW)
 
-$(ECO1_GDS_DIR)/inputs.sha256: $(ECO1_ODB) FORCE
-	$(call content_stamp,flow/gds.py $(ECO1_DEF),$(GDS_SETTINGS))
+$(SPARE_VIEW): $(FINISH_ODB) scripts/spare_view.tcl
+	@mkdir -p $(@D)
+	INPUT_ODB=$(FINISH_ODB) OUTPUT=$@ openroad -exit -no_init scripts/spare_view.tcl \
+	  > $(VIEWS_DIR)/spare_view.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/spare_view.log; exit 1; }
 
-$(ECO1_GDS): $(ECO1_GDS_DIR)/inputs.sha256
-	FLOW_HOME=$(FLOW_HOME) $(STAGE_TIME) eco1_gds $(PYTHON_EXE) flow/gds.py $(ECO1_DEF) $@ \
-	  > $(ECO1_GDS_DIR)/gds.log 2>&1 || { tail -n 30 $(ECO1_GDS_DIR)/gds.log; exit 1; }
+check-spares: $(PLACE_ODB)
+	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(PLACE_ODB) DISTANCE=$(SPARE_DISTANCE) \
+	  REPORT=$(PLACE_DIR)/check_spares.rpt \
+	  openroad -exit -no_init -threads 4 scripts/check_spares.tcl > $(PLACE_DIR)/check_spares.log 2>&1 \
+	  || { tail -n 30 $(PLACE_DIR)/check_spares.log; exit 1; }
+	grep -E '^(pass|FAIL|check_spares)' $(PLACE_DIR)/check_spares.log
 
-$(ECO1_VIEWS_DIR)/inputs.sha256: $(ECO1_ODB) FORCE
-	$(call content_stamp,flow/views.tcl scripts/scan_chains.tcl $(CTS_SDC) $(SHIFT_SDC) $(ECO1_ODB),$(VIEWS_SETTINGS))
+check-spares-final: $(FINISH_ODB)
+	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(FINISH_ODB) VIEW=views/$(DESIGN)_spares.txt DISTANCE=$(SPARE_DISTANCE) \
+	  REPORT=$(FINISH_DIR)/check_spares.rpt \
+	  openroad -exit -no_init -threads 4 scripts/check_spares.tcl > $(FINISH_DIR)/check_spares.log 2>&1 \
+	  || { tail -n 30 $(FINISH_DIR)/check_spares.log; exit 1; }
+	grep -E '^(pass|FAIL|check_spares)' $(FINISH_DIR)/check_spares.log
 
-$(ECO1_VIEWS_LEF): $(ECO1_VIEWS_DIR)/inputs.sha256
-	$(call write_views,$(ECO1_ODB),$(ECO1_VIEWS_DIR))
+check-spares-broken: $(PLACE_ODB)
+	INPUT_ODB=$(PLACE_ODB) OUTPUT_ODB=$(PLACE_DIR)/spare_broken.odb \
+	  openroad -exit -no_init tests/cases/spare_broken/build.tcl > $(PLACE_DIR)/spare_broken.log 2>&1
+	! FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(PLACE_DIR)/spare_broken.odb DISTANCE=$(SPARE_DISTANCE) \
+	  REPORT=$(PLACE_DIR)/check_spares_broken.rpt \
+	  openroad -exit -no_init -threads 4 scripts/check_spares.tcl > $(PLACE_DIR)/check_spares_broken.log 2>&1
+	grep -q '^FAIL' $(PLACE_DIR)/check_spares_broken.log
+	grep -E '^(FAIL|check_spares)' $(PLACE_DIR)/check_spares_broken.log
 
-eco1-update-views: $(ECO1_VIEWS_LEF)
-	mkdir -p views/eco1
-	cp $(ECO1_VIEWS_LEF) $(ECO1_VIEWS_LIBS) views/eco1/
+# PINS
+# The LEF abstract's pins, by name, order, direction, use, layer and shape, and the macro's size
+# must equal release 1.1's. The test must see a moved pin and a reordered pin refused.
+PINS_REFERENCE := views/1.1/$(DESIGN).lef
 
-# OWN CHECKS OF 1.1
-# The same scripts as for 1.0, on the 1.1 database, views and patched sources. check-vt reports
-# the mix and TT leakage of both releases.
-.PHONY: eco1-checks eco1-xcheck eco1-scan-shift eco1-check-vt eco1-check-clock-trees eco1-check-boundary
-eco1-checks: eco1-xcheck eco1-scan-shift eco1-check-vt eco1-check-clock-trees eco1-check-boundary \
-  eco1-route-compare
+.PHONY: check-pins lef-pin-compare-test
+check-pins: $(VIEWS_LEF)
+	python3 scripts/lef_pin_compare.py $(PINS_REFERENCE) $(VIEWS_LEF) | tee $(VIEWS_DIR)/pins.rpt
 
-eco1-xcheck: $(ECO1_SOURCES)
-	XCHECK_SOURCES=$(ECO1_SRC) XCHECK_DIR=$(CURDIR)/$(ECO1_DIR)/xcheck scripts/xcheck.sh
-
-eco1-scan-shift: $(ECO1_ODB)
-	PLACE_ODB=$(ECO1_ODB) SCAN_DIR=$(CURDIR)/$(ECO1_DIR)/scan FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh
-
-eco1-check-vt: $(ECO1_ODB) $(FINISH_ODB)
-	$(call openroad_stage,INPUT_ODB=$(FINISH_ODB) REPORT=$(ECO1_STAGE_DIR)/vt_1.0.rpt, \
-	  scripts/vt_report.tcl,$(ECO1_STAGE_DIR)/vt_1.0.log)
-	$(call openroad_stage, \
-	  INPUT_ODB=$(ECO1_ODB) REPORT=$(ECO1_STAGE_DIR)/vt.rpt VT_MIN_RVT=$(RECOVER_MIN_RVT) \
-	  VT_MAX_SLVT=$(RECOVER_MAX_SLVT),scripts/vt_report.tcl,$(ECO1_STAGE_DIR)/vt.log)
-	cat $(ECO1_STAGE_DIR)/vt_1.0.rpt $(ECO1_STAGE_DIR)/vt.rpt
-
-eco1-check-clock-trees: $(ECO1_ODB)
-	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(ECO1_ODB) INPUT_SPEF=$(ECO1_SPEF) SDC=$(CTS_SDC) \
-	  REPORT=$(ECO1_STAGE_DIR)/clock_trees.rpt \
-	  openroad -exit -no_init scripts/check_clock_trees.tcl > $(ECO1_STAGE_DIR)/check_clock_trees.log 2>&1 \
-	  || { tail -n 12 $(ECO1_STAGE_DIR)/check_clock_trees.log; exit 1; }
-	grep -E '^(pass|FAIL|Utilization|CLOCK)' $(ECO1_STAGE_DIR)/check_clock_trees.log
-
-# Every net of the two final DEF files by its routing statements: a net that the ECO did not
-# change must leave it with its wires and rule (none may differ in its rule marks alone), and
-# the counts of changed, router-named and moved nets go into the run record.
-.PHONY: eco1-route-compare def-route-compare-test
-eco1-route-compare: $(ECO1_ODB) $(FINISH_ODB)
-	python3 scripts/def_route_compare.py $(FINISH_DEF) $(ECO1_DEF) \
-	  --changed $(ECO1_PATCH_DIR)/changes.rpt --named $(ECO1_STAGE_DIR)/route.rpt \
-	  --report $(ECO1_STAGE_DIR)/route_compare.txt | tee $(ECO1_STAGE_DIR)/route_compare.rpt
-
-def-route-compare-test:
-	tests/cases/def_route_compare/run.sh
-
-eco1-check-boundary: $(ECO1_VIEWS_LEF)
-	@mkdir -p $(ECO1_DIR)/boundary
-	FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(ECO1_ODB) SDC=$(CTS_SDC) \
-	  SPEF_SLOW=$(ECO1_VIEWS_DIR)/$(DESIGN)_slow.spef SPEF_FAST=$(ECO1_VIEWS_DIR)/$(DESIGN)_fast.spef \
-	  MODEL_SLOW=$(ECO1_VIEWS_DIR)/$(DESIGN)_slow.lib MODEL_FAST=$(ECO1_VIEWS_DIR)/$(DESIGN)_fast.lib \
-	  OUTPUT_DIR=$(ECO1_DIR)/boundary REPORT=$(ECO1_DIR)/boundary/boundary.rpt \
-	  openroad -exit -no_init -threads $(THREADS) scripts/check_boundary.tcl \
-	  > $(ECO1_DIR)/boundary/check_boundary.log 2>&1 || { tail -n 12 $(ECO1_DIR)/boundary/check_boundary.log; exit 1; }
-	grep -E '^(pass|FAIL|note|BOUNDARY)' $(ECO1_DIR)/boundary/check_boundary.log
-
-# SIGN-OFF OF 1.1
-ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
-
-.PHONY: signoff-eco1
-signoff-eco1: $(ECO1_GDS) $(ECO1_VIEWS_LEF) $(ECO1_STAGE_DIR)/$(DESIGN).png $(ECO1_DESIGN)
-	$(STAGE_TIME) eco1_checks $(MAKE) -j1 eco1-timing eco1-timing-1.0 eco1-checks
-	$(STAGE_TIME) eco1_signoff flock $(SIGNOFF_LOCK) signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) \
-	  $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco1
+lef-pin-compare-test:
+	tests/cases/lef_pin_moved/run.sh
 
 # ROUTER READBACK STUDY
 # A routed database read back into the detailed router with nothing changed, through the first

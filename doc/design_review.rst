@@ -8,6 +8,11 @@ cases R2-1 to R2-5. Every fix below is in the specification from the start.
 The last column names the bench run (``+test=NAME``) or flow run that covers
 the case.
 
+The plan of release 2.0 was reviewed in one round against the flow scripts,
+the records of runs r08 to r11 and the sign-off command's notes. Its
+findings are DR-12 to DR-16 in the second table, with the run or test that
+covers each and its result so far.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 34 9 32 18
@@ -149,3 +154,61 @@ the case.
      - A fitting pulse closer than ``PRI_MIN`` changes nothing; one beyond
        ``PRI_MAX`` restarts the count at 1.
      - ``matcher``
+
+Release 2.0 plan
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 28 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, result
+   * - DR-12
+     - The ECO stage skipped at 5 ps of hold, repaired to 5 ps and kept a
+       clock Vt swap down to 0 ps, and global route repaired to 10 ps, so a
+       database at +5.5 ps passed the ECO and missed the 6.0 ps target. The
+       buffer path rerouted the whole block.
+     - serious
+     - ECO skip, repair and swap floor at 7.0 ps, global route at 19 ps
+       (plan, "Timing budgets"). The buffer path routes only the changed
+       nets, with the clock nets handed back.
+     - ``make eco-route-test`` and ``make timing-judge`` on the 2.0 routed
+       database: not yet run (run r12 stopped at global route)
+   * - DR-13
+     - A spare flip-flop with a tied clock is unconstrained and stops
+       stitching, one off the chains fails the 16-chain rule, and dont-touch
+       stops the tree builder.
+     - serious
+     - Spare flip-flops on their clock's root net, in the chains with
+       ``scan_en``, only the data input tied, locked but not dont-touch.
+     - ``make check-spares check-spares-broken check-floorplan`` on the
+       placed database of run r12; scan shift on the routed netlist not yet
+       run
+   * - DR-14
+     - ``optimize_mirroring`` also runs in the clock-tree stage, and trials
+       that vary only the folder and ``HOME`` can miss what ``MAKEFLAGS``
+       and ``MAKELEVEL`` move.
+     - serious
+     - Both calls replaced by the project's own pass in database order
+       (``flow/mirror.tcl``), which reads no address.
+     - placement and clock-tree trials of run r12, started as ``make`` and
+       as ``make ci`` does, with and without an empty ``HOME``
+   * - DR-15
+     - Runs on two machine kinds give different databases from the clock
+       trees on with equal views, so a rule of byte-equal databases fails
+       through no fault of the flow.
+     - moderate
+     - CPU model beside every hash; byte equality on one kind, equal views
+       and a final-DEF comparison across kinds.
+     - run records from r12 on
+   * - DR-16
+     - Sign-off's ``record`` check holds the figures to ``runs/signoff.csv``,
+       whose ``dfs`` row is 1.0's, so the release run fails on the 2.0 area.
+     - serious
+     - ``signoff run --record`` on the closure run that passed, and its
+       figures and views committed before the clean clone.
+     - release run's ``signoff run --release``: not yet run

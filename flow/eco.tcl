@@ -19,6 +19,7 @@ foreach corner {slow fast} {
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 source [file dirname [info script]]/../scripts/clock_report.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 proc timing_summary {title path} {
   set file [open $path a]
@@ -39,10 +40,10 @@ file delete $reports/timing.rpt
 timing_summary "before the ECO" $reports/timing.rpt
 
 # MISSES
-# The ECO repairs hold to 5 ps and setup to 0 ps at both corners. A database that meets both
-# passes through unchanged, with the input extraction, and so does one that clock swaps bring to
-# zero slack or more.
-set hold_margin 5e-12
+# Hold is repaired to the release's hold target plus a guard for the difference between this
+# extraction and sign-off's, and setup to 0 ps, at both corners. A database that meets both passes
+# through unchanged, with the input extraction, and so does one that clock swaps bring there.
+set hold_margin [expr {($::env(HOLD_TARGET_PS) + $::env(HOLD_GUARD_PS)) * 1e-12}]
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
 
@@ -99,7 +100,7 @@ proc endpoint_hold {pin} {
 }
 
 set db [ord::get_db]
-set hold_target 0.0
+set hold_target [expr {1e12 * $hold_margin}]
 sta::delays_invalid
 set misses {}
 set hold_margin_ps [expr {1e12 * $hold_margin}]
@@ -153,7 +154,7 @@ foreach pin $misses {
 }
 puts "ECO: $clock_swaps clock cells swapped"
 sta::delays_invalid
-if {$forced_buffers == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+if {$forced_buffers == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= $hold_margin} {
   timing_summary "after the clock swaps" $reports/timing.rpt
   puts "ECO: met by clock swaps alone, no wire changes"
   write_db $::env(OUTPUT_ODB)
@@ -166,7 +167,8 @@ if {$forced_buffers == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack
 # changed ones are released for legalization.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus]]
   $inst setPlacementStatus LOCKED
 }
 global_route -start_incremental
@@ -197,8 +199,16 @@ if {$forced_buffers > 0} {
     puts [format "ECO: eco_hold_%d before %s, hold %.1f ps" $index [get_full_name $pin] $before_slack]
   }
 }
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin [expr {1e12 * $hold_margin}] -verbose
 repair_timing -setup -setup_margin 0 -verbose
+
+# Spares keep their master and place whatever the repair did.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] &&
+      [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    error "ECO: the repair resized spare [$inst getName]"
+  }
+}
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -214,8 +224,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  if {[dict exists $before $name] && $inst ni $changed} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
   }
 }
 puts "ECO: [llength $changed] new or resized cells"
@@ -239,34 +249,26 @@ puts "ECO: [dict size $nets] nets changed"
 global_route -end_incremental
 
 # WIRES
-# Read back into the router, the routed database shows over 600 violations in the first pass
-# and a pin without access point (DRT-1231) with no change made, and later passes do not clear
-# them (run r08). Every signal wire is therefore destroyed, and the whole block is routed again
-# from the global routes, which now include the changed nets.
-set wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
+# Only the changed nets lose their wires and are routed again. The nets of the pins that the
+# router names without an access point (DRT-1231) when it reads this database back go with them.
+set routed 0
+dict for {name net} $nets {
   set wire [$net getWire]
+  # A clock net reaches this list through a buffer swapped to another threshold voltage, whose
+  # footprint and pins are the same, so its wire stays.
+  if {[$net getNonDefaultRule] ne "NULL"} continue
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr wires
+    incr routed
   }
 }
-puts "ECO: $wires nets to route again"
+puts "ECO: $routed nets to route again"
+foreach net [eco_router_pin_nets $::env(ROUTER_PINS)] {
+  puts "ECO: net to route: [$net getName], named by the router"
+}
 
 # DETAILED ROUTE
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/drc.rpt -verbose 1
-set drc_file [open $reports/drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
-close $drc_file
-puts "ECO: $violations router violations"
-if {$violations > 0} {
-  error "ECO: the route left $violations violations"
-}
-if {![design_is_routed -verbose]} {
-  error "ECO: some nets are left unrouted"
-}
+eco_route_changed $reports "ECO"
 global_connect
 write_db $::env(OUTPUT_ODB)
 

@@ -34,8 +34,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_design
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-# Extraction after detailed routing read hold up to 10 ps below this estimate at FF, so hold
-# gets that margin here.
+# Extraction after detailed routing read hold up to 12.6 ps below this estimate at FF (run r06),
+# so hold is repaired here to the release's target plus that drop (GRT_HOLD_MARGIN_PS).
 # Input ports get about 25 ps more at SS. Their budgets count from a register chosen afresh in
 # every session, which moved the launch edge by 10 ps between here and the routed database,
 # and their short wires read 13 ps slower here than once extracted. Halving the early delay of
@@ -61,7 +61,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set_timing_derate -early -net_delay 0.5 $port_nets
 set_timing_derate -early -cell_delay 0.5 $port_buffers
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt

@@ -26,6 +26,8 @@ config.dbu = 0.001
 config.macro_resolution_mode = 1
 # The power grid would hide everything at this size, so special wiring is left out.
 config.produce_special_routing = False
+# Instance names come along as a property, so that spare cells can be told apart.
+config.instance_property_name = 1
 
 layout = db.Layout()
 layout.read(def_path, options)
@@ -35,11 +37,14 @@ top = layout.top_cell()
 # Cells and macros become plain boxes in the top cell, and the instances and vias go.
 macro_layer = layout.layer(1000, 0)
 cell_layer = layout.layer(1001, 0)
+spare_layer = layout.layer(1002, 0)
 outlines = []
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("fake"):
         outlines.append((macro_layer, instance.bbox()))
+    elif str(instance.property(1) or "").startswith("spare_"):
+        outlines.append((spare_layer, instance.dbbox().enlarged(0.4, 0.4)))
     elif "_ASAP7_75t_" in name:
         outlines.append((cell_layer, instance.bbox()))
 top.clear_insts()
@@ -52,6 +57,7 @@ for layer, box in outlines:
 shown = [
     ((1001, 0), 0x9db8e0, 0x9db8e0, 0),  # standard cells
     ((1000, 0), 0x203880, 0x3050b0, 0),  # macros
+    ((1002, 0), 0x00a000, 0x00c000, 0),  # spare cells, drawn larger
 ]
 if routed:
     shown += [

@@ -64,6 +64,10 @@ built = "build/flow/views/dfs_typical.lib"
 committed = "views/dfs_fast.lib"
 built = "build/flow/views/dfs_fast.lib"
 
+[[rebuilt]]
+committed = "views/dfs_spares.txt"
+built = "build/flow/views/dfs_spares.txt"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
