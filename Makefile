@@ -735,12 +735,16 @@ check-spares-final: $(FINISH_ODB)
 	grep -E '^(pass|FAIL|check_spares)' $(FINISH_DIR)/check_spares.log
 
 check-spares-broken: $(PLACE_ODB)
+	INPUT_ODB=$(PLACE_ODB) OUTPUT=$(PLACE_DIR)/spares_placed.txt \
+	  openroad -exit -no_init scripts/spare_view.tcl > $(PLACE_DIR)/spare_view.log 2>&1
 	INPUT_ODB=$(PLACE_ODB) OUTPUT_ODB=$(PLACE_DIR)/spare_broken.odb \
 	  openroad -exit -no_init tests/cases/spare_broken/build.tcl > $(PLACE_DIR)/spare_broken.log 2>&1
-	! FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(PLACE_DIR)/spare_broken.odb DISTANCE=$(SPARE_DISTANCE) \
-	  REPORT=$(PLACE_DIR)/check_spares_broken.rpt \
+	! FLOW_HOME=$(FLOW_HOME) INPUT_ODB=$(PLACE_DIR)/spare_broken.odb VIEW=$(PLACE_DIR)/spares_placed.txt \
+	  DISTANCE=$(SPARE_DISTANCE) REPORT=$(PLACE_DIR)/check_spares_broken.rpt \
 	  openroad -exit -no_init -threads 4 scripts/check_spares.tcl > $(PLACE_DIR)/check_spares_broken.log 2>&1
-	grep -q '^FAIL' $(PLACE_DIR)/check_spares_broken.log
+	grep -q '^FAIL  gate inputs .* on .* driven by ' $(PLACE_DIR)/check_spares_broken.log
+	grep -q '^FAIL  gate outputs .* with 1 other pin' $(PLACE_DIR)/check_spares_broken.log
+	grep -q '^FAIL  view locations .* at .*, view ' $(PLACE_DIR)/check_spares_broken.log
 	grep -E '^(FAIL|check_spares)' $(PLACE_DIR)/check_spares_broken.log
 
 # PINS

@@ -134,3 +134,13 @@ review or a failing test, named in its commit.
      - 0 router, sign-off drc passed
      - 1.0 plus 80 cells, less 10
      - ``r11_release.rst``
+   * - r12
+     - b8cc64e
+     - 2.0 placement and clock trees with spare cells, five times each with equal databases; mirroring measured on 1.0 and replaced
+     - +16.6 (SS, placement)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 14,498 (placement)
+     - ``r12_repeatable_spares.rst``

@@ -13,7 +13,9 @@ hierarchy is needed.
 
 ![routed layout](runs/r06_routed.png)
 
-The design is **signed off** and released as 1.0 and 1.1. Release 1.1 (a
+The design is **signed off** and released as 1.0 and 1.1. Release 2.0, a
+new layout of 1.1's function with spare cells, is in progress and not
+signed off (section below). Release 1.1 (a
 new `ID` and at least 6.0 ps of hold, taken in as an ECO on the 1.0
 layout) is run r11: one `make signoff` from a clean checkout that rebuilt
 1.0 and signed it off again, applied the ECO and signed off 1.1, both in
@@ -69,7 +71,8 @@ input.
 | Liberty model against the flat layout with its SPEF, port by port at SS and FF (2 ps) | `make check-boundary` | `make check-boundary-driver` | pass: setup and hold within 0.01 ps, latest clock to output within 0.8 ps. The earliest clock to output is not judged, since the model carries the latest only, and is up to 25.1 ps later than the layout's at SS |
 
 The release 1.1 checks (`make eco1-checks eco1-timing`, run by `make
-signoff-eco1`) use the same scripts on the 1.1 database, and add these:
+signoff-eco1` in the 1.1 release commit) use the same scripts on the 1.1
+database, and add these:
 
 | Check | Target | Bad input (must fail) | Result, run r11 |
 |---|---|---|---|
@@ -77,6 +80,15 @@ signoff-eco1`) use the same scripts on the 1.1 database, and add these:
 | Changed cones found by simulating both netlists | `make eco1-cones` | `make eco1-cones-test` (a one-gate change, a layout that already has the new function) | 9 changed endpoints, 22 copied cells |
 | Every net of the 1.0 and 1.1 final DEF files: none may differ in its rule marks alone | `make eco1-route-compare` | `make def-route-compare-test` (a clock net written back at default width) | pass: 0 such nets; 64 changed, 2 named by the router, 42 neighbours and 1 clock net moved |
 | Scan shift, reset simulation of the patched RTL, Vt mix, clock insertion, Liberty against the layout | `make eco1-scan-shift eco1-xcheck eco1-check-vt eco1-check-clock-trees eco1-check-boundary` | the 1.0 targets' bad inputs | pass: 16 chains; RVT 86.9%, SLVT 5.8%; -2.1 ps SS, +1.9 ps FF; within 0.77 ps |
+
+Release 2.0 adds these checks to `make signoff` (results in the release 2.0
+section):
+
+| Check | Target | Bad input (must fail) |
+|---|---|---|
+| Spare cells: gates with tied inputs and an open output, flip-flops with only the data input tied and their clock, scan enable and chain pins connected, every spare locked and as the view lists it, every register within 25 um of a cluster of its clock | `make check-spares` (placed), `make check-spares-final` (final, against `views/dfs_spares.txt`) | `make check-spares-broken` (a spare input on a signal net, a spare output loaded, a spare moved) |
+| LEF pins by name, order, direction, use, layer and shape, and the size, against release 1.1's abstract | `make check-pins` | `make lef-pin-compare-test` (a moved pin, two pins swapped, a cut file) |
+| Setup and the 6.0 ps hold target, each mode at SS, TT and FF in a session of its own | `make timing-judge` | `make timing-judge-high` (a target above the database's hold) |
 
 ## Layout of the repository
 
@@ -106,31 +118,24 @@ Nothing is downloaded.
 
     make ci          # the test command: what CI runs
     make synth       # synthesis into build/flow/synth
-    make place       # floorplan, power grid, placement with scan
+    make place       # floorplan, power grid, placement with scan and spare cells
     make cts grt drt # clock trees, global and detailed route
     make recover eco finish gds views   # leakage recovery, ECO, fill, GDS, hand-off views
-    make signoff     # all of the above from a clean checkout, then side by side 1.0's own checks
-                     # and signoff run (make signoff-1.0) and the release 1.1 ECO with its own
-                     # checks and signoff run (make signoff-eco1)
-    make eco1        # release 1.1: patched sources, synthesis, cones, patch and route stages
+    make signoff     # all of the above from a clean checkout, then the own checks,
+                     # the records and signoff run
 
 `make ci` runs the model's self-check, the four-state reset simulation,
 the bench with bound checks and its bad input,
 `signoff run signoff/dfs.toml --only lock,design,bench,coverage,mutants`,
-the release 1.1 sources with their reset simulation, bench
-(`signoff run signoff/dfs_eco1.toml --only lock,design,bench`) and the
-cone finder's and the route comparison's tests,
-the flow through placement with the floorplan, rotated-macro and supply
-checks, the size check and `signoff run --early` on the placed database.
-`make signoff` took 2 h 52 min in run r09, 75 minutes and 31 GB of it in
-detailed route, and 4 h 35 min in run r11 with release 1.1 (table below),
-and runs outside CI. Each stage adds its wall time and peak memory to
-`build/flow/stage_times.txt`. `make eco-route-test` runs the 1.0 ECO
-stage's buffer path (twelve forced hold buffers, then a route of the whole
-block) on a copy of the routed database. That path has not been seen to
-pass: in run r08 its route still had 14 violations after five passes and
-90 minutes and was stopped. Release 1.1 routes its changes with
-`flow/eco1_route.tcl` instead (run r10).
+the tests of the cone finder, the route comparison and the pin comparison,
+the flow through placement with the floorplan, rotated-macro, supply and
+spare checks, the size check and `signoff run --early` on the placed
+database. `make signoff` took 2 h 52 min in run r09 and runs outside CI.
+Each stage adds its wall time and peak memory to
+`build/flow/stage_times.txt`. `make eco-route-test` runs the ECO stage's
+buffer path (twelve forced hold buffers) on a copy of the routed database.
+Since release 2.0 that path routes only the changed nets, as release 1.1's
+route stage did (run r10), and it has not yet been run on a 2.0 database.
 `build/` is a link to a cache folder and is never committed.
 
 The hand-off views are written by `make views` into `build/flow/views`:
@@ -148,7 +153,8 @@ placement picture by unit; `doc/integration.rst` quotes them.
 
 ## Release 1.0
 
-Release 1.0 is commit c845e76. Its database is the one run r09 built with
+Release 1.0 is commit c845e76, rebuilt with `git checkout c845e76 && make
+signoff` in a clone with an empty `build` folder. Its database is the one run r09 built with
 `make signoff` from a clean checkout of commit 84dbebf. The two commits
 differ only in the ECO stage's buffer path, which r09 did not take (the
 stage's output is byte for byte equal with either script), in report
@@ -221,8 +227,19 @@ constant, so that `ID` reads 0xDF5A0101, and raises hold to at least
 6.0 ps at every corner in both modes, which leaves the chip's flat timing
 the margin it usually takes from a block. It is an ECO on the 1.0 final
 database, so that every unchanged cell and wire stays where 1.0 put it.
-`eco/eco1.patch` changes the RTL and the bench's expected `ID` in a copy
-of the sources (`make eco1-sources`); `rtl/` and `tb/` stay at 1.0.
+In that commit, `eco/eco1.patch` changes the RTL and the bench's expected
+`ID` in a copy of the sources (`make eco1-sources`), and `rtl/` and `tb/`
+stay at 1.0. Release 2.0 took the change into the sources and removed the
+1.1 ECO's patch, configuration and targets from later commits, so 1.1 is
+rebuilt with `git checkout 07155e4 && make signoff` in a clone with an
+empty `build` folder. Neither flow repeats its placement and clock-tree
+databases every time, since the detailed placer's mirroring step follows
+the order of nets in memory, and address randomization off did not cure it
+(run r12). A rebuild of either release must compare its placement and tree
+databases with r11's, `c7c2a557cd923ea5` and `1f3aeef95ebc20a0` (the first
+16 digits of their SHA-256, reproduced in r12 on an AMD EPYC of family 23,
+model 1), and run that stage again (`make clean-place` or `make clean-cts`, then
+`make signoff`) when one differs.
 `make eco1` synthesizes the patched RTL, finds the registers whose
 function changed by simulating both netlists (`scripts/eco_cones.py`),
 copies their cones into the 1.0 database reusing its equal nets, repairs
@@ -289,3 +306,43 @@ Open, each for the reason given:
   net next to the new wires; they are counted in `nets_rerouted` and named
   by `make eco1-route-compare`.
 - 1.0's open items above stand for 1.1 as well, except the 3.7 ps of hold.
+
+## Release 2.0 (in progress)
+
+Release 2.0 is a new base layout of 1.1's function: `ID` reads 0xDF5A0200,
+and the outline, floorplan, pins, constraints and locked limits stay as
+they are. It adds spare cells for metal-only fixes, a flow that gives the
+same databases every time, and hold of at least 6.0 ps from the flow's own
+repair. `rtl/` and `tb/` carry the new `ID`. `make signoff` now builds and
+signs off 2.0 alone.
+
+- Spare cells (specification, "Spare cells"): 82 clusters of 16 RVT gates
+  and two scan flip-flops, 1,476 spares with a tie cell each, placed where
+  each clock's registers are, locked, the flip-flops on their clock's tree
+  and in the scan chains. Utilization after global placement is 56.5%
+  without them and 57.6% with them (run r12). `views/dfs_spares.txt`, the
+  spare view, is written by `make spare-view` and committed once the
+  closure run has passed.
+- Repeatable flow: the detailed placer's mirroring step, whose result
+  followed the nets' addresses in memory, is replaced by the project's own
+  pass in database order (`flow/mirror.tcl`), after placement and after the
+  tree. Five placements and five clock trees of 2.0 from the same input, in
+  two folders, started as `make signoff` and as `make ci` start the stages,
+  with and without an empty `HOME`, two at a time, gave equal databases
+  (run r12; the fifth tree is the closure run's).
+- Hold: global route repairs to 19 ps and the ECO stage to 7.0 ps, each
+  derived from the 6.0 ps target in the specification ("Timing budgets").
+  The ECO stage's buffer path routes only the changed nets.
+- Pins: `make check-pins` compares the built LEF's pins with release 1.1's.
+
+Open, each for the reason given:
+
+- The closure run (commit b8cc64e) had placed and built the clock trees
+  when run r12's record was written. Detailed routing, the ECO stage, the
+  own checks, the views and sign-off of 2.0 have not run, so no 2.0 timing,
+  hold or area figure after placement exists yet.
+- `make eco-route-test` has not run on a 2.0 routed database.
+- `runs/signoff.csv` and the committed views are still 1.0's. They are
+  rewritten by `signoff run --record` and `make update-views` on the
+  closure run that passes, before the release run.
+- The release run (a clean clone and one `make signoff`) has not started.
