@@ -346,3 +346,10 @@ Open, each for the reason given:
   rewritten by `signoff run --record` and `make update-views` on the
   closure run that passes, before the release run.
 - The release run (a clean clone and one `make signoff`) has not started.
+- Limits of the spare check: the view comparison covers cell, corner and
+  orientation only; a spare flip-flop's output only has to reach a chain,
+  so an extra load on it is not flagged; and a cluster's centre is the mean
+  of its spares without their tie cells.
+- The 1.0 flow's placement and tree stages, with or without address
+  randomization, draw one of two databases each (release 1.0 and 1.1
+  above).
