@@ -342,6 +342,8 @@ proc spare_tie {} {
 # lock for all, and dont-touch for the gates and tie cells (not for the flip-flops, on which it
 # would stop the tree builder).
 proc spare_lock {} {
+  # global_connect leaves dont-touch cells alone, so the supplies are joined first.
+  global_connect
   set locked 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![spare_is_spare $inst]} continue

@@ -165,6 +165,25 @@ other placement, so the mirroring in the tree stage draws too. The records
 do not say which machine kind r09 and r11 ran on, so the earlier reading
 that their trees differ because of the machine is not confirmed.
 
+Supply pins of the spares
+-------------------------
+
+``make ci`` on the trial clone then failed the supply check on the placed
+database::
+
+   supply pins checked: 169040, unconnected or misconnected: 5576
+   FAIL  supply pin spare_clk_20_nor20/VDD not on VDD
+
+These are the 2,788 spare gates and tie cells. They were made dont-touch
+before the stage's last ``global_connect``, which leaves dont-touch cells
+alone, while the spare flip-flops, which are not dont-touch, were
+connected. ``spare_lock`` now joins the supplies before it sets
+dont-touch, and a copy of the trial placement treated so has no
+unconnected supply pin. This changes the placement database, so the five
+placement and tree hashes above belong to the flow before the fix, and the
+trials must be repeated on the fixed flow. The closure run ``c20`` was
+placed before the fix and is void from placement on.
+
 Not done in this run
 --------------------
 

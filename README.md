@@ -329,7 +329,9 @@ signs off 2.0 alone.
   tree. Five placements and five clock trees of 2.0 from the same input, in
   two folders, started as `make signoff` and as `make ci` start the stages,
   with and without an empty `HOME`, two at a time, gave equal databases
-  (run r12; the fifth tree is the closure run's).
+  (run r12; the fifth tree is the closure run's). Those trials ran before
+  the spares' supply pins were joined (below), so they have to be repeated
+  on the current flow.
 - Hold: global route repairs to 19 ps and the ECO stage to 7.0 ps, each
   derived from the 6.0 ps target in the specification ("Timing budgets").
   The ECO stage's buffer path routes only the changed nets.
@@ -337,10 +339,12 @@ signs off 2.0 alone.
 
 Open, each for the reason given:
 
-- The closure run (commit b8cc64e) had placed and built the clock trees
-  when run r12's record was written. Detailed routing, the ECO stage, the
-  own checks, the views and sign-off of 2.0 have not run, so no 2.0 timing,
-  hold or area figure after placement exists yet.
+- The spare gates and tie cells were left off the supplies by the first
+  2.0 placements, since the placement stage's last `global_connect` skips
+  dont-touch cells; `make ci` found it (run r12). The stage now joins them
+  before it sets dont-touch. The closure run of commit b8cc64e is void, and
+  detailed routing, the ECO stage, the own checks, the views and sign-off
+  of 2.0 have not run, so no 2.0 figure after the clock trees exists yet.
 - `make eco-route-test` has not run on a 2.0 routed database.
 - `runs/signoff.csv` and the committed views are still 1.0's. They are
   rewritten by `signoff run --record` and `make update-views` on the
