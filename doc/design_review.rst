@@ -177,7 +177,7 @@ Release 2.0 plan
        (plan, "Timing budgets"). The buffer path routes only the changed
        nets, with the clock nets handed back.
      - ``make eco-route-test`` and ``make timing-judge`` on the 2.0 routed
-       database: not yet run (run r12 stopped at global route)
+       database: not yet run
    * - DR-13
      - A spare flip-flop with a tied clock is unconstrained and stops
        stitching, one off the chains fails the 16-chain rule, and dont-touch
@@ -186,8 +186,8 @@ Release 2.0 plan
      - Spare flip-flops on their clock's root net, in the chains with
        ``scan_en``, only the data input tied, locked but not dont-touch.
      - ``make check-spares check-spares-broken check-floorplan`` on the
-       placed database of run r12; scan shift on the routed netlist not yet
-       run
+       placed database of run r12: pass, and the bad input fails; scan shift
+       on the routed netlist not yet run
    * - DR-14
      - ``optimize_mirroring`` also runs in the clock-tree stage, and trials
        that vary only the folder and ``HOME`` can miss what ``MAKEFLAGS``
