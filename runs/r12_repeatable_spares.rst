@@ -182,7 +182,10 @@ dont-touch, and a copy of the trial placement treated so has no
 unconnected supply pin. This changes the placement database, so the five
 placement and tree hashes above belong to the flow before the fix, and the
 trials must be repeated on the fixed flow. The closure run ``c20`` was
-placed before the fix and is void from placement on.
+placed before the fix and is void from placement on. ``.ci/run`` on a
+clean clone of the fixed commit (d02d22b), with an empty ``HOME``, exited 0,
+with every supply pin connected and the spare check passing. Its placement
+is ``f6b2debd9f8a3887``, one run of the fixed flow.
 
 Not done in this run
 --------------------
