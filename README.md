@@ -229,10 +229,12 @@ the margin it usually takes from a block. It is an ECO on the 1.0 final
 database, so that every unchanged cell and wire stays where 1.0 put it.
 In that commit, `eco/eco1.patch` changes the RTL and the bench's expected
 `ID` in a copy of the sources (`make eco1-sources`), and `rtl/` and `tb/`
-stay at 1.0. Release 2.0 took the change into the sources and removed the
-1.1 ECO's patch, configuration and targets from later commits, so 1.1 is
-rebuilt with `git checkout 07155e4 && make signoff` in a clone with an
-empty `build` folder. Neither flow repeats its placement and clock-tree
+stay at 1.0. Release 2.0 took the change into the sources. The 1.1 ECO's
+patch, scripts and sign-off configuration are kept in `eco/1.1/`, outside
+the build and CI, and they run at commit 07155e4, which holds them at their
+paths of that time (`eco/`, `flow/`, `scripts/`, `signoff/`) with its
+Makefile targets. 1.1 is rebuilt with `git checkout 07155e4 && make
+signoff` in a clone with an empty `build` folder. Neither flow repeats its placement and clock-tree
 databases every time, since the detailed placer's mirroring step follows
 the order of nets in memory, and address randomization off did not cure it
 (run r12). A rebuild of either release must compare its placement and tree
