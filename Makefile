@@ -384,7 +384,8 @@ clean-gds:
 # the Vt reports of the recovery stage are copied in, so the folder holds the whole hand-off.
 SHIFT_SDC      := constraints/dfs_shift.sdc
 VIEWS_DIR      ?= $(BUILD_DIR)/views
-VIEWS_INPUTS   := flow/views.tcl scripts/scan_chains.tcl $(CTS_SDC) $(SHIFT_SDC) $(FINISH_ODB)
+VIEWS_INPUTS   := flow/views.tcl flow/abstract_keepout.tcl scripts/scan_chains.tcl $(CTS_SDC) $(SHIFT_SDC) \
+                  $(FINISH_ODB)
 VIEWS_SETTINGS := $(OPENROAD_VERSION)
 VIEWS_LEF      := $(VIEWS_DIR)/$(DESIGN).lef
 VIEWS_LIBS     := $(foreach corner,slow typical fast,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
@@ -633,7 +634,7 @@ ci: model-check xcheck bench-bound bench-bound-broken eco-cones-test def-route-c
   lef-pin-compare-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) place check-floorplan check-floorplan-rotated check-supplies check-spares check-spares-broken \
-	  THREADS=$(CI_THREADS)
+	  abstract-keepout-test THREADS=$(CI_THREADS)
 	signoff run $(SIGNOFF_CONFIG) --only size --out $(CI_DIR)/size
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(CI_DIR)/early
 
@@ -648,7 +649,7 @@ SIGNOFF_INPUTS := $(GDS_FILE) $(VIEWS_LEF) $(VIEWS_COPIES) $(SPARE_VIEW) $(RECOV
 .PHONY: signoff
 signoff: $(SIGNOFF_INPUTS)
 	$(STAGE_TIME) checks $(MAKE) -j1 xcheck check-floorplan check-supplies check-supplies-unconnected \
-	  check-spares check-spares-broken check-spares-final check-pins \
+	  check-spares check-spares-broken check-spares-final check-pins check-keepout abstract-keepout-test \
 	  scan-shift scan-shift-broken scan-shift-routed timing-judge timing-judge-high \
 	  check-clock-trees check-clock-trees-unpadded check-vt check-vt-slvt \
 	  check-boundary check-boundary-driver bench-bound bench-bound-broken
@@ -758,6 +759,21 @@ check-pins: $(VIEWS_LEF)
 
 lef-pin-compare-test:
 	tests/cases/lef_pin_moved/run.sh
+
+# KEEP-OUT IN THE ABSTRACT
+# The LEF abstract must leave the monitor's keep-out, the square that the database obstructs on
+# M1 to M5, free of pins and obstructions on those layers, and the layout must have nothing else
+# there. The test cuts a copy of release 1.1's abstract with the floorplan's square and must see
+# it pass, and must see release 1.1's and the committed abstracts, faulty or unreadable copies,
+# and databases with metal in the square or without the keep-out refused.
+.PHONY: check-keepout abstract-keepout-test
+check-keepout: $(VIEWS_LEF)
+	INPUT_ODB=$(FINISH_ODB) LEF=$(VIEWS_LEF) openroad -exit -no_init scripts/check_abstract_keepout.tcl \
+	  > $(VIEWS_DIR)/check_keepout.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/check_keepout.log; exit 1; }
+	grep -E '^(pass|FAIL|check_abstract_keepout)' $(VIEWS_DIR)/check_keepout.log
+
+abstract-keepout-test: $(FLOORPLAN_ODB)
+	INPUT_ODB=$(FLOORPLAN_ODB) tests/cases/abstract_keepout/run.sh
 
 # ROUTER READBACK STUDY
 # A routed database read back into the detailed router with nothing changed, through the first

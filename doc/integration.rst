@@ -196,9 +196,15 @@ the block's lower left corner.
 * Signal routing uses M2 to M7. M8 and M9 carry the power mesh, and ``VDD``
   and ``VSS`` are pins on M9.
 * The northeast corner holds a 20 x 20 um keep-out for the radio's process
-  and thermal monitor. It has no cells and no block routing on M1 to M5, the
-  power grid included, so the monitor's own wiring can use those layers.
-  M6 and above may cross it.
+  and thermal monitor. In the block's frame (origin at the die's lower left
+  corner) it runs from x 168.352 to 188.352 um and y 116.080 to 136.080 um,
+  from the core's corner. It has no cells, and no block routing or power
+  grid on M1 to M5, so the monitor's own wiring can use those layers.
+* On M1 to M5 the free region runs on from the square to the die's corner
+  (x 190.512, y 138.240 um), so that wiring can reach the square from the
+  north and east edges. The LEF abstract has no obstruction in that region
+  on M1 to M5. Block routing on M6 and above crosses the square, and the
+  abstract obstructs those layers over it.
 
 Power
 -----
@@ -256,7 +262,7 @@ that each build reproduces them.
      - Corners and notes
    * - Layout abstract
      - ``dfs.lef``
-     - pins, obstructions on M1 to M9
+     - pins, obstructions on M1 to M9 except the keep-out on M1 to M5
    * - Timing model
      - ``dfs_slow.lib``, ``dfs_typical.lib``, ``dfs_fast.lib``
      - SS, TT and FF, functional mode, each written in a session of its own

@@ -104,15 +104,16 @@ set records_top [expr {$core_ly + $records_height}]
 
 # KEEP-OUT
 # The radio's process and thermal monitor sits in the northeast corner: no cells, and no wires
-# or straps on M1 to M5.
+# or straps on M1 to M5. The routing obstruction runs on to the die's corner, so the monitor's
+# wiring can reach the square from the north and east edges on those layers.
 set keepout 20.0
 set keepout_lx [expr {$core_ux - $keepout}]
 set keepout_ly [expr {$core_uy - $keepout}]
 create_blockage -region [list $keepout_lx $keepout_ly $core_ux $core_uy]
+set die [$block getDieArea]
 foreach layer {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [expr {round($keepout_lx * $dbu)}] [expr {round($keepout_ly * $dbu)}] \
-    [expr {round($core_ux * $dbu)}] [expr {round($core_uy * $dbu)}]
+    [expr {round($keepout_lx * $dbu)}] [expr {round($keepout_ly * $dbu)}] [$die xMax] [$die yMax]
 }
 
 # The tap inserter cuts rows only at macros, so the rows that reach into the keep-out are

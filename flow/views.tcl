@@ -21,7 +21,11 @@ proc prepend_line {path line} {
 
 if {$view eq "abstract"} {
   # LAYOUT ABSTRACT
+  # The bloated obstructions also cover the monitor's keep-out, which the top uses on M1 to M5,
+  # so the floorplan's square is cut out of them again.
+  source [file dirname [info script]]/abstract_keepout.tcl
   write_abstract_lef -bloat_occupied_layers $output/$design.lef
+  cut_keepout $output/$design.lef [keepout_square $block] [$block getDbUnitsPerMicron]
   prepend_line $output/$design.lef "# [generated_by write_abstract_lef]"
 
   # NETLIST

@@ -38,6 +38,7 @@ since the two layouts are equal.
 | Placed cells | about 50,000 (an estimate) | 85,149 placed (78,734 at synthesis; r01 explains the difference) | r01, r09 |
 | Outline | aspect 1.4:1 at 52% | core 186.192 x 133.920 um (1.39), 52.0% at the start, 60.2% routed; die 190.512 x 138.240 um (26,336 um2, the locked goal) | r03, r09 |
 | Keep-out, northeast | 20 x 20 um, no cells, no M1 to M5 | no cells, M1 to M5 obstructed and free of grid (placed database) | floorplan check |
+| Keep-out in the LEF abstract | M1 to M5 free for the monitor's wiring | missed: the 1.0 and 1.1 abstracts obstruct it on M1 to M5; 2.0's is not built yet | `make check-keepout` (bad input: 1.1's abstract, `make abstract-keepout-test`) |
 | Pins | samples west, events east, AXI4-Lite south | as specified | floorplan check |
 | Layers | signals M1 to M7, grid M8 and M9 | no signal above M7 | r09 sign-off |
 | `clk` and `aclk` mean insertion delay | within 20 ps at SS and FF | -1.4 ps at SS, +2.2 ps at FF | r09 clock check |
