@@ -446,8 +446,9 @@ xcheck:
 	scripts/xcheck.sh
 
 # Bench runs with tb/dfs_bound_checks.sv, which the sign-off bench may not use since it reaches
-# inside the design: gated clock edges, context macro reads, and tick counters moved past 2^30 and
-# the 32-bit wrap. The second target must see three faults in a copy of the RTL reported.
+# inside the design: gated clock edges, context macro reads, the CONTEXT read wait, and tick
+# counters moved past 2^30 and the 32-bit wrap. The second target must see three faults in a copy
+# of the RTL reported, and a CONTEXT read that is never answered in a second copy.
 .PHONY: bench-bound bench-bound-broken
 bench-bound:
 	scripts/bench_bound.sh

@@ -334,7 +334,9 @@ Requests that meet
    * - ``RECORD`` read and the matcher's read
      - The matcher goes first; the AXI read waits at most 16 core cycles.
    * - ``CONTEXT`` read and a power arriving at the detector
-     - The detector goes first; the AXI read waits for a cycle with no power.
+     - The detector goes first; the AXI read waits at most 58 core cycles.
+   * - ``CONTEXT`` read and a detector write of the same context
+     - The write goes first; the read returns the new context.
    * - ``TPL_COMMIT`` write and an apply of the same template
      - The apply uses the shadow as it is, and the template stays pending
        for the next apply.

@@ -135,6 +135,21 @@ def check_matcher():
         "merger widens the mask and closes a pulse with no decision in the frame",
     )
 
+    # subchannels 4 and 6 open two entries, and 5 in the next frame bridges them
+    merger = dm.Merger()
+    for subchannel in (4, 6):
+        merger.take(0, 256, subchannel, 100, 512)
+    merger.end_frame(0, 256, 4095)
+    for subchannel in (4, 5, 6):
+        merger.take(0, 257, subchannel, 300, 514)
+    for frame in (257, 258):
+        merger.end_frame(0, frame, 4095)
+    records = [dm.Record.unpack(word) for word in merger.readable(0)]
+    check(
+        [(r.arrival, r.width, r.centre, r.span, r.peak) for r in records] == [(512, 4, 0x50, 2, dm.encode(300, 7))],
+        "merger joins two entries that one decision bridges into one record",
+    )
+
 
 def main():
     parser = argparse.ArgumentParser()

@@ -360,20 +360,26 @@ class Entry:
     peak: int
     sum_p: int
     sum_pk: int
-    slot: int
     tick: int               # tick of the first frame
+    word: int = None        # the record, once closed
+    slot: int = None        # once given
 
 
 def widen(subchannel):
     return (0b111 << subchannel >> 1) & 0xFFFF
 
 
+# Older entries of its stream that a closed entry may leave in the pool when it takes its slot
+OLDER_HELD = 1
+
+
 class Merger:
-    """One 16-entry pool for each stream; records are read by the matcher as soon as they are readable."""
+    """One 16-entry pool for each stream, in age order; records are read by the matcher as soon as they are readable."""
 
     def __init__(self):
-        self.pools = [[None] * ENTRIES for _ in range(STREAMS)]
-        self.reserved = [0] * STREAMS
+        self.pools = [[] for _ in range(STREAMS)]
+        self.committed = [0] * STREAMS
+        self.given = [0] * STREAMS
         self.read = [0] * STREAMS
         self.written = [{} for _ in range(STREAMS)]
         self.dropped = [0] * STREAMS
@@ -384,8 +390,9 @@ class Merger:
         self.bridges = [[] for _ in range(STREAMS)]
 
     def restart(self, stream):
-        self.pools[stream] = [None] * ENTRIES
-        self.reserved[stream] = 0
+        self.pools[stream] = []
+        self.committed[stream] = 0
+        self.given[stream] = 0
         self.read[stream] = 0
         self.written[stream] = {}
 
@@ -395,16 +402,27 @@ class Merger:
         self.dropped = [0] * STREAMS
 
     def open_count(self, stream):
-        return sum(entry is not None for entry in self.pools[stream])
+        return sum(entry.word is None for entry in self.pools[stream])
 
     def take(self, stream, frame, subchannel, power_value, tick):
         pool = self.pools[stream]
-        matches = [index for index, entry in enumerate(pool) if entry and entry.mask >> subchannel & 1]
+        matches = [entry for entry in pool if entry.word is None and entry.mask >> subchannel & 1]
         if len(matches) > 1:
-            self.bridges[stream].append((frame, [pool[index].first for index in matches]))
+            self.bridges[stream].append((frame, [entry.first for entry in matches]))
+        if len(matches) > 2:
+            self.hazards.append(f"rx{stream} frame {frame}: subchannel {subchannel} reaches {len(matches)} entries")
 
         if matches:
-            entry = pool[min(matches, key=lambda index: pool[index].slot)]
+            entry = matches[0]
+            for younger in matches[1:]:
+                entry.mask |= younger.mask
+                entry.lowest = min(entry.lowest, younger.lowest)
+                entry.highest = max(entry.highest, younger.highest)
+                entry.peak = max(entry.peak, younger.peak)
+                entry.sum_p += younger.sum_p
+                entry.sum_pk += younger.sum_pk
+                pool.remove(younger)
+                self.committed[stream] -= 1
             entry.mask |= widen(subchannel)
             entry.lowest = min(entry.lowest, subchannel)
             entry.highest = max(entry.highest, subchannel)
@@ -412,47 +430,46 @@ class Merger:
             entry.peak = max(entry.peak, power_value)
             entry.sum_p += power_value
             entry.sum_pk += power_value * subchannel
+            if len(matches) > 1:
+                self.release(stream, frame)
             return
 
-        free = [index for index, entry in enumerate(pool) if entry is None]
-        if not free or self.reserved[stream] - self.read[stream] >= RING_SLOTS:
+        if len(pool) >= ENTRIES or self.committed[stream] - self.read[stream] >= RING_SLOTS:
             self.dropped[stream] += 1
             return
-        pool[free[0]] = Entry(
+        pool.append(Entry(
             widen(subchannel), subchannel, subchannel, frame, frame, power_value,
-            power_value, power_value * subchannel, self.reserved[stream], tick,
-        )
-        self.reserved[stream] += 1
+            power_value, power_value * subchannel, tick,
+        ))
+        self.committed[stream] += 1
 
     def end_frame(self, stream, frame, max_width):
         ticks = TICKS_PER_FRAME[stream]
-        for index, entry in enumerate(self.pools[stream]):
-            if entry is None:
+        for entry in self.pools[stream]:
+            if entry.word is not None:
                 continue
             reached = (frame - entry.first + 1) * ticks >= max_width
             if entry.last < frame:
                 if reached:
                     self.hazards.append(f"rx{stream} frame {frame}: pulse ended as it reached MAX_WIDTH")
-                self.close(stream, index, frame, truncated=0, closed=0)
+                self.close(stream, entry, truncated=0, closed=0)
             elif reached:
-                self.close(stream, index, frame, truncated=1, closed=0)
+                self.close(stream, entry, truncated=1, closed=0)
+        self.release(stream, frame)
 
     def close_all(self, stream, frame):
-        for index, entry in enumerate(self.pools[stream]):
-            if entry is not None:
-                self.close(stream, index, frame, truncated=0, closed=1)
+        for entry in self.pools[stream]:
+            if entry.word is None:
+                self.close(stream, entry, truncated=0, closed=1)
+        self.release(stream, frame)
 
-    def close(self, stream, index, frame, truncated, closed):
-        entry = self.pools[stream][index]
-        self.pools[stream][index] = None
-        self.lifetimes[stream].append((entry.first, frame))
-
+    def close(self, stream, entry, truncated, closed):
         ticks = TICKS_PER_FRAME[stream]
         if entry.sum_p:
             centre = 16 * entry.sum_pk // entry.sum_p
         else:
             centre = 16 * entry.lowest
-        word = pack_record(
+        entry.word = pack_record(
             arrival=entry.tick & 0xFFFFFF,
             width=min((entry.last - entry.first + 1) * ticks, 4095),
             peak=encode(entry.peak, 7),
@@ -462,7 +479,26 @@ class Merger:
             truncated=truncated,
             closed=closed,
         )
-        self.written[stream][entry.slot] = word
+
+    def release(self, stream, frame):
+        """Closed entries leave the pool for their slots, oldest first, once at most one older entry is left."""
+        pool = self.pools[stream]
+        while True:
+            ahead = pool[: OLDER_HELD + 1]
+            closed = [index for index, entry in enumerate(ahead) if entry.word is not None]
+            if not closed:
+                return
+            index = closed[0]
+            for older in pool[:index]:
+                if older.slot is None:
+                    older.slot = self.given[stream]
+                    self.given[stream] += 1
+            entry = pool.pop(index)
+            if entry.slot is None:
+                entry.slot = self.given[stream]
+                self.given[stream] += 1
+            self.written[stream][entry.slot] = entry.word
+            self.lifetimes[stream].append((entry.first, frame))
 
     def readable(self, stream):
         words = []

@@ -99,6 +99,7 @@ module dfs #(
   logic [7:0]       tpl_apply_mask;
 
   // INPUT AND SCHEDULER
+  logic                   bank_hold;
   logic [1:0]             sample_drop;
   logic                   pop_valid;
   logic                   pop_stream;
@@ -123,6 +124,7 @@ module dfs #(
     .rx1_valid        (rx1_valid),
     .rx1_i            (rx1_i),
     .rx1_q            (rx1_q),
+    .bank_hold        (bank_hold),
     .sample_drop      (sample_drop),
     .pop_valid        (pop_valid),
     .pop_stream       (pop_stream),
@@ -291,6 +293,7 @@ module dfs #(
     .context_read_index  (context_read_index),
     .context_read_ack    (context_read_ack),
     .context_read_data   (context_read_data),
+    .bank_hold           (bank_hold),
     .decision_valid      (decision_valid),
     .decision_stream     (decision_stream),
     .decision_restart    (decision_restart),

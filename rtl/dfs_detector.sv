@@ -17,6 +17,7 @@ module dfs_detector (
   input  logic [4:0]  context_read_index,
   output logic        context_read_ack,
   output logic [45:0] context_read_data,
+  output logic        bank_hold,
   output logic        decision_valid,
   output logic        decision_stream,
   output logic        decision_restart,
@@ -129,28 +130,48 @@ module dfs_detector (
   end
 
   // CONTEXT MEMORY
-  // Readback uses the read port only in a cycle without a power and never at the address that
-  // is being written in the same cycle.
+  // Readback uses the read port only in a cycle without a power. While it waits, bank_hold makes
+  // the scheduler leave one cycle without a slot, which arrives here as a cycle without a power.
+  // The macro is never read at the address that is written in the same cycle, so a readback that
+  // meets the write of its own context takes the word being written instead.
   logic           readback_issue;
+  logic           readback_write_hit;
   logic [1:0]     readback_pending;
+  logic           readback_forwarded;
+  logic           forward_clock;
   logic           write_valid;
   logic [4:0]     write_context;
   context_t       write_word;
+  context_t       forward_word;
   context_t       context_word;
 
-  assign readback_issue = context_read_request && !power_valid && readback_pending == '0
-                          && !(write_valid && write_context == context_read_index);
+  assign readback_issue     = context_read_request && !power_valid && readback_pending == '0;
+  assign readback_write_hit = write_valid && write_context == context_read_index;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      readback_pending <= '0;
-    else
+    if (reset) begin
+      readback_pending   <= '0;
+      readback_forwarded <= 1'b0;
+      bank_hold          <= 1'b0;
+    end else begin
       readback_pending <= {readback_pending[0], readback_issue};
+      if (readback_issue) readback_forwarded <= readback_write_hit;
+      bank_hold <= context_read_request && !readback_issue && readback_pending == '0;
+    end
   end
+
+  dfs_clock_gate u_forward_gate (
+    .clk        (clk),
+    .enable     (readback_issue && readback_write_hit),
+    .test_enable(test_enable),
+    .gated_clk  (forward_clock)
+  );
+
+  always_ff @(posedge forward_clock) forward_word <= write_word;
 
   dfs_context_ram u_context_ram (
     .clk          (clk),
-    .read_enable  (power_valid || readback_issue),
+    .read_enable  (power_valid || (readback_issue && !readback_write_hit)),
     .read_address (power_valid ? {power_stream, power_index} : context_read_index),
     .read_data    (context_word),
     .write_enable (write_valid),
@@ -159,7 +180,7 @@ module dfs_detector (
   );
 
   assign context_read_ack  = readback_pending[1];
-  assign context_read_data = context_word;
+  assign context_read_data = readback_forwarded ? forward_word : context_word;
 
   // POINT TRACK
   // Entry n belongs to the power that arrived n cycles ago.

@@ -13,6 +13,7 @@ module dfs_input #(
   input  logic                   rx1_valid,
   input  logic [11:0]            rx1_i,
   input  logic [11:0]            rx1_q,
+  input  logic                   bank_hold,          // a context readback waits for a free cycle
   output logic [1:0]             sample_drop,
   output logic                   pop_valid,
   output logic                   pop_stream,
@@ -215,8 +216,21 @@ module dfs_input #(
   // BANK SLOTS
   // The next frame starts in the cycle of the last slot, so frames run back to back. The oldest
   // frame waits until its eight samples are in the history, and no later frame overtakes it.
+  // While a context readback waits (bank_hold), the bank must leave one cycle without a slot,
+  // which reaches the detector as a cycle without a power. Until that cycle has passed, the next
+  // frame starts one cycle after the last slot instead of in it, so a readback costs at most one
+  // bank cycle.
+  logic hold_served;      // a cycle without a slot has passed under bank_hold
+  logic hold_frame;
+
+  always_ff @(posedge clk) begin
+    if (reset || !bank_hold) hold_served <= 1'b0;
+    else if (!slot_valid)    hold_served <= 1'b1;
+  end
+
+  assign hold_frame = bank_hold && !hold_served;
   assign head       = ready_order[0];
-  assign bank_start = (!slot_valid || slot_index == 4'(LAST_SLOT))
+  assign bank_start = (!slot_valid || (slot_index == 4'(LAST_SLOT) && !hold_frame))
                       && stream_enable[head] && ready_frames[head] != '0
                       && popped_frames[head] != '0;
 

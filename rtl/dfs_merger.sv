@@ -147,6 +147,7 @@ module dfs_merger (
   logic [ENTRIES-1:0]       entry_touched;    // took a decision in the current frame
   logic [ENTRIES-1:0]       entry_wide;       // width reaches MAX_WIDTH at the frame end
   logic [ENTRIES-1:0]       entry_closed;
+  logic [ENTRIES-1:0]       entry_fixed;      // holds a slot, given when a younger entry was taken
   logic [ENTRIES-1:0]       entry_stream;
   logic [ENTRIES-1:0][15:0] entry_mask;
   logic [ENTRIES-1:0][7:0]  entry_slot;
@@ -165,17 +166,40 @@ module dfs_merger (
   // FRAME END AND STREAM EVENTS
   logic       frame_end_pending;        // the previous decision ended a frame
   logic       frame_end_stream;
-  logic       live;
+  logic       live;                     // registered from the input stage
   logic       active_live;
   logic       restart_now;
+  logic [1:0] restart_first;            // restart point of a run's first frame
   logic [1:0] restart_stream;
+  logic [1:0] enable_rise;
   logic [1:0] disable_fall;
+  logic [1:0] running;                  // the run's first frame has reached the merger
+  logic [1:0] running_next;
 
-  assign live           = dec_valid & enabled[dec_stream];
+  // A stream restarts at the rise of its enable. Until the first frame of the new run arrives,
+  // its decisions come from frames of the previous run still in the pipeline and are ignored.
+  // The first frame's restart point restarts the stream again. That finds nothing to clear
+  // unless a re-enable early in the previous run let that run's restart point in first.
+  // live is registered from the values that enabled and running take at the same edge, which
+  // keeps the stream selects off the match loop.
   assign active_live    = live & dec_active;
   assign restart_now    = live & dec_first;
-  assign restart_stream = {restart_now & dec_stream, restart_now & ~dec_stream};
+  assign restart_first  = {restart_now & dec_stream, restart_now & ~dec_stream};
+  assign enable_rise    = enabled & ~enabled_before;
   assign disable_fall   = enabled_before & ~enabled;
+  assign restart_stream = enable_rise | restart_first;
+
+  assign running_next = enabled & (running | restart_first);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running <= '0;
+      live    <= 1'b0;
+    end else begin
+      running <= running_next;
+      live    <= in_valid & cfg_stream_enable[in_stream] & (running_next[in_stream] | (in_restart & in_index == '0));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) frame_end_pending <= 1'b0;
@@ -193,18 +217,24 @@ module dfs_merger (
   logic [ENTRIES-1:0] disable_closing;
   logic [ENTRIES-1:0] discard;
   logic [ENTRIES-1:0] eligible;
+  logic [ENTRIES-1:0] stream_match;     // entry of the stream of the decision in dec
+  logic [ENTRIES-1:0] matching;         // would take an active decision
   logic [ENTRIES-1:0] hit;
   logic [ENTRIES-1:0] sel;
+  logic [ENTRIES-1:0] absorbed;         // younger of two hit entries, joined into the older
+  logic [15:0]        hit_mask;
+  logic [15:0]        shape_mask;
   logic [ENTRIES-1:0] alloc;
   logic [ENTRIES-1:0] free_choice;
   logic               any_free;
-  logic [1:0][8:0]    reserve;
-  logic [8:0]         stream_reserve;
+  logic [1:0][8:0]    committed;        // records still to come from the run's entries, plus those given a slot
+  logic               upd_join;         // a join one cycle ago, which the count takes then
+  logic               upd_stream;
+  logic [8:0]         stream_committed;
   logic [8:0]         stream_read_pointer;
   logic               ring_full;
   logic               new_pulse;
   logic               can_open;
-  logic [7:0]         alloc_slot;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -212,26 +242,45 @@ module dfs_merger (
       frame_closing[e]     = same_frame_stream[e] & (~entry_touched[e] | entry_wide[e]);
       survivor[e]          = same_frame_stream[e] & entry_touched[e] & ~entry_wide[e];
       disable_closing[e]   = entry_open[e] & disable_fall[entry_stream[e]] & ~frame_closing[e];
-      discard[e]           = restart_now & (entry_stream[e] == dec_stream) & (entry_open[e] | entry_waiting[e]);
-      eligible[e]          = entry_open[e] & (entry_stream[e] == dec_stream) & ~frame_closing[e] & ~dec_first;
-      hit[e]               = active_live & eligible[e] & |(entry_mask[e] & dec_onehot);
+      discard[e]           = restart_stream[entry_stream[e]] & (entry_open[e] | entry_waiting[e]);
+      eligible[e]          = entry_open[e] & stream_match[e] & ~frame_closing[e] & ~dec_first;
+      matching[e]          = eligible[e] & |(entry_mask[e] & dec_onehot);
+      hit[e]               = active_live & matching[e];
     end
   end
 
-  // The oldest matching entry takes the decision.
+  // The oldest matching entry takes the decision. A decision reaches at most two entries, and
+  // the younger one is then joined into it: its mask here, its sums and bounds in the update.
   always_comb
-    for (int e = 0; e < ENTRIES; e++)
-      sel[e] = hit[e] & ~|(hit & older[e]);
+    for (int e = 0; e < ENTRIES; e++) begin
+      sel[e]      = hit[e] & ~|(hit & older[e]);
+      absorbed[e] = hit[e] & |(hit & older[e]);
+    end
 
-  assign stream_reserve      = reserve[dec_stream];
+  // The new mask is written into the chosen entry or a new one, only for a live active
+  // decision, when the matching entries are the hit ones. ORing their masks rather than the
+  // absorbed one's keeps the age matrix and the decision's stream out of this path.
+  always_comb begin
+    hit_mask = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      hit_mask |= entry_mask[e] & {16{matching[e]}};
+  end
+
+  // The stream compare is registered from the input stage, with the stream that an entry opened
+  // in this cycle takes, which keeps the wide fanout of dec_stream off the match loop.
+  always_ff @(posedge clk)
+    for (int e = 0; e < ENTRIES; e++)
+      stream_match[e] <= (alloc[e] ? dec_stream : entry_stream[e]) == in_stream;
+
+  assign shape_mask          = hit_mask | dec_spread;
+  assign stream_committed    = committed[dec_stream];
   assign stream_read_pointer = dec_stream ? read_pointer1 : read_pointer0;
-  assign ring_full           = ~dec_restart & ((stream_reserve ^ stream_read_pointer) == RING_SLOTS);
+  assign ring_full           = ~dec_restart & ((stream_committed ^ stream_read_pointer) == RING_SLOTS);
   assign new_pulse           = active_live & ~|hit;
   assign can_open            = new_pulse & any_free & ~ring_full;
   assign alloc               = can_open ? free_choice : '0;
-  assign alloc_slot          = dec_first ? '0 : stream_reserve[7:0];
 
-  // SLOT RESERVATION, TICKS AND DROPS
+  // RECORD COUNT, TICKS AND DROPS
   logic [1:0][31:0] tick;
   logic [31:0]      stream_tick;
   logic [31:0]      frame_tick;         // tick of a frame starting in dec
@@ -243,15 +292,17 @@ module dfs_merger (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      reserve        <= '0;
+      committed      <= '0;
       stream_restart <= '0;
       pulse_drop     <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (restart_stream[s])
-          reserve[s] <= {8'd0, can_open};
-        else if (can_open && dec_stream == 1'(s))
-          reserve[s] <= reserve[s] + 9'd1;
+          committed[s] <= {8'd0, can_open & (dec_stream == 1'(s))};
+        else if (can_open && dec_stream == 1'(s) && !(upd_join && upd_stream == 1'(s)))
+          committed[s] <= committed[s] + 9'd1;
+        else if (upd_join && upd_stream == 1'(s) && !(can_open && dec_stream == 1'(s)))
+          committed[s] <= committed[s] - 9'd1;
       end
       stream_restart <= restart_stream;
       pulse_drop     <= {2{new_pulse & ~can_open}} & {dec_stream, ~dec_stream};
@@ -262,15 +313,16 @@ module dfs_merger (
     logic        tick_clk;
     logic [31:0] tick_n;                // held inverted, so tick0 and tick1 come straight from QN
 
+    // Cleared at the enable, and the first frame of the run has tick 0 as well
     dfs_clock_gate u_tick_gate (
       .clk        (clk),
-      .enable     (reset | (live & dec_frame_start & (dec_stream == 1'(s)))),
+      .enable     (reset | enable_rise[s] | (live & dec_frame_start & (dec_stream == 1'(s)))),
       .test_enable(test_enable),
       .gated_clk  (tick_clk)
     );
 
     always_ff @(posedge tick_clk)
-      tick_n <= reset ? '1 : ~frame_tick;
+      tick_n <= (reset | enable_rise[s]) ? '1 : ~frame_tick;
 
     assign tick[s] = ~tick_n;
   end
@@ -280,6 +332,8 @@ module dfs_merger (
 
   // ENTRY STATE
   logic [ENTRIES-1:0]                  taken;
+  logic [ENTRIES-1:0]                  slot_fix;             // takes the slot ahead of the entry being taken
+  logic [7:0]                          fix_slot;
   logic [11:0]                         width_limit;          // MAX_WIDTH, 0 taken as 4095
   logic [11:0]                         in_frame_ticks;
   logic                                first_frame_wide;
@@ -311,13 +365,14 @@ module dfs_merger (
       entry_open    <= '0;
       entry_waiting <= '0;
     end else begin
-      entry_open    <= (entry_open & ~frame_closing & ~disable_closing & ~discard) | alloc;
+      entry_open    <= (entry_open & ~frame_closing & ~disable_closing & ~discard & ~absorbed) | alloc;
       entry_waiting <= ((entry_waiting & ~taken) | frame_closing | disable_closing) & ~discard;
     end
   end
 
   always_ff @(posedge clk) begin
     entry_touched <= sel | alloc | (entry_touched & ~survivor);
+    entry_fixed   <= (entry_fixed | slot_fix) & ~alloc;
     for (int e = 0; e < ENTRIES; e++) begin
       entry_wide[e]      <= alloc[e] ? first_frame_wide : width_reached[e];
       entry_closed[e]    <= disable_closing[e] | (entry_closed[e] & ~alloc[e]);
@@ -378,12 +433,13 @@ module dfs_merger (
 
   // PEAK AND SUMS
   // These follow the match by one cycle, off the loop. At most one entry is written per cycle,
-  // so a single datapath reads that entry and writes it back at the next edge, in time for the
-  // entry's next decision. No bypass is needed.
-  logic [ENTRIES-1:0] upd_sel;
+  // so a single datapath reads that entry, and the entry it absorbs, and writes it back at the
+  // next edge, in time for the entry's next decision. No bypass is needed. An absorbed entry is
+  // offered for a new pulse two cycles after the match at the earliest, so it is read intact.
+  logic [ENTRIES-1:0] upd_sel;           // entry that takes the update, unless it is new
   logic [ENTRIES-1:0] upd_write;         // entry that takes the update
+  logic [ENTRIES-1:0] upd_absorbed;      // entry joined into it
   logic               upd_new;
-  logic               upd_stream;
   logic [LAST_BITS-1:0] upd_tick;        // tick of the frame of the decision in upd
   logic [3:0]         upd_index;
   logic [31:0]        upd_power;
@@ -393,15 +449,19 @@ module dfs_merger (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      upd_write <= '0;
-      upd_new   <= 1'b0;
+      upd_write    <= '0;
+      upd_sel      <= '0;
+      upd_absorbed <= '0;
+      upd_new      <= 1'b0;
     end else begin
-      upd_write <= sel | alloc;
-      upd_new   <= can_open;
+      upd_write    <= sel | alloc;
+      upd_sel      <= sel;
+      upd_absorbed <= absorbed;
+      upd_new      <= can_open;
     end
   end
 
-  assign upd_sel = upd_new ? '0 : upd_write;
+  assign upd_join = |upd_absorbed;
 
   always_ff @(posedge clk) begin
     upd_stream   <= dec_stream;
@@ -415,8 +475,9 @@ module dfs_merger (
   assign upd_tick = upd_stream ? tick[1][LAST_BITS-1:0] : tick[0][LAST_BITS-1:0];
   assign upd_peak = {upd_exponent, PEAK_MANTISSA'(upd_power >> upd_exponent)};
 
-  // Chosen entry
-  // A new entry selects nothing and reads zero, which starts its sums, peak and highest.
+  // Chosen and absorbed entries
+  // A new entry selects nothing and reads zero, which starts its sums, peak and highest. With no
+  // join the absorbed side reads zero too.
   logic [SUM_P_LOW-1:0]              chosen_sum_p_low;
   logic [SUM_P_BITS-SUM_P_LOW-1:0]   chosen_sum_p_high;
   logic                              chosen_carry_p;
@@ -426,6 +487,15 @@ module dfs_merger (
   logic [3:0]                        chosen_lowest;
   logic [3:0]                        chosen_highest;
   logic [11:0]                       chosen_peak;
+  logic [SUM_P_LOW-1:0]              joined_sum_p_low;
+  logic [SUM_P_BITS-SUM_P_LOW-1:0]   joined_sum_p_high;
+  logic                              joined_carry_p;
+  logic [SUM_PK_LOW-1:0]             joined_sum_pk_low;
+  logic [SUM_PK_BITS-SUM_PK_LOW-1:0] joined_sum_pk_high;
+  logic                              joined_carry_pk;
+  logic [3:0]                        joined_lowest;
+  logic [3:0]                        joined_highest;
+  logic [11:0]                       joined_peak;
 
   always_comb begin
     chosen_sum_p_low   = '0;
@@ -437,6 +507,15 @@ module dfs_merger (
     chosen_lowest      = '0;
     chosen_highest     = '0;
     chosen_peak        = '0;
+    joined_sum_p_low   = '0;
+    joined_sum_p_high  = '0;
+    joined_carry_p     = 1'b0;
+    joined_sum_pk_low  = '0;
+    joined_sum_pk_high = '0;
+    joined_carry_pk    = 1'b0;
+    joined_lowest      = '0;
+    joined_highest     = '0;
+    joined_peak        = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (upd_sel[e]) begin
         chosen_sum_p_low   |= entry_sum_p_low[e];
@@ -449,39 +528,79 @@ module dfs_merger (
         chosen_highest     |= entry_highest[e];
         chosen_peak        |= entry_peak[e];
       end
+      if (upd_absorbed[e]) begin
+        joined_sum_p_low   |= entry_sum_p_low[e];
+        joined_sum_p_high  |= entry_sum_p_high[e];
+        joined_carry_p     |= entry_carry_p[e];
+        joined_sum_pk_low  |= entry_sum_pk_low[e];
+        joined_sum_pk_high |= entry_sum_pk_high[e];
+        joined_carry_pk    |= entry_carry_pk[e];
+        joined_lowest      |= entry_lowest[e];
+        joined_highest     |= entry_highest[e];
+        joined_peak        |= entry_peak[e];
+      end
     end
   end
 
   // Updated fields
-  // The sums add in two halves. A carry out of the low half waits in the entry's carry flop and
-  // enters the high half with the entry's next decision, or at the divider's take.
+  // The sums add in two halves. The low halves of the entry, the absorbed entry and the decision
+  // go through one carry-save step. Its top carry bit goes straight into the high half, and the
+  // carry out of the low adder waits in the entry's carry flop for the entry's next decision, or
+  // the divider's take, so that neither half waits for the other's carry chain.
+  logic [SUM_P_LOW-1:0]              save_sum_p;
+  logic [SUM_P_LOW-1:0]              save_carry_p;
+  logic [SUM_PK_LOW-1:0]             save_sum_pk;
+  logic [SUM_PK_LOW-1:0]             save_carry_pk;
   logic [SUM_P_LOW-1:0]              next_sum_p_low;
   logic [SUM_P_BITS-SUM_P_LOW-1:0]   next_sum_p_high;
   logic                              next_carry_p;
   logic [SUM_PK_LOW-1:0]             next_sum_pk_low;
   logic [SUM_PK_BITS-SUM_PK_LOW-1:0] next_sum_pk_high;
   logic                              next_carry_pk;
+  logic [3:0]                        merged_lowest;
+  logic [3:0]                        merged_highest;
+  logic                              joined_peak_wins;
+  logic                              upd_peak_wins;
   logic [3:0]                        next_lowest;
   logic [3:0]                        next_highest;
   logic [11:0]                       next_peak;
 
-  assign {next_carry_p, next_sum_p_low}   = {1'b0, chosen_sum_p_low} + {1'b0, upd_power[SUM_P_LOW-1:0]};
-  assign {next_carry_pk, next_sum_pk_low} = {1'b0, chosen_sum_pk_low} + {1'b0, upd_product[SUM_PK_LOW-1:0]};
-  assign next_sum_p_high  = chosen_sum_p_high
+  assign save_sum_p    = chosen_sum_p_low ^ joined_sum_p_low ^ upd_power[SUM_P_LOW-1:0];
+  assign save_carry_p  = (chosen_sum_p_low & joined_sum_p_low) | (chosen_sum_p_low & upd_power[SUM_P_LOW-1:0])
+                       | (joined_sum_p_low & upd_power[SUM_P_LOW-1:0]);
+  assign save_sum_pk   = chosen_sum_pk_low ^ joined_sum_pk_low ^ upd_product[SUM_PK_LOW-1:0];
+  assign save_carry_pk = (chosen_sum_pk_low & joined_sum_pk_low) | (chosen_sum_pk_low & upd_product[SUM_PK_LOW-1:0])
+                       | (joined_sum_pk_low & upd_product[SUM_PK_LOW-1:0]);
+
+  assign {next_carry_p, next_sum_p_low}   = {1'b0, save_sum_p} + {1'b0, save_carry_p[SUM_P_LOW-2:0], 1'b0};
+  assign {next_carry_pk, next_sum_pk_low} = {1'b0, save_sum_pk} + {1'b0, save_carry_pk[SUM_PK_LOW-2:0], 1'b0};
+  assign next_sum_p_high  = chosen_sum_p_high + joined_sum_p_high
                           + (SUM_P_BITS - SUM_P_LOW)'(upd_power[POWER_BITS-1:SUM_P_LOW])
-                          + (SUM_P_BITS - SUM_P_LOW)'(chosen_carry_p);
-  assign next_sum_pk_high = chosen_sum_pk_high
+                          + (SUM_P_BITS - SUM_P_LOW)'(chosen_carry_p)
+                          + (SUM_P_BITS - SUM_P_LOW)'(joined_carry_p)
+                          + (SUM_P_BITS - SUM_P_LOW)'(save_carry_p[SUM_P_LOW-1]);
+  assign next_sum_pk_high = chosen_sum_pk_high + joined_sum_pk_high
                           + (SUM_PK_BITS - SUM_PK_LOW)'(upd_product[PRODUCT_BITS-1:SUM_PK_LOW])
-                          + (SUM_PK_BITS - SUM_PK_LOW)'(chosen_carry_pk);
-  assign next_lowest      = (upd_new || upd_index < chosen_lowest) ? upd_index : chosen_lowest;
-  assign next_highest     = (upd_index > chosen_highest) ? upd_index : chosen_highest;
-  assign next_peak        = (upd_peak > chosen_peak) ? upd_peak : chosen_peak;
+                          + (SUM_PK_BITS - SUM_PK_LOW)'(chosen_carry_pk)
+                          + (SUM_PK_BITS - SUM_PK_LOW)'(joined_carry_pk)
+                          + (SUM_PK_BITS - SUM_PK_LOW)'(save_carry_pk[SUM_PK_LOW-1]);
+
+  assign merged_lowest  = (upd_join && joined_lowest < chosen_lowest) ? joined_lowest : chosen_lowest;
+  assign merged_highest = (joined_highest > chosen_highest) ? joined_highest : chosen_highest;
+  assign next_lowest    = (upd_new || upd_index < merged_lowest) ? upd_index : merged_lowest;
+  assign next_highest   = (upd_index > merged_highest) ? upd_index : merged_highest;
+
+  // The three peak compares run side by side.
+  assign joined_peak_wins = joined_peak > chosen_peak;
+  assign upd_peak_wins    = joined_peak_wins ? upd_peak > joined_peak : upd_peak > chosen_peak;
+  assign next_peak        = upd_peak_wins ? upd_peak : joined_peak_wins ? joined_peak : chosen_peak;
 
   // ENTRY STORAGE
   // Fields other than the mask are held inverted. The library's flip-flops have only a QN output,
   // so the multiplexers and compares that read all 16 entries then need no inverter per bit.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic                              open_clk;
+    logic                              slot_clk;
     logic                              shape_clk;
     logic                              sums_clk;
     logic [7:0]                        slot_n;
@@ -507,10 +626,19 @@ module dfs_merger (
     );
 
     always_ff @(posedge open_clk) begin
-      slot_n    <= ~alloc_slot;
       stream_n  <= ~dec_stream;
       arrival_n <= ~decision_tick;
     end
+
+    dfs_clock_gate u_slot_gate (
+      .clk        (clk),
+      .enable     (slot_fix[e]),
+      .test_enable(test_enable),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk)
+      slot_n <= ~fix_slot;
 
     dfs_clock_gate u_shape_gate (
       .clk        (clk),
@@ -520,7 +648,7 @@ module dfs_merger (
     );
 
     always_ff @(posedge shape_clk)
-      mask <= alloc[e] ? dec_spread : mask | dec_spread;
+      mask <= shape_mask;
 
     dfs_clock_gate u_sums_gate (
       .clk        (clk),
@@ -559,13 +687,16 @@ module dfs_merger (
   end
 
   // READY POINTERS
-  // A slot at the write pointer is checked in one cycle and passed in the next, one slot every two cycles.
+  // A slot at the write pointer is checked in one cycle and passed in the next, one slot every two
+  // cycles. Every slot below slots_given is written, in the divider, or fixed in an entry.
   logic [1:0][8:0]    write_pointer;
+  logic [1:0][8:0]    slots_given;
   logic [1:0]         slot_ready;
   logic [ENTRIES-1:0] holding;
   logic [ENTRIES-1:0] at_write_pointer;
   logic [1:0]         held;
   logic               div_holding;
+  logic               div_live;         // the divided entry's run has not restarted
   logic               div_stream;
   logic [7:0]         div_slot;
 
@@ -573,7 +704,8 @@ module dfs_merger (
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++)
-      at_write_pointer[e] = entry_slot[e] == (entry_stream[e] ? write_pointer[1][7:0] : write_pointer[0][7:0]);
+      at_write_pointer[e] = entry_fixed[e]
+                          & (entry_slot[e] == (entry_stream[e] ? write_pointer[1][7:0] : write_pointer[0][7:0]));
     held[0] = |(holding & at_write_pointer & ~entry_stream)
             | (div_holding & ~div_stream & (div_slot == write_pointer[0][7:0]));
     held[1] = |(holding & at_write_pointer & entry_stream)
@@ -586,7 +718,7 @@ module dfs_merger (
       slot_ready    <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        slot_ready[s] <= (write_pointer[s] != reserve[s]) & ~held[s] & ~slot_ready[s] & ~restart_stream[s];
+        slot_ready[s] <= (write_pointer[s] != slots_given[s]) & ~held[s] & ~slot_ready[s] & ~restart_stream[s];
         if (restart_stream[s])  write_pointer[s] <= '0;
         else if (slot_ready[s]) write_pointer[s] <= write_pointer[s] + 9'd1;
       end
@@ -622,15 +754,30 @@ module dfs_merger (
   logic [3:0]               take_lowest;
   logic [3:0]               take_highest;
   logic [11:0]              take_peak;
+  logic [7:0]               take_fixed_slot;
+  logic                     take_fixed;
   logic [7:0]               take_slot;
   logic                     take_stream;
   logic                     take_touched;
   logic                     take_closed;
 
+  // Take order
+  // Slots follow the age of a stream's entries, so a join never leaves one unwritten. A closed
+  // entry is taken once at most one older entry of its stream is still open or waiting. That one
+  // can no longer be joined into an older entry, so it is given the slot ahead of the taken one.
+  logic [ENTRIES-1:0][ENTRIES-1:0] ahead;     // ahead[e][j]: entry j, of e's stream, older and not taken
+  logic [ENTRIES-1:0]              takeable;
+  logic [ENTRIES-1:0]              take_ahead;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_take_order
+    assign ahead[e]    = older[e] & holding & ~(entry_stream ^ {ENTRIES{entry_stream[e]}});
+    assign takeable[e] = entry_waiting[e] & (lowest_set(ahead[e]) == ahead[e]);
+  end
+
   assign div_idle    = ~div_take & ~div_busy;
   assign take_valid  = div_take & |(take_onehot & entry_waiting);
   assign taken       = take_valid ? take_onehot : '0;
-  assign div_holding = div_busy | div_finish;
+  assign div_holding = (div_busy | div_finish) & div_live;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -640,7 +787,7 @@ module dfs_merger (
       div_step   <= '0;
       div_finish <= 1'b0;
     end else begin
-      div_take   <= div_idle & |entry_waiting;
+      div_take   <= div_idle & |takeable;
       div_finish <= div_busy & div_phase & (div_step == LAST_DIVIDE_STEP);
       if (take_valid) begin
         div_busy  <= 1'b1;
@@ -657,7 +804,7 @@ module dfs_merger (
   end
 
   always_ff @(posedge clk)
-    take_onehot <= lowest_set(entry_waiting);
+    take_onehot <= lowest_set(takeable);
 
   always_comb begin
     take_sum_p_low   = '0;
@@ -671,10 +818,12 @@ module dfs_merger (
     take_lowest    = '0;
     take_highest   = '0;
     take_peak      = '0;
-    take_slot      = '0;
+    take_fixed_slot = '0;
+    take_fixed     = 1'b0;
     take_stream    = 1'b0;
     take_touched   = 1'b0;
     take_closed    = 1'b0;
+    take_ahead     = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (take_onehot[e]) begin
         take_sum_p_low   |= entry_sum_p_low[e];
@@ -688,11 +837,35 @@ module dfs_merger (
         take_lowest    |= entry_lowest[e];
         take_highest   |= entry_highest[e];
         take_peak      |= entry_peak[e];
-        take_slot      |= entry_slot[e];
+        take_fixed_slot |= entry_slot[e];
+        take_fixed     |= entry_fixed[e];
         take_stream    |= entry_stream[e];
         take_touched   |= entry_touched[e];
         take_closed    |= entry_closed[e];
+        take_ahead     |= ahead[e];
       end
+    end
+  end
+
+  // Slot of the taken entry
+  // An entry that holds a slot has no older entry of its stream left, so nothing is fixed then.
+  assign slot_fix  = take_valid ? take_ahead & ~entry_fixed : '0;
+  assign fix_slot  = take_stream ? slots_given[1][7:0] : slots_given[0][7:0];
+  assign take_slot = take_fixed ? take_fixed_slot : fix_slot + 8'(|slot_fix);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slots_given <= '0;
+      div_live    <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (restart_stream[s])
+          slots_given[s] <= '0;
+        else if (take_valid && !take_fixed && take_stream == 1'(s))
+          slots_given[s] <= slots_given[s] + (|slot_fix ? 9'd2 : 9'd1);
+      end
+      if (take_valid)                    div_live <= ~restart_stream[take_stream];
+      else if (restart_stream[div_stream]) div_live <= 1'b0;
     end
   end
 
@@ -700,9 +873,10 @@ module dfs_merger (
   assign take_sum_pk = {take_sum_pk_high + (SUM_PK_BITS - SUM_PK_LOW)'(take_carry_pk), take_sum_pk_low};
   assign take_zero   = take_peak == '0;   // sum_p is zero exactly when every power was
 
-  // Entries keep the low 13 bits of the arrival. An open pulse spans at most 4094 ticks and a
-  // closed one waits at most 16 records of 18 cycles for the divider, so the stream's tick is less
-  // than 8192 ticks past it. The upper bits are the tick's, less one where the low bits wrapped.
+  // Entries keep the low 13 bits of the arrival. An open pulse spans at most 4094 ticks. A closed
+  // one waits for older entries of its stream, which close within 4094 ticks of its arrival, and
+  // then for at most 16 records of 18 cycles in the divider, so the stream's tick is less than
+  // 8192 ticks past it. The upper bits are the tick's, less one where the low bits wrapped.
   assign take_tick         = take_stream ? tick[1][ARRIVAL_BITS-1:0] : tick[0][ARRIVAL_BITS-1:0];
   assign take_wrapped      = take_arrival > take_tick[WINDOW_BITS-1:0];
   assign take_full_arrival = {take_tick[ARRIVAL_BITS-1:WINDOW_BITS] - (ARRIVAL_BITS - WINDOW_BITS)'(take_wrapped),
@@ -832,9 +1006,10 @@ module dfs_merger (
   assign record_write_slot   = ~record_slot_n;
   assign record_write_data   = ~record_data_n;
 
+  // A record of a run that has restarted is not written.
   always_ff @(posedge clk) begin
     if (reset) record_write_valid <= 1'b0;
-    else       record_write_valid <= div_finish;
+    else       record_write_valid <= div_finish & div_live & ~restart_stream[div_stream];
   end
 
 endmodule

@@ -195,7 +195,7 @@ r06 the overload run also re-enables rx0 into a full frame queue in eight
 rounds, with the other stream stopping after each, and checks that TICK0
 accounts for every sample taken past the rated rate. The registers run ends
 with a phase in which one held record slot stalls the matcher and rx0 drops
-16,916 pulse decisions, past bit 14 of `PULSES_DROPPED0`. With these, a
+16,912 pulse decisions, past bit 14 of `PULSES_DROPPED0`. With these, a
 function-only `signoff run --only bench,coverage,mutants` after r06 catches
 29 of 30 and 20 of 20 mutants on the default draw and 29 of 30 and 19 of
 20 on `--seed 2` (one more set aside by rule), with 99.8% of lines and
