@@ -56,11 +56,12 @@ two-stage synchronizer on its own clock. The reset sequence is:
 
 1. Keep the AXI4-Lite valid signals low and assert both resets, with both
    clocks running. Their assertion and release need no alignment to a
-   clock edge.
+   clock edge. Hold each reset low for at least two cycles of its own
+   clock.
 2. Keep both clocks running while a reset is asserted and for at least four
    cycles after it is released.
-3. The ready outputs rise two ``aclk`` cycles after ``aresetn`` is released,
-   and only then may the first AXI4-Lite access start.
+3. The first AXI4-Lite access may start two ``aclk`` cycles after
+   ``aresetn`` is released.
 
 A core reset alone (``rst_n``) clears the datapath, counters and status and
 keeps the configuration registers, and core registers answer SLVERR while

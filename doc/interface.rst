@@ -114,13 +114,18 @@ are not written. A read answered with SLVERR returns 0. Responses are OKAY (``2'
 (``2'b10``).
 
 * An address outside the map below completes with SLVERR and changes nothing.
-* A write to a read-only register completes with OKAY and changes nothing.
-* Registers marked *core* live in the ``clk`` domain and are reached through
-  the handshake. They take a few core cycles more. While the core is in
-  reset they complete with SLVERR and change nothing. The core enters reset
-  two ``clk`` edges after ``rst_n`` falls. An access that the core answered
-  before that completes with its answer; one still waiting for the core
-  completes with SLVERR.
+* A write to a read-only register completes with OKAY and changes nothing,
+  except for a core register while the core is in reset (below).
+* Core registers live in the ``clk`` domain and are reached through the
+  handshake. They take a few core cycles more. While the core is in reset,
+  every access to a core register completes with SLVERR and changes nothing,
+  a write to a read-only one included. The core enters reset two ``clk``
+  edges after ``rst_n`` falls. An access that the core answered before that
+  completes with its answer, and one still waiting for the core completes
+  with SLVERR.
+* ``CONTEXT_HIGH`` and ``RECORD_HIGH`` are listed with the core registers
+  but are served in the fabric domain, so they answer OKAY as usual while the
+  core is in reset.
 * Reserved bits read as 0 and ignore writes.
 * The ready outputs are low from the fourth ``aclk`` edge after ``aresetn``
   falls (its synchronizer and the output register) until two ``aclk``
@@ -282,11 +287,14 @@ Core registers
    * - 0x0220
      - ``TICK0``
      - RO
-     - [31:0] ``rx0`` tick counter
+     - [31:0] ``rx0`` tick counter: the tick of the stream's latest frame
+       (frame number times 2). It reads 0 from the restart until the second
+       frame, and 2 * (N - 1) after N frames.
    * - 0x0224
      - ``TICK1``
      - RO
-     - [31:0] ``rx1`` tick counter
+     - [31:0] ``rx1`` tick counter, the number of the stream's latest frame:
+       0 from the restart until the second frame, and N - 1 after N frames
    * - 0x0800 + 8c
      - ``CONTEXT(c)``
      - RO
@@ -347,8 +355,9 @@ Interrupt
 ---------
 
 ``irq`` is high while any bit of ``STATUS`` is 1 with its bit of
-``IRQ_ENABLE`` set. It is a registered ``clk``-domain output and is low
-while the core is in reset.
+``IRQ_ENABLE`` set. It is a registered ``clk``-domain output, cleared by
+the synchronized core reset, so it is low from the third ``clk`` edge after
+``rst_n`` falls until the core leaves reset.
 
 Event port
 ----------
@@ -366,3 +375,13 @@ A sample is taken at the rising edge of ``clk`` where its valid is high and
 its stream is enabled. There is no back-pressure. A sample that finds its
 FIFO full is dropped and counted. Samples are ignored while the core is in
 reset and while the stream is disabled.
+
+Each stream has a FIFO of 16 samples in front of the filter bank, so the
+strobes may come in bursts. While both streams run at their rates on
+average, a stream may deliver up to 32 samples back to back (one in every
+``clk`` cycle) and none is dropped. A longer run can overflow the FIFO.
+
+A ``CTRL`` write takes effect on the samples at the first ``clk`` edge after
+the ``aclk`` edge at which the write's ``awready`` and ``wready`` rise. From
+that edge on, a stream that the write enables takes samples, and one that it
+disables takes none.
