@@ -57,17 +57,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_core,reset_fabric",
       "+test=level_step",
       "+test=subchannel_order",
-      "+test=disable",
+      "+test=disable,enable_restart",
       "+test=matcher",
-      "+test=readback",
+      "+test=readback,context_wait",
       "+test=packing",
       "+test=overload",
       "+test=registers",
-      "+test=crowd"
+      "+test=crowd",
+      "+test=pulse_merge"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,8 +5,8 @@ The architecture plan was reviewed before design work by reviewers who had
 no part in it and saw only the requirements and the plan. Each finding was
 worked as a concrete failing case. A second reading of the plan added the
 cases R2-1 to R2-5. Every fix below is in the specification from the start.
-The last column names the bench run (``+test=NAME``) or flow run that covers
-the case.
+The last column names the bench test (a name in a run's ``+test=`` list) or
+flow run that covers the case.
 
 The plan of release 2.0 was reviewed in one round against the flow scripts,
 the records of runs r08 to r11 and the sign-off command's notes. Its

@@ -123,6 +123,31 @@ class Scene:
         return [(int(i), int(q)) for i, q in zip(parts_i, parts_q)]
 
 
+class GatedScene(Scene):
+    """Noise and tones that switch on and off at exact samples, with a frame count for each stream."""
+
+    def __init__(self, frames, noise=12.0, seed=1, streams=(0, 1)):
+        super().__init__(max(8 * frames[stream] / RATES_MHZ[stream] for stream in streams), noise, seed, streams)
+        self.frame_counts = frames
+        self.gates = [[], []]
+
+    def frames(self, stream):
+        return self.frame_counts[stream]
+
+    def gate(self, stream, first, length, subchannel, amplitude, phase=0.0):
+        """A tone at the centre of one subchannel from sample `first` for `length` samples, at full amplitude throughout."""
+        self.gates[stream].append((first, length, subchannel, amplitude, phase))
+
+    def waveform(self, stream):
+        signal = super().waveform(stream)
+        spacing = RATES_MHZ[stream] / dm.SUBCHANNELS
+        for first, length, subchannel, amplitude, phase in self.gates[stream]:
+            steps = np.arange(length)
+            turns = (subchannel - 8) * spacing * steps / RATES_MHZ[stream]
+            signal[first:first + length] += amplitude * np.exp(1j * (phase + 2 * math.pi * turns))
+        return signal
+
+
 # REGISTER WRITES
 def detector(factor=0x80, smooth=1, floor=5, learn=128, max_active=0, max_width=0xFFF):
     return [
@@ -162,6 +187,7 @@ class Phase:
     ends_open: tuple = ()           # streams whose last pulse is still open at the end
     fills_pool: bool = False        # all 16 entries open at once
     bridges_expected: tuple = ()    # streams that must see a decision reach two entries
+    per_pulse: bool = False         # one record expected for each gated tone, built from its decisions
 
     def samples(self, stream):
         return self.scene.samples(stream) if self.scene else []
@@ -189,6 +215,7 @@ class Case:
     pulses_dropped_over: tuple = (0, 0)     # PULSES_DROPPED the case must reach
     tick_move: tuple = None         # phase A: the tick at which the bench moves both tick counters, and where to
     reenable: Reenable = None       # after the phases, the bench's last step
+    repeat_b: bool = False          # the bench feeds phase B again after a core reset with the streams enabled
 
 
 # CASES
@@ -547,9 +574,64 @@ def crowd():
     )
 
 
+def enable_restart():
+    # Two short bursts a stream leave two records each. The bench then disables both streams,
+    # enables them again without a sample, and expects TICK and RECORD_POINTERS at 0 until the
+    # new run's first frame. Phase B is fed after that enable and again after a core reset that
+    # keeps both streams enabled.
+    config_a = detector(factor=0xFF, smooth=0, floor=2, learn=40) + enable()
+    before = GatedScene((100, 100), noise=3, seed=156)
+    after = GatedScene((70, 70), noise=3, seed=256)
+    for stream in range(dm.STREAMS):
+        before.gate(stream, 8 * 65, 24, 5, 45)
+        before.gate(stream, 8 * 80, 24, 9, 45)
+        after.gate(stream, 8 * 45, 24, 9, 45)
+    return Case(
+        "enable_restart",
+        Phase(before, config_a, per_pulse=True),
+        Phase(after, enable(), per_pulse=True),
+        action=DRAIN_DISABLE,
+        repeat_b=True,
+    )
+
+
+def pulse_merge():
+    # Tones at the centre of a subchannel with a hard onset, whose first frame can have decisions
+    # on both neighbours and none on the tone's own subchannel. The expected records are one per
+    # tone, summed over all of its decisions.
+    config = detector(factor=0xFF, smooth=0, floor=5, learn=200, max_active=0, max_width=0)
+    single = GatedScene((400, 0), noise=3, seed=161, streams=(0,))
+    single.gate(0, 2000, 80, 5, 60)
+    # The train starts later than the single tone, so that a record left from phase A lies outside
+    # every tone of phase B.
+    train = GatedScene((1450, 2900), noise=3, seed=165)
+    for number in range(12):
+        train.gate(0, 2400 + 800 * number, 80, 5, 60)
+        train.gate(1, 4800 + 1600 * number, 160, 11, 60)
+    return Case(
+        "pulse_merge",
+        Phase(single, config + enable(0b01), contexts=0b01, per_pulse=True),
+        Phase(train, config + enable(), per_pulse=True),
+        action=DRAIN_DISABLE,
+    )
+
+
+def context_wait():
+    # Samples for the bench to repeat at any rate it sets. Nothing is compared with the model.
+    scene = Scene(12.5, noise=12, seed=171)
+    config = detector(factor=0x60, smooth=2, floor=2, learn=32) + enable(0b10)
+    return Case(
+        "context_wait",
+        Phase(scene, config, compare=False, contexts=0),
+        feed=FEED_EVERY_CYCLE,
+        pulses_dropped=(NOT_COMPARED, NOT_COMPARED),
+    )
+
+
 CASES = [
     workload, reset_core, reset_fabric, level_step, subchannel_order, disable,
     matcher, readback, packing, overload, registers, crowd, tick_wrap,
+    enable_restart, pulse_merge, context_wait,
 ]
 
 
@@ -564,6 +646,7 @@ class Result:
     mask: int
     config: list
     samples: list
+    model_records: list = None      # the model's own records where the expected ones are per pulse
 
 
 def configure(model, writes):
@@ -618,10 +701,13 @@ def check_closed(model, phase, label):
 
 def run_case(case):
     model = dm.DfsModel()
+    if any(phase and phase.per_pulse for phase in (case.phase_a, case.phase_b)):
+        model.merger = DecisionLog()
     results = []
 
     configure(model, case.phase_a.config)
     records_mark, events_mark = marks(model)
+    decisions_mark = decision_marks(model)
     start = begin_phase(model)
     if case.tick_move:
         model.move_tick(case.tick_move[0], (case.tick_move[1] - case.tick_move[0]) & 0xFFFFFFFF)
@@ -640,6 +726,8 @@ def run_case(case):
         model.write(dm.CTRL, 0)
     results.append(snapshot(model, case.phase_a, records_mark, samples, events_mark))
     check_hazards(case, case.phase_a, model, start, "A")
+    if case.phase_a.per_pulse:
+        expect_pulses(case, case.phase_a, model, decisions_mark, results[-1], "A")
 
     if case.action == CORE_RESET:
         model.core_reset()
@@ -649,12 +737,101 @@ def run_case(case):
     if case.phase_b:
         configure(model, case.phase_b.config)
         records_mark, events_mark = marks(model)
+        decisions_mark = decision_marks(model)
         start = begin_phase(model)
         samples = run_phase(model, case.phase_b)
         check_closed(model, case.phase_b, f"{case.name} phase B")
         results.append(snapshot(model, case.phase_b, records_mark, samples, events_mark))
         check_hazards(case, case.phase_b, model, start, "B")
+        if case.phase_b.per_pulse:
+            expect_pulses(case, case.phase_b, model, decisions_mark, results[-1], "B")
+    if case.repeat_b:
+        check_repeat(case, model, results[-1])
     return model, results
+
+
+def check_repeat(case, model, result):
+    require(model.config.enables == 0b11, f"{case.name}: phase B can repeat only with both streams enabled")
+    model.core_reset()
+    for stream in range(dm.STREAMS):
+        model.feed(stream, result.samples[stream])
+    records = result.records if result.model_records is None else result.model_records
+    require(model.records == records and model.context_words() == result.contexts,
+            f"{case.name}: phase B after the core reset differs from phase B after the enable")
+    require(not any(model.events), f"{case.name}: phase B makes events, which the bench would count twice")
+
+
+# ONE RECORD PER PULSE
+# The expected record of a gated tone sums every active decision inside the tone's window, as a
+# merger that joins all of a pulse's edges would. The detector alone decides which decisions
+# there are, so these records do not depend on the model's merger.
+PULSE_SPREAD = 2            # subchannels a decision may lie from its tone
+
+
+class DecisionLog(dm.Merger):
+    """The model's merger, which also keeps every active decision it takes."""
+
+    def __init__(self):
+        super().__init__()
+        self.decisions = [[] for _ in range(dm.STREAMS)]
+
+    def take(self, stream, frame, subchannel, power_value, tick):
+        self.decisions[stream].append((frame, subchannel, power_value, tick))
+        super().take(stream, frame, subchannel, power_value, tick)
+
+
+def decision_marks(model):
+    if not isinstance(model.merger, DecisionLog):
+        return None
+    return [len(decisions) for decisions in model.merger.decisions]
+
+
+def expect_pulses(case, phase, model, decisions_mark, result, label):
+    where = f"{case.name} phase {label}"
+    require(isinstance(phase.scene, GatedScene) and not phase.scene.pulses, f"{where}: pulses must be gated tones")
+    result.model_records = result.records
+    result.records = []
+    for stream in range(dm.STREAMS):
+        decisions = model.merger.decisions[stream][decisions_mark[stream]:]
+        claimed = set()
+        records = []
+        for first, length, subchannel, _, _ in sorted(phase.scene.gates[stream]):
+            # a sample reaches frames floor(t / 8) to floor((t + 127) / 8)
+            earliest = first // 8
+            latest = (first + length - 1 + dm.BRANCHES * dm.TAPS - 1) // 8 + 1
+            inside = [index for index, decision in enumerate(decisions) if earliest <= decision[0] <= latest]
+            require(inside, f"{where}: rx{stream} tone at sample {first} has no active decision")
+            require(not claimed.intersection(inside), f"{where}: rx{stream} tones at sample {first} and before overlap")
+            claimed.update(inside)
+            records.append(pulse_record(where, stream, subchannel, [decisions[index] for index in inside], model.config.max_width))
+        stray = [decisions[index] for index in range(len(decisions)) if index not in claimed]
+        require(not stray, f"{where}: rx{stream} decisions outside the tones, first at frame {stray[0][0] if stray else 0}")
+        result.records.append(records)
+
+
+def pulse_record(where, stream, tone, decisions, max_width):
+    frames = sorted({decision[0] for decision in decisions})
+    subchannels = [decision[1] for decision in decisions]
+    powers = [decision[2] for decision in decisions]
+    require(frames == list(range(frames[0], frames[-1] + 1)), f"{where}: rx{stream} tone in subchannel {tone} has a frame with no decision")
+    require(all(abs(subchannel - tone) <= PULSE_SPREAD for subchannel in subchannels),
+            f"{where}: rx{stream} tone in subchannel {tone} has decisions more than {PULSE_SPREAD} subchannels away")
+    require(sorted(set(subchannels)) == list(range(min(subchannels), max(subchannels) + 1)),
+            f"{where}: rx{stream} tone in subchannel {tone} leaves a subchannel between its decisions unused")
+    sum_p = sum(powers)
+    sum_pk = sum(power_value * subchannel for power_value, subchannel in zip(powers, subchannels))
+    width = (frames[-1] - frames[0] + 1) * dm.TICKS_PER_FRAME[stream]
+    require(width < max_width, f"{where}: rx{stream} tone in subchannel {tone} reaches MAX_WIDTH")
+    return dm.pack_record(
+        arrival=min(decision[3] for decision in decisions) & 0xFFFFFF,
+        width=width,
+        peak=dm.encode(max(powers), 7),
+        centre=16 * sum_pk // sum_p if sum_p else 16 * min(subchannels),
+        span=max(subchannels) - min(subchannels),
+        stream=stream,
+        truncated=0,
+        closed=0,
+    )
 
 
 # The bench moves a tick counter at the edge where it reaches the given tick, a few cycles into that
@@ -899,6 +1076,8 @@ def describe(case, model, results, seconds):
         if result.compare:
             records = "/".join(str(len(r)) for r in result.records)
             events = "/".join(str(len(e)) for e in result.events)
+            if result.model_records is not None:
+                records += " (model merger " + "/".join(str(len(r)) for r in result.model_records) + ")"
             parts.append(f"{letter}: frames {frames}, records {records}, events {events}")
         else:
             parts.append(f"{letter}: frames {frames}, not compared")

@@ -36,8 +36,12 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   "${rtl[@]}" rtl/macros/*.sv tb/dfs_bound_checks.sv tb/dfs_tb.sv > "$out/build.log" 2>&1
 test -x "$out/obj/bench"
 
+# context_wait loads the CONTEXT read wait check. Its fault is on the second copy below.
+tests=(tick_wrap crowd workload)
+if (( ! broken )); then tests+=(context_wait); fi
+
 status=0
-for test in tick_wrap crowd workload; do
+for test in "${tests[@]}"; do
   "$out/obj/bench" +test=$test +bound +period_ns=0.941 > "$out/$test.log" 2>&1 || true
   grep -E '^(CHECK .*(bound checks|tick counters)|MISMATCH|ERROR|BENCH)' "$out/$test.log" | head -8 || true
   if (( broken )); then

@@ -41,6 +41,7 @@ module dfs_tb;
   localparam int FEED_FULL_RATE = 0;
   localparam int FEED_OVERLOAD  = 1;
   localparam int FEED_BURSTS    = 2;
+  localparam int FEED_ALTERNATE = 3;    // every other clk cycle, set by the bench, never by a case
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -81,6 +82,20 @@ module dfs_tb;
   localparam int PROBE_INTERVAL   = 500;
   localparam int BURST_SAMPLES    = 8;
   localparam int REENABLE_LEAD    = 16;
+
+  // CONTEXT READ WAIT
+  localparam int CONTEXT_WAIT_CYCLES    = 58;       // the interface's bound on a CONTEXT read's wait, clk cycles
+  localparam int CONTEXT_TIMEOUT_CYCLES = 40_000;
+  localparam int CONTEXT_LEAD_CYCLES    = 2000;     // traffic before the first read of an input
+  localparam int CONTEXT_BURST_CYCLES   = 20_000;   // back-to-back reads at both rates
+  localparam int CONTEXT_INDEX          = 20;
+  localparam int CONTEXT_LATE_SHOWN     = 4;
+
+  // RESTART STATE
+  localparam int RESTART_SETTLE_CYCLES = 50;
+  localparam int RESTART_HOLD_CYCLES   = 2000;      // no sample, so the state must not move
+  localparam int RESTART_POLL_CYCLES   = 250;
+  localparam int CORE_RESET_CYCLES     = 64;
 
   // CLOCKS AND RESETS
   logic   clk = 1'b0;
@@ -197,6 +212,8 @@ module dfs_tb;
   end
 
   // CASE DATA
+  string       test_list [$];
+  int          test_number = 0;
   string       test_name = "";
   logic [31:0] counts [32];
   logic [47:0] config_writes [2][MAX_WRITES];
@@ -270,6 +287,9 @@ module dfs_tb;
   task automatic stop_run(input string text);
     $display("ERROR %s %s", test_name, text);
     $display("ERROR %s %0d mismatches before the stop, at clk cycle %0d", test_name, error_count, clk_cycle);
+    if (test_name != "")
+      for (int later = test_number + 1; later < test_list.size(); later++)
+        $display("ERROR %s not run, since %s stopped the run", test_list[later], test_name);
     $display("BENCH FAIL");
     $finish;
     forever @(posedge clk);
@@ -545,6 +565,8 @@ module dfs_tb;
       total += 20_000 + 100 * longint'(phase_count(phase, FIELD_WRITES));
     end
     if (test_name == "registers") total += 150_000;
+    if (test_name == "enable_restart") total += 40_000;
+    if (test_name == "context_wait") total += 2 * CONTEXT_TIMEOUT_CYCLES;
     if (counts[WORD_REENABLE_REPEATS] != 0) begin
       feed = longint'(counts[WORD_REENABLE_RUN]) + longint'(counts[WORD_REENABLE_TAIL]);
       feed = feed * RATE_CYCLES / ((counts[WORD_REENABLE_STREAM] == 0) ? 64 : 128);
@@ -792,6 +814,7 @@ module dfs_tb;
   int     feed_accumulator [2] = '{0, 0};
   int     feed_owed [2] = '{0, 0};
   int     burst_left [2] = '{0, 0};
+  bit     feed_repeat = 1'b0;
   bit     window_started = 1'b0;
   bit     window_open = 1'b0;
   longint window_start = 0;
@@ -808,6 +831,8 @@ module dfs_tb;
       if (feed_active && feed_index[stream] < feed_length[stream]) begin
         if (feed_pattern == FEED_OVERLOAD)
           strobe[stream] = 1'b1;
+        else if (feed_pattern == FEED_ALTERNATE)
+          strobe[stream] = clk_cycle[0];
         else begin
           feed_accumulator[stream] += (stream == 0) ? 64 : 128;
           if (feed_accumulator[stream] >= RATE_CYCLES) begin
@@ -835,6 +860,7 @@ module dfs_tb;
       if (strobe[stream]) begin
         word[stream] = samples[feed_phase][stream][feed_index[stream]];
         feed_index[stream]++;
+        if (feed_repeat && feed_index[stream] == feed_length[stream]) feed_index[stream] = 0;
         if (config_shadow[0][stream]) restart_samples[stream]++;
       end
     end
@@ -1065,6 +1091,7 @@ module dfs_tb;
     end
     check_contexts(phase);
     check_ticks(phase);
+    if (test_name == "pulse_merge") check_pulses(phase);
   endtask
 
   task automatic compare_event_list(input int phase, input int stream, input logic [63:0] got [$]);
@@ -1952,6 +1979,273 @@ module dfs_tb;
              test_name, gated_clocks, gated_clock_rises, context_macro_reads);
   endtask
 
+  // RESTART STATE
+  // An enable, or an enabled stream leaving the core reset, restarts the tick counter and the
+  // record pointers at once, before the stream's first frame. No sample is fed here, so each
+  // register is reported once and every wrong read is counted.
+  task automatic check_restart_state(input string what);
+    logic [31:0] value;
+    logic [15:0] address;
+    string       name;
+    bit          reported [4];
+    int          wrong;
+    int          reads;
+    longint      mark;
+    longint      at;
+    wrong = 0;
+    reads = 0;
+    reported = '{4{1'b0}};
+    mark = clk_cycle;
+    repeat (RESTART_SETTLE_CYCLES) @(posedge clk);
+    while (clk_cycle < mark + RESTART_SETTLE_CYCLES + RESTART_HOLD_CYCLES) begin
+      for (int index = 0; index < 4; index++) begin
+        address = (index < 2) ? TICK_ADDRESS + 16'(4 * index) : POINTERS_ADDRESS + 16'(4 * (index - 2));
+        name = (index < 2) ? $sformatf("TICK%0d", index) : $sformatf("RECORD_POINTERS%0d", index - 2);
+        at = clk_cycle - mark;
+        read_okay(address, value, name);
+        reads++;
+        if (value != 0) begin
+          wrong++;
+          if (!reported[index])
+            report($sformatf("%s read %0d clk cycles after %s, no sample fed: expected 0x00000000, got 0x%08h",
+                             name, at, what, value));
+          reported[index] = 1'b1;
+        end
+      end
+      repeat (RESTART_POLL_CYCLES) @(posedge clk);
+    end
+    $display("CHECK %s after %s: TICK and RECORD_POINTERS of both streams read %0d times in %0d clk cycles, %0d wrong",
+             test_name, what, reads, clk_cycle - mark, wrong);
+  endtask
+
+  // Both streams stay enabled through the reset, so each restarts as the core leaves it, and phase B
+  // is fed again and compared from slot 0.
+  task automatic check_reset_restart();
+    longint mark;
+    @(posedge clk);
+    drive_rst_n = 1'b0;
+    mark = clk_cycle;
+    core_zone_from = mark;
+    core_zone_to = mark + CORE_RESET_CYCLES + 16;
+    core_quiet_from = mark + 5;
+    core_quiet_to = mark + CORE_RESET_CYCLES + 2;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    drive_rst_n = 1'b1;
+    for (int stream = 0; stream < 2; stream++) begin
+      if (!config_shadow[0][stream]) stop_run($sformatf("rx%0d is disabled at the core reset", stream));
+      restart_stream(stream);
+      record_base[stream] = 0;
+    end
+    repeat (2) @(posedge clk);
+    check_restart_state("the core reset with CTRL at 0x3");
+
+    start_feed(1);
+    feed_until_done(1);
+    drain(1);
+    check_results(1);
+  endtask
+
+  // PULSE RECORDS
+  // Each expected record stands for one tone. A record of the stream belongs to the tone whose
+  // arrival and width cover its arrival, so a split tone shows as several records of one tone.
+  task automatic check_pulses(input int phase);
+    logic [31:0] pointers;
+    logic [63:0] value;
+    logic [63:0] expected;
+    logic [23:0] previous;
+    bit          okay;
+    int          length;
+    int          written;
+    int          owner;
+    int          split;
+    int          outside;
+    int          hits [MAX_RECORDS];
+    for (int stream = 0; stream < 2; stream++) begin
+      if (phase_count(phase, FIELD_RECORDS + stream) == NOT_COMPARED) continue;
+      length = int'(phase_count(phase, FIELD_RECORDS + stream));
+      if (length == 0) continue;
+      for (int pulse = 0; pulse < length; pulse++) hits[pulse] = 0;
+      read_okay(POINTERS_ADDRESS + 16'(4 * stream), pointers, $sformatf("RECORD_POINTERS%0d", stream));
+      written = int'(pointers[8:0]) - record_base[stream];
+      if (written < 0 || written > 256) begin
+        report($sformatf("phase %s rx%0d: write pointer %0d for records from %0d", phase_name(phase), stream, pointers[8:0], record_base[stream]));
+        continue;
+      end
+      outside = 0;
+      previous = '0;
+      for (int index = 0; index < written; index++) begin
+        read_record(stream, (record_base[stream] + index) % 256, value, okay);
+        if (!okay) continue;
+        owner = -1;
+        for (int pulse = 0; pulse < length; pulse++) begin
+          expected = expected_records[phase][stream][pulse];
+          if (value[60] == expected[60] && value[23:0] >= expected[23:0] && value[23:0] < expected[23:0] + expected[35:24])
+            owner = pulse;
+        end
+        if (owner < 0) begin
+          outside++;
+          report($sformatf("phase %s rx%0d slot %0d: 0x%016h (arrival %0d) belongs to no pulse of this run",
+                           phase_name(phase), stream, (record_base[stream] + index) % 256, value, value[23:0]));
+        end else
+          hits[owner]++;
+        if (index > 0 && value[23:0] < previous)
+          report($sformatf("phase %s rx%0d slot %0d: arrival %0d after arrival %0d, out of arrival order",
+                           phase_name(phase), stream, (record_base[stream] + index) % 256, value[23:0], previous));
+        previous = value[23:0];
+      end
+      split = 0;
+      for (int pulse = 0; pulse < length; pulse++)
+        if (hits[pulse] != 1) begin
+          split += (hits[pulse] > 1);
+          expected = expected_records[phase][stream][pulse];
+          report($sformatf("phase %s rx%0d pulse %0d (arrival %0d, width %0d): %0d records, expected 1",
+                           phase_name(phase), stream, pulse, expected[23:0], expected[35:24], hits[pulse]));
+        end
+      $display("CHECK %s phase %s rx%0d pulses: %0d pulses, %0d records, %0d pulses split, %0d records outside the pulses",
+               test_name, phase_name(phase), stream, length, written, split, outside);
+    end
+  endtask
+
+  // CONTEXT READ WAIT
+  // A read is timed in clk cycles from the aclk edge at which the bench raises arvalid to the edge
+  // that sees rvalid. The idle reads give the register path's own latency, and a read in traffic may take
+  // CONTEXT_WAIT_CYCLES more.
+  longint context_path_cycles = 0;
+
+  task automatic timed_read(input logic [15:0] address, input string what, output logic [31:0] data,
+                            output logic [1:0] response, output longint cycles);
+    int     ticket;
+    longint start;
+    read_channel.get(1);
+    @(posedge aclk);
+    ticket = read_tickets;
+    read_tickets++;
+    master_araddr  = address;
+    master_arprot  = 3'($urandom);
+    master_arvalid = 1'b1;
+    start = clk_cycle;
+    do begin
+      @(posedge aclk);
+      if (clk_cycle - start > CONTEXT_TIMEOUT_CYCLES)
+        stop_run($sformatf("%s: no response to the read of 0x%04h in %0d clk cycles", what, address, CONTEXT_TIMEOUT_CYCLES));
+    end while (!s_axi_arready);
+    master_arvalid = 1'b0;
+    read_channel.put(1);
+    while (!s_axi_rvalid) begin
+      @(posedge aclk);
+      if (clk_cycle - start > CONTEXT_TIMEOUT_CYCLES)
+        stop_run($sformatf("%s: no response to the read of 0x%04h in %0d clk cycles", what, address, CONTEXT_TIMEOUT_CYCLES));
+    end
+    cycles = clk_cycle - start;
+    while (!read_answers.exists(ticket)) @(posedge aclk);
+    {response, data} = read_answers[ticket];
+    read_answers.delete(ticket);
+  endtask
+
+  // A late read is reported only when told, so that a long series can be summed up instead.
+  task automatic context_read_within(input int index, input string what, input bit tell, output longint cycles, output bit late);
+    logic [31:0] data;
+    logic [1:0]  response;
+    timed_read(context_address(index), what, data, response, cycles);
+    if (response != OKAY)
+      report($sformatf("%s: CONTEXT(%0d) read 0x%04h answered with response %0d", what, index, context_address(index), response));
+    late = cycles > context_path_cycles + CONTEXT_WAIT_CYCLES;
+    if (late && tell)
+      report($sformatf("%s: CONTEXT(%0d) read 0x%04h took %0d clk cycles, bound %0d (path %0d + wait %0d)", what, index,
+                       context_address(index), cycles, context_path_cycles + CONTEXT_WAIT_CYCLES, context_path_cycles, CONTEXT_WAIT_CYCLES));
+  endtask
+
+  task automatic stop_context_feed();
+    feed_active = 1'b0;
+    repeat (DRAIN_CYCLES) @(posedge clk);
+  endtask
+
+  task automatic check_context_wait();
+    logic [31:0] dropped [2];
+    logic [31:0] dropped_before [2];
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      cycles;
+    longint      longest;
+    longint      mark;
+    int          reads;
+    int          late;
+    bit          late_read;
+    int          loaded_pattern;
+
+    loaded_pattern = feed_pattern;
+    apply_config(0);
+    repeat (64) @(posedge clk);
+
+    // idle path
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      timed_read(context_address(CONTEXT_INDEX), "idle CONTEXT read", data, response, cycles);
+      if (response != OKAY) report($sformatf("idle CONTEXT(%0d) read: response %0d", CONTEXT_INDEX, response));
+      if (cycles > context_path_cycles) context_path_cycles = cycles;
+    end
+    $display("CHECK %s idle CONTEXT(%0d) read: %0d clk cycles from arvalid to rvalid", test_name, CONTEXT_INDEX, context_path_cycles);
+
+    // rx1 at the bank's rate
+    feed_pattern = FEED_ALTERNATE;
+    feed_repeat = 1'b1;
+    start_feed_range(2'b10, 0, int'(phase_count(0, FIELD_SAMPLES + 1)));
+    repeat (CONTEXT_LEAD_CYCLES) @(posedge clk);
+    context_read_within(CONTEXT_INDEX, "rx1 valid every other cycle", 1'b1, cycles, late_read);
+    $display("CHECK %s rx1 valid every other cycle: CONTEXT(%0d) answered in %0d clk cycles, bound %0d",
+             test_name, CONTEXT_INDEX, cycles, context_path_cycles + CONTEXT_WAIT_CYCLES);
+    stop_context_feed();
+    read_okay(SAMPLES_DROPPED_ADDRESS + 16'd4, dropped[1], "SAMPLES_DROPPED1");
+    if (dropped[1] != 0) report($sformatf("rx1 valid every other cycle: %0d samples dropped at the bank's rate", dropped[1]));
+
+    // rx1 above the rate
+    feed_pattern = FEED_OVERLOAD;
+    start_feed_range(2'b10, 0, int'(phase_count(0, FIELD_SAMPLES + 1)));
+    repeat (CONTEXT_LEAD_CYCLES) @(posedge clk);
+    context_read_within(CONTEXT_INDEX, "rx1 valid in every cycle", 1'b1, cycles, late_read);
+    $display("CHECK %s rx1 valid in every cycle: CONTEXT(%0d) answered in %0d clk cycles, bound %0d",
+             test_name, CONTEXT_INDEX, cycles, context_path_cycles + CONTEXT_WAIT_CYCLES);
+    write_expect(CTRL_ADDRESS, 32'h3, 4'hF, OKAY, "CTRL after the CONTEXT read in overload");
+    restart_stream(0);
+    read_expect(CTRL_ADDRESS, 32'h3, "CTRL after the CONTEXT read in overload");
+    stop_context_feed();
+    read_okay(SAMPLES_DROPPED_ADDRESS + 16'd4, dropped[1], "SAMPLES_DROPPED1");
+    read_okay(STATUS_ADDRESS, status, "STATUS");
+    if (dropped[1] == 0 || !status[3])
+      report($sformatf("rx1 valid in every cycle: SAMPLES_DROPPED1 %0d and STATUS 0x%02h, expected drops counted", dropped[1], status[5:0]));
+
+    // both streams at their rates, reads back to back
+    for (int stream = 0; stream < 2; stream++)
+      read_okay(SAMPLES_DROPPED_ADDRESS + 16'(4 * stream), dropped_before[stream], $sformatf("SAMPLES_DROPPED%0d", stream));
+    feed_pattern = FEED_FULL_RATE;
+    start_feed(0);
+    repeat (CONTEXT_LEAD_CYCLES) @(posedge clk);
+    reads = 0;
+    late = 0;
+    longest = 0;
+    mark = clk_cycle;
+    while (clk_cycle < mark + CONTEXT_BURST_CYCLES) begin
+      context_read_within(reads % 32, "both streams at their rates", late < CONTEXT_LATE_SHOWN, cycles, late_read);
+      late += late_read;
+      if (cycles > longest) longest = cycles;
+      reads++;
+    end
+    if (late > CONTEXT_LATE_SHOWN)
+      report($sformatf("both streams at their rates: %0d of %0d CONTEXT reads over the bound of %0d clk cycles, longest %0d",
+                       late, reads, context_path_cycles + CONTEXT_WAIT_CYCLES, longest));
+    stop_context_feed();
+    for (int stream = 0; stream < 2; stream++) begin
+      read_okay(SAMPLES_DROPPED_ADDRESS + 16'(4 * stream), dropped[stream], $sformatf("SAMPLES_DROPPED%0d", stream));
+      if (dropped[stream] != dropped_before[stream])
+        report($sformatf("both streams at their rates with CONTEXT reads: %0d rx%0d samples dropped", dropped[stream] - dropped_before[stream], stream));
+    end
+    $display("CHECK %s both streams at their rates: %0d CONTEXT reads back to back, longest %0d clk cycles, %0d over the bound of %0d",
+             test_name, reads, longest, late, context_path_cycles + CONTEXT_WAIT_CYCLES);
+
+    feed_repeat = 1'b0;
+    feed_pattern = loaded_pattern;
+  endtask
+
   // CASE SEQUENCE
   task automatic run_phase_a();
     apply_config(0);
@@ -1992,6 +2286,7 @@ module dfs_tb;
   task automatic run_phase_b();
     event_phase = 1;
     apply_config(1);
+    if (test_name == "enable_restart") check_restart_state("the response to the CTRL enable");
     for (int stream = 0; stream < 2; stream++) record_base[stream] = records_since_restart[stream];
     start_feed(1);
     feed_until_done(1);
@@ -2036,24 +2331,185 @@ module dfs_tb;
       tenths = $rtoi(rate * 10.0);
       $display("FIGURE sustained_msps %0d.%0d", tenths / 10, tenths % 10);
     end
-    $display("FIGURE cycles %0d", clk_cycle);
   endtask
 
-  // MAIN
-  initial begin
-    for (int stream = 0; stream < 2; stream++)
-      for (int slot = 0; slot < 256; slot++) begin
-        slot_known[stream][slot] = 1'b0;
-        slot_contents[stream][slot] = '0;
-      end
+  // TEST LIST
+  // A list such as +test=disable,enable_restart runs its tests in turn in one simulation, each
+  // from the bench's initial state and its own power-on reset.
+  task automatic read_test_list();
+    string text;
+    string name;
+    int    handle;
+    if (!$value$plusargs("test=%s", text)) stop_run("no +test=<case> given");
+    name = "";
+    for (int position = 0; position <= text.len(); position++)
+      if (position == text.len() || text[position] == ",") begin
+        if (name == "") stop_run($sformatf("+test=%s: empty test name", text));
+        test_list.push_back(name);
+        name = "";
+      end else
+        name = {name, text.substr(position, position)};
+
+    // every name is checked before the first test starts
+    foreach (test_list[index]) begin
+      handle = $fopen({"tests/cases/", test_list[index], "/counts.memh"}, "r");
+      if (handle == 0) stop_run($sformatf("+test=%s: unknown test %s, no tests/cases/%s/counts.memh", text, test_list[index], test_list[index]));
+      $fclose(handle);
+    end
+  endtask
+
+  // BENCH STATE
+  // Every variable returns to its initial value before each test. The test list, +bound and the
+  // clock generator are kept, and so are the presence flags and gated_clocks, which the bound
+  // modules set once at time 0.
+  task automatic clear_bench();
+    // case data
+    foreach (counts[index]) counts[index] = '0;
+    foreach (config_writes[phase, index]) config_writes[phase][index] = '0;
+    foreach (samples[phase, stream, index]) samples[phase][stream][index] = '0;
+    foreach (expected_records[phase, stream, index]) expected_records[phase][stream][index] = '0;
+    foreach (expected_events[phase, stream, index]) expected_events[phase][stream][index] = '0;
+    foreach (expected_contexts[phase, index]) expected_contexts[phase][index] = '0;
+    foreach (reenable_writes[index]) reenable_writes[index] = '0;
+    foreach (reenable_samples[index]) reenable_samples[index] = '0;
+    foreach (reenable_records[index]) reenable_records[index] = '0;
+    foreach (reenable_contexts[index]) reenable_contexts[index] = '0;
+    foreach (write_buffer[index]) write_buffer[index] = '0;
+    foreach (sample_buffer[index]) sample_buffer[index] = '0;
+    foreach (word_buffer[index]) word_buffer[index] = '0;
+    phases = 1;
+    action = ACTION_NONE;
+    feed_pattern = FEED_FULL_RATE;
+    ready_pattern = READY_ALWAYS;
+
+    // run state
+    error_count = 0;
+    monitors_on = 1'b0;
+    watchdog_armed = 1'b0;
+    cycle_budget = 0;
+    event_phase = 0;
+    ready_released = 1'b0;
     shadow_reset();
+    records_since_restart = '{0, 0};
+    record_base = '{0, 0};
+    restart_samples = '{0, 0};
+    foreach (slot_known[stream, slot]) slot_known[stream][slot] = 1'b0;
+    foreach (slot_contents[stream, slot]) slot_contents[stream][slot] = '0;
+    phase_msps = '{0.0, 0.0};
+    phase_measured = '{1'b0, 1'b0};
+    core_zone_from = -1;
+    core_zone_to = -2;
+    core_quiet_from = -1;
+    core_quiet_to = -2;
+    fabric_quiet_from = -1;
+    fabric_quiet_to = -2;
+    foreach (received_events[phase, stream]) received_events[phase][stream].delete();
+
+    // bound checks
+    tick_move_armed = 1'b0;
+    tick_move_at = '0;
+    tick_move_to = '0;
+    tick_moved = '0;
+    context_macro_reads = 0;
+    gated_clock_rises = 0;
+
+    // input drive
+    drive_rst_n = 1'b0;
+    drive_aresetn = 1'b0;
+    master_awvalid = 1'b0;
+    master_awaddr = '0;
+    master_awprot = '0;
+    master_wvalid = 1'b0;
+    master_wdata = '0;
+    master_wstrb = '0;
+    master_arvalid = 1'b0;
+    master_araddr = '0;
+    master_arprot = '0;
+
+    // AXI master and monitor
     read_channel = new(1);
     write_channel = new(1);
     record_latch = new(1);
     context_latch = new(1);
+    read_tickets = 0;
+    write_tickets = 0;
+    reads_accepted = 0;
+    reads_answered = 0;
+    write_addresses_accepted = 0;
+    write_data_accepted = 0;
+    writes_answered = 0;
+    read_answers.delete();
+    write_answers.delete();
+    event_stalled = 1'b0;
+    stalled_data = '0;
 
-    if (!$value$plusargs("test=%s", test_name)) stop_run("no +test=<case> given");
-    bound_checks = $test$plusargs("bound");
+    // sample feed
+    feed_active = 1'b0;
+    feed_phase = 0;
+    feed_index = '{0, 0};
+    feed_length = '{0, 0};
+    feed_accumulator = '{0, 0};
+    feed_owed = '{0, 0};
+    burst_left = '{0, 0};
+    feed_repeat = 1'b0;
+    window_started = 1'b0;
+    window_open = 1'b0;
+    window_start = 0;
+    window_end = 0;
+    window_samples = 0;
+
+    // readback probes and context reads
+    probes_on = 1'b0;
+    probes_current = 0;
+    probes_reserved = 0;
+    probes_old = 0;
+    probes_new = 0;
+    probes_unknown = 0;
+    context_path_cycles = 0;
+  endtask
+
+  // The next test starts as the first one did at time 0, with clk and aclk low, so that aclk
+  // rises with the next clk edge, and with both cycle counts at 0. The counts are cleared at a
+  // falling edge of clk, since they are written with non-blocking assignments at the rising edges.
+  task automatic return_to_time_zero();
+    watchdog_armed = 1'b0;
+    monitors_on = 1'b0;
+    feed_active = 1'b0;
+    do @(negedge clk); while (aclk);
+    clk_cycle = 0;
+    aclk_cycle = 0;
+  endtask
+
+  // TEST STAGES
+  // The register checks and the case's phases run as processes of their own, which the test
+  // sequence starts and waits for. Verilator builds a loop and every task it calls into one C++
+  // function, and with a whole test inside the loop the bench took about three times as long to
+  // compile.
+  event register_stage_start;
+  event phase_stage_start;
+  event stage_done;
+
+  always begin : register_stage
+    @(register_stage_start);
+    check_register_map();
+    check_core_held_in_reset();
+    -> stage_done;
+  end
+
+  always begin : phase_stage
+    @(phase_stage_start);
+    if (test_name == "context_wait")
+      check_context_wait();
+    else begin
+      run_phase_a();
+      if (phases == 2) run_phase_b();
+      if (test_name == "enable_restart") check_reset_restart();
+    end
+    -> stage_done;
+  end
+
+  // ONE TEST
+  task automatic run_test();
     load_case();
     cycle_budget = run_budget();
     watchdog_armed = 1'b1;
@@ -2062,26 +2518,56 @@ module dfs_tb;
 
     power_on_reset();
     if (test_name == "registers") begin
-      check_register_map();
-      check_core_held_in_reset();
+      -> register_stage_start;
+      @(stage_done);
       power_on_reset();
     end
 
-    run_phase_a();
-    if (phases == 2) run_phase_b();
+    -> phase_stage_start;
+    @(stage_done);
     final_checks();
     if (counts[WORD_REENABLE_REPEATS] != 0) check_quick_reenable();
     if (test_name == "overload") check_reenable_past_rate();
     if (bound_checks) check_bound();
     print_figures();
 
-    if (error_count == 0) begin
+    if (error_count == 0)
       $display("RESULT %s passed in %0d clk cycles", test_name, clk_cycle);
-      $display("BENCH PASS");
-    end else begin
+    else
       $display("RESULT %s %0d mismatches", test_name, error_count);
-      $display("BENCH FAIL");
+  endtask
+
+  // MAIN
+  initial begin
+    longint run_cycles;
+    string  failed [$];
+    string  names;
+    run_cycles = 0;
+
+    read_test_list();
+    bound_checks = $test$plusargs("bound");
+    foreach (test_list[number]) begin
+      if (number > 0) begin
+        run_cycles += clk_cycle;
+        return_to_time_zero();
+      end
+      test_number = number;
+      clear_bench();
+      test_name = test_list[number];
+      run_test();
+      if (error_count != 0) failed.push_back(test_name);
     end
+    run_cycles += clk_cycle;
+    $display("FIGURE cycles %0d", run_cycles);     // all tests of the run
+
+    if (test_list.size() > 1) begin
+      names = "";
+      foreach (failed[index]) names = (index == 0) ? failed[index] : {names, ", ", failed[index]};
+      if (failed.size() == 0) $display("RESULT %0d tests passed", test_list.size());
+      else $display("RESULT %0d tests, %0d failed: %s", test_list.size(), failed.size(), names);
+    end
+    if (failed.size() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
     $finish;
   end
 
