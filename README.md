@@ -342,6 +342,12 @@ signs off 2.0 alone.
 
 Open, each for the reason given:
 
+- Starting utilization is 54.21% on the floorplan database, against the
+  requirements' 52% (the floorplan check's tolerance is 2 points). The
+  outline stays as fixed at RTL freeze (the locked die area), and the
+  release 2.0 RTL changes (the merger's join and slot rule, the context
+  read's hold) added cells. The floorplan check reports it as this listed
+  miss up to 54.5% and fails above.
 - The spare gates and tie cells were left off the supplies by the first
   2.0 placements, since the placement stage's last `global_connect` skips
   dont-touch cells; `make ci` found it (run r12). The stage now joins them
