@@ -64,9 +64,9 @@
       "+test=matcher",
       "+test=readback,context_wait",
       "+test=packing",
-      "+test=overload",
+      "+test=overload,matcher_restart",
       "+test=registers",
-      "+test=crowd",
+      "+test=crowd,slot_order",
       "+test=pulse_merge"
     ]
   },

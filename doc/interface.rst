@@ -367,6 +367,9 @@ rule: an event is transferred at a rising edge of ``clk`` where both are
 high, and ``evt_data`` holds while ``evt_valid`` is high and ``evt_ready`` is
 low. ``evt_ready`` goes straight into a register. Events leave in the order
 the matcher makes them. The event word is given in the specification.
+``evt_valid`` is cleared by the synchronized core reset, so it is low from
+the third ``clk`` edge after ``rst_n`` falls until the core leaves reset,
+and an event held at the port can still be taken at that edge.
 
 Sample ports
 ------------

@@ -216,6 +216,7 @@ class Case:
     tick_move: tuple = None         # phase A: the tick at which the bench moves both tick counters, and where to
     reenable: Reenable = None       # after the phases, the bench's last step
     repeat_b: bool = False          # the bench feeds phase B again after a core reset with the streams enabled
+    context_frames: int = 0         # rx0 frames of phase A's samples, repeated, whose contexts CONTEXT reads are held to
 
 
 # CASES
@@ -616,8 +617,46 @@ def pulse_merge():
     )
 
 
+def slot_order():
+    # Eight rx1 tones and seven short rx0 tones take entries 0 to 14, so the long rx0 tone L opens
+    # in entry 15. Six of the short tones close and leave entries 9 to 14 free, the seventh holds
+    # entry 8, and tone N then opens in entry 9. N closes while L is still open, so L is given its
+    # slot, ahead of N's, when N is taken.
+    delay = [dm.BRANCHES * dm.TAPS / 2 / rate for rate in RATES_MHZ]
+    even = range(0, dm.SUBCHANNELS, 2)
+    tones = [(1, 7.0, 3.0, subchannel) for subchannel in even]
+    tones.append((0, 7.3, 1.5, 0))
+    tones += [(0, 7.45, 0.5, subchannel) for subchannel in range(2, 14, 2)]
+    tones.append((0, 7.75, 3.0, 14))        # L
+    tones.append((0, 8.4, 0.5, 4))          # N
+    scene = Scene(12.0, noise=12, seed=181)
+    for stream, start, width, subchannel in tones:
+        scene.tone(start - delay[stream], width, subchannel, 60, stream, phase=0.4 * subchannel * subchannel)
+    config = detector() + template(0, (8, 200), (0, 0xFFFFF), 1, span=(0, 0)) + commit(0x01) + enable()
+    return Case("slot_order", Phase(scene, config, events_expected=(0, 1), fills_pool=True))
+
+
+def matcher_restart():
+    # The quick re-enable of the disable case, except that the bench waits after the disable until
+    # the matcher is working through the records of the eight closed tones. The enable then meets
+    # one of them in every stage of the match, as the wait grows by two clk cycles a round.
+    run = Scene(1.0, noise=12, seed=191)
+    run.pulse(0.4, 0.15, (0.0, -40.0), 150, streams=(1,))
+    tail = Scene(0.8, noise=12, seed=192)
+    for subchannel in range(0, dm.SUBCHANNELS, 2):
+        tail.tone(0.0, 0.8, subchannel, 100, 1, phase=0.4 * subchannel * subchannel)
+    config = detector(factor=0x80, smooth=1, floor=2, learn=16)
+    return Case(
+        "matcher_restart",
+        Phase(None, [], contexts=0),
+        reenable=Reenable(1, run, tail, config, repeats=12),
+    )
+
+
 def context_wait():
-    # Samples for the bench to repeat at any rate it sets. Nothing is compared with the model.
+    # Samples for the bench to repeat at any rate it sets. Only rx0's contexts are compared with the
+    # model, frame by frame, for the reads that the bench takes while rx0 runs from its enable
+    # through the repeated samples at its own rate.
     scene = Scene(12.5, noise=12, seed=171)
     config = detector(factor=0x60, smooth=2, floor=2, learn=32) + enable(0b10)
     return Case(
@@ -625,13 +664,14 @@ def context_wait():
         Phase(scene, config, compare=False, contexts=0),
         feed=FEED_EVERY_CYCLE,
         pulses_dropped=(NOT_COMPARED, NOT_COMPARED),
+        context_frames=480,
     )
 
 
 CASES = [
     workload, reset_core, reset_fabric, level_step, subchannel_order, disable,
     matcher, readback, packing, overload, registers, crowd, tick_wrap,
-    enable_restart, pulse_merge, context_wait,
+    enable_restart, pulse_merge, context_wait, slot_order, matcher_restart,
 ]
 
 
@@ -887,6 +927,23 @@ def run_reenable(case):
     return result
 
 
+# CONTEXTS FRAME BY FRAME
+def run_context_frames(case):
+    """The 16 rx0 context words after each frame of phase A's rx0 samples, fed round and round."""
+    model = dm.DfsModel()
+    configure(model, case.phase_a.config)
+    model.write(dm.CTRL, model.config.enables | 0b01)
+    samples = case.phase_a.samples(0)
+    require(len(samples) % 8 == 0, f"{case.name}: rx0 samples are not whole frames")
+    words = []
+    for frame in range(case.context_frames):
+        start = 8 * frame % len(samples)
+        model.feed(0, samples[start:start + 8])
+        require(model.frames[0] == frame + 1, f"{case.name}: rx0 frame {frame} was not computed")
+        words += model.context_words()[:dm.SUBCHANNELS]
+    return words
+
+
 def begin_phase(model):
     model.merger.hazards.clear()
     for stream in range(dm.STREAMS):
@@ -1004,7 +1061,7 @@ def write_reenable(case, result, folder):
     ]
 
 
-def write_case(case, model, results, root, reenable=None):
+def write_case(case, model, results, root, reenable=None, context_frames=None):
     folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
     for name in os.listdir(folder):
@@ -1045,6 +1102,8 @@ def write_case(case, model, results, root, reenable=None):
     counts += case.pulses_dropped or model.pulses_dropped
     counts += [0 if case.ready != READY_HELD else NOT_COMPARED, case.ready]
     counts += write_reenable(case, reenable, folder)
+    if context_frames:
+        write_memh(folder, "context_frames.memh", context_frames, 16)
     counts += [0] * (30 - len(counts))
     counts += list(case.tick_move) if case.tick_move else [0, 0]
     comments += END_LABELS + (REENABLE_LABELS if reenable else [None] * len(REENABLE_LABELS))
@@ -1102,11 +1161,12 @@ def main():
             model, results = run_case(case)
             check_results(case, model, results)
             reenable = run_reenable(case) if case.reenable else None
+            context_frames = run_context_frames(case) if case.context_frames else None
         except CaseError as error:
             print(f"{case.name:17s} FAILED: {error}")
             failed = True
             continue
-        write_case(case, model, results, args.out, reenable)
+        write_case(case, model, results, args.out, reenable, context_frames)
         print(describe(case, model, results, time.time() - begin))
     print(f"total {time.time() - started:.1f} s")
     sys.exit(1 if failed else 0)

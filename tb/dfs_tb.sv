@@ -7,6 +7,7 @@ module dfs_tb;
   localparam int MAX_RECORDS = 1 << 12;
   localparam int MAX_EVENTS  = 1 << 12;
   localparam int MAX_WRITES  = 1 << 10;
+  localparam int MAX_CONTEXT_FRAMES = 1 << 9;
   localparam logic [31:0] NOT_COMPARED = 32'hFFFF_FFFF;
 
   // COUNTS LAYOUT
@@ -82,6 +83,7 @@ module dfs_tb;
   localparam int PROBE_INTERVAL   = 500;
   localparam int BURST_SAMPLES    = 8;
   localparam int REENABLE_LEAD    = 16;
+  localparam int MATCHER_RESTART_WAIT = 20;  // clk cycles from the disable to the enable's request, round 0
 
   // CONTEXT READ WAIT
   localparam int CONTEXT_WAIT_CYCLES    = 58;       // the interface's bound on a CONTEXT read's wait, clk cycles
@@ -90,6 +92,7 @@ module dfs_tb;
   localparam int CONTEXT_BURST_CYCLES   = 20_000;   // back-to-back reads at both rates
   localparam int CONTEXT_INDEX          = 20;
   localparam int CONTEXT_LATE_SHOWN     = 4;
+  localparam int CONTEXT_FRAME_SLACK    = 4;        // rx0 frames fed but not yet in the context memory
 
   // RESTART STATE
   localparam int RESTART_SETTLE_CYCLES = 50;
@@ -225,6 +228,8 @@ module dfs_tb;
   logic [23:0] reenable_samples [MAX_SAMPLES];
   logic [63:0] reenable_records [MAX_RECORDS];
   logic [63:0] reenable_contexts [32];
+  logic [63:0] frame_contexts [16 * MAX_CONTEXT_FRAMES];     // rx0 contexts after each frame of the run
+  int          context_frames = 0;
   logic [47:0] write_buffer [MAX_WRITES];
   logic [23:0] sample_buffer [MAX_SAMPLES];
   logic [63:0] word_buffer [MAX_RECORDS];
@@ -1753,6 +1758,10 @@ module dfs_tb;
   // again. The disable moves by two clk cycles a round across a frame of the tail, and the next run's
   // first sample by as much against the closed records in the matcher. The last round also enables
   // the other stream, with the first one already enabled, and feeds both the same run.
+  // In matcher_restart the enable waits until the matcher is busy with the records that the disable
+  // closed, two clk cycles longer each round, so that over nine rounds it meets every stage of a
+  // record's match. No sample follows until TICK and RECORD_POINTERS have been seen at 0, since the
+  // run's first frame restarts the stream again and would hide a matcher that went on.
   task automatic check_quick_reenable();
     int          stream;
     int          run_length;
@@ -1806,11 +1815,13 @@ module dfs_tb;
       repeat (2 * round) @(posedge clk);
       axi_write_issue(CTRL_ADDRESS, 32'h0, 4'hF, disable_ticket);
       feed_active = 1'b0;
+      if (test_name == "matcher_restart") repeat (MATCHER_RESTART_WAIT + 2 * round) @(posedge clk);
       axi_write_issue(CTRL_ADDRESS, enable_word, 4'hF, enable_ticket);
       axi_write_wait(disable_ticket, response);
       if (response != OKAY) report($sformatf("re-enable round %0d CTRL disable: response %0d", round, response));
       axi_write_wait(enable_ticket, response);
       if (response != OKAY) report($sformatf("re-enable round %0d CTRL enable: response %0d", round, response));
+      if (test_name == "matcher_restart") check_restart_state($sformatf("the re-enable of round %0d", round));
     end
     check_reenable_other(1 - stream);
   endtask
@@ -2143,8 +2154,8 @@ module dfs_tb;
   endtask
 
   // A late read is reported only when told, so that a long series can be summed up instead.
-  task automatic context_read_within(input int index, input string what, input bit tell, output longint cycles, output bit late);
-    logic [31:0] data;
+  task automatic context_read_within(input int index, input string what, input bit tell, output longint cycles, output bit late,
+                                     output logic [31:0] data);
     logic [1:0]  response;
     timed_read(context_address(index), what, data, response, cycles);
     if (response != OKAY)
@@ -2160,6 +2171,44 @@ module dfs_tb;
     repeat (DRAIN_CYCLES) @(posedge clk);
   endtask
 
+  // The words of rx0's run, 16 a frame, from the model.
+  task automatic load_context_frames();
+    int words;
+    words = file_words(case_file("context_frames.memh"));
+    if (words <= 0 || words % 16 != 0 || words > 16 * MAX_CONTEXT_FRAMES)
+      stop_run($sformatf("%s holds %0d words, expected a whole number of frames of 16 up to %0d frames",
+                         case_file("context_frames.memh"), words, MAX_CONTEXT_FRAMES));
+    $readmemh(case_file("context_frames.memh"), frame_contexts);
+    context_frames = words / 16;
+  endtask
+
+  // A CONTEXT read in traffic returns the context after one frame of the run, no later than the
+  // frames fed by its answer and, with CONTEXT_FRAME_SLACK frames for the FIFO, the bank queue
+  // and the pipeline, no earlier than those fed when it was issued. Reads of one context never
+  // go back in the run.
+  task automatic check_traffic_context(input int index, input logic [31:0] data, input int fed_before,
+                                       input int fed_after, inout int last_frame [16], inout int wrong);
+    int first;
+    int found;
+    first = fed_before - CONTEXT_FRAME_SLACK - 1;
+    if (first < last_frame[index]) first = last_frame[index];
+    if (first < 0) first = 0;
+    if (fed_after > context_frames) begin
+      wrong++;
+      report($sformatf("rx0 CONTEXT(%0d) read after %0d frames, beyond the model's %0d", index, fed_after, context_frames));
+      return;
+    end
+    found = -1;
+    for (int frame = first; frame < fed_after && found < 0; frame++)
+      if (frame_contexts[16 * frame + index][31:0] === data) found = frame;
+    if (found < 0) begin
+      wrong++;
+      report($sformatf("rx0 CONTEXT(%0d) read with %0d to %0d frames fed: 0x%08h is the context after none of frames %0d to %0d",
+                       index, fed_before, fed_after, data, first, fed_after - 1));
+    end else
+      last_frame[index] = found;
+  endtask
+
   task automatic check_context_wait();
     logic [31:0] dropped [2];
     logic [31:0] dropped_before [2];
@@ -2173,8 +2222,13 @@ module dfs_tb;
     int          late;
     bit          late_read;
     int          loaded_pattern;
+    int          fed_before;
+    int          last_frame [16];
+    int          compared;
+    int          wrong;
 
     loaded_pattern = feed_pattern;
+    load_context_frames();
     apply_config(0);
     repeat (64) @(posedge clk);
 
@@ -2191,7 +2245,7 @@ module dfs_tb;
     feed_repeat = 1'b1;
     start_feed_range(2'b10, 0, int'(phase_count(0, FIELD_SAMPLES + 1)));
     repeat (CONTEXT_LEAD_CYCLES) @(posedge clk);
-    context_read_within(CONTEXT_INDEX, "rx1 valid every other cycle", 1'b1, cycles, late_read);
+    context_read_within(CONTEXT_INDEX, "rx1 valid every other cycle", 1'b1, cycles, late_read, data);
     $display("CHECK %s rx1 valid every other cycle: CONTEXT(%0d) answered in %0d clk cycles, bound %0d",
              test_name, CONTEXT_INDEX, cycles, context_path_cycles + CONTEXT_WAIT_CYCLES);
     stop_context_feed();
@@ -2202,7 +2256,7 @@ module dfs_tb;
     feed_pattern = FEED_OVERLOAD;
     start_feed_range(2'b10, 0, int'(phase_count(0, FIELD_SAMPLES + 1)));
     repeat (CONTEXT_LEAD_CYCLES) @(posedge clk);
-    context_read_within(CONTEXT_INDEX, "rx1 valid in every cycle", 1'b1, cycles, late_read);
+    context_read_within(CONTEXT_INDEX, "rx1 valid in every cycle", 1'b1, cycles, late_read, data);
     $display("CHECK %s rx1 valid in every cycle: CONTEXT(%0d) answered in %0d clk cycles, bound %0d",
              test_name, CONTEXT_INDEX, cycles, context_path_cycles + CONTEXT_WAIT_CYCLES);
     write_expect(CTRL_ADDRESS, 32'h3, 4'hF, OKAY, "CTRL after the CONTEXT read in overload");
@@ -2215,6 +2269,8 @@ module dfs_tb;
       report($sformatf("rx1 valid in every cycle: SAMPLES_DROPPED1 %0d and STATUS 0x%02h, expected drops counted", dropped[1], status[5:0]));
 
     // both streams at their rates, reads back to back
+    // rx0 runs from its enable above with no sample lost, so the reads of its contexts are compared
+    // with the model. rx1 has dropped samples, and its contexts are not compared.
     for (int stream = 0; stream < 2; stream++)
       read_okay(SAMPLES_DROPPED_ADDRESS + 16'(4 * stream), dropped_before[stream], $sformatf("SAMPLES_DROPPED%0d", stream));
     feed_pattern = FEED_FULL_RATE;
@@ -2223,9 +2279,17 @@ module dfs_tb;
     reads = 0;
     late = 0;
     longest = 0;
+    compared = 0;
+    wrong = 0;
+    last_frame = '{16{0}};
     mark = clk_cycle;
     while (clk_cycle < mark + CONTEXT_BURST_CYCLES) begin
-      context_read_within(reads % 32, "both streams at their rates", late < CONTEXT_LATE_SHOWN, cycles, late_read);
+      fed_before = restart_samples[0] / 8;
+      context_read_within(reads % 32, "both streams at their rates", late < CONTEXT_LATE_SHOWN, cycles, late_read, data);
+      if (reads % 32 < 16) begin
+        check_traffic_context(reads % 32, data, fed_before, restart_samples[0] / 8, last_frame, wrong);
+        compared++;
+      end
       late += late_read;
       if (cycles > longest) longest = cycles;
       reads++;
@@ -2241,6 +2305,8 @@ module dfs_tb;
     end
     $display("CHECK %s both streams at their rates: %0d CONTEXT reads back to back, longest %0d clk cycles, %0d over the bound of %0d",
              test_name, reads, longest, late, context_path_cycles + CONTEXT_WAIT_CYCLES);
+    $display("CHECK %s both streams at their rates: %0d rx0 CONTEXT reads compared with the model's frames, %0d wrong",
+             test_name, compared, wrong);
 
     feed_repeat = 1'b0;
     feed_pattern = loaded_pattern;
@@ -2374,6 +2440,8 @@ module dfs_tb;
     foreach (reenable_samples[index]) reenable_samples[index] = '0;
     foreach (reenable_records[index]) reenable_records[index] = '0;
     foreach (reenable_contexts[index]) reenable_contexts[index] = '0;
+    foreach (frame_contexts[index]) frame_contexts[index] = '0;
+    context_frames = 0;
     foreach (write_buffer[index]) write_buffer[index] = '0;
     foreach (sample_buffer[index]) sample_buffer[index] = '0;
     foreach (word_buffer[index]) word_buffer[index] = '0;
