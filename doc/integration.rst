@@ -302,7 +302,8 @@ Release 1.1 (run r11) reads 0xDF5A0101 from ``ID`` (1.0: 0xDF5A0100) and
 is otherwise the same block at the pins: its LEF abstract is byte for byte
 1.0's, so the pins, the blockages and the outline are unchanged and a top
 floorplan made for 1.0 takes 1.1 as it is. What changes for the integrator
-is timing, in the 1.1 Liberty views under ``views/eco1``:
+is timing, in the 1.1 Liberty views under ``views/eco1`` of the 1.1 release
+commit:
 
 .. list-table::
    :header-rows: 1
@@ -334,4 +335,30 @@ chip timing usually reads a block's hold worse.
 A rebuild from a clean checkout (``make signoff``, both releases) took
 4 h 35 min in run r11 on 15 cores, with a peak of 31.5 GB in the
 detailed route;
-``runs/r11_release.rst`` gives each stage's time and memory beside r09's.
+the record of run r11 gives each stage's time and memory beside r09's.
+The 1.0 and 1.1 abstracts obstruct the whole block on M1 to M5, the
+monitor's keep-out included. Release 2.0 mends that.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the block and is not signed off yet. It
+reads 0xDF5A0200 from ``ID``. Its pins keep 1.1's names, order, layers and
+shapes, and the outline is unchanged, so a top floorplan made for 1.1
+takes it. For the integrator it differs from 1.1 in these ways:
+
+* The LEF abstract leaves the keep-out region free on M1 to M5 (Pins and
+  layers, above).
+* An enable restarts the stream's ``TICK`` and ``RECORD_POINTERS`` at once,
+  so software can start its slot index at 0 right after the enable.
+* One radar pulse gives one record, where 1.1 could split it into two, so
+  a template that relied on the extra record counts fewer pulses.
+* A ``CONTEXT`` read is answered within 58 core cycles of the core taking
+  it, whatever the sample input does.
+* The layout carries 1,512 spare cells in 84 clusters for metal-only
+  changes. ``views/dfs_spares.txt`` lists each one's name, kind, drive,
+  clock and place. Their inputs are tied and their outputs open, and the
+  spare flip-flops sit in the scan chains.
+* Hold inside the block is repaired by the flow to at least 6.0 ps at SS,
+  TT and FF in both modes, the margin that 1.1 took from its ECO.
+

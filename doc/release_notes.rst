@@ -155,3 +155,32 @@ in a later layout would need spare gates and flip-flops placed after global
 placement across the die, most of all beside the register block, with
 their inputs tied and kept out of optimization, so that a patch only
 rewires them.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base layout of the block, not yet signed off. It
+reads 0xDF5A0200 from ``ID``, keeps 1.1's pins, outline, constraints and
+locked limits, and changes the following:
+
+* An enable restarts the stream's tick counter and record pointers at the
+  enable itself. In 1.0 and 1.1 they kept the previous run's values until
+  the new run's first frame reached the merger.
+* A decision that matches two open pulse entries joins them, so one radar
+  pulse gives one record. Records keep consecutive slots in arrival order.
+  A closed entry now waits in the pool while two or more older pulses of
+  its stream are open.
+* A ``CONTEXT`` read is answered within 58 core cycles of the core taking
+  it. A waiting read holds the next frame start for one cycle, so the bank
+  keeps at least 13/14 of its capacity while reads arrive back to back.
+* The LEF abstract leaves the monitor's keep-out free on M1 to M5, and the
+  block's routing obstruction there reaches the die's corner.
+* 1,512 spare cells in 84 clusters (inverters, buffers, NAND, NOR, AOI,
+  OAI, XOR, XNOR, AO22 and scan flip-flops), listed in
+  ``views/dfs_spares.txt``.
+* Hold of at least 6.0 ps at every corner in both modes comes from the
+  flow's own repair.
+* The flow gives the same placement and clock-tree databases every time.
+
+The bench gains tests for each of the three RTL defects and for two
+mutants that survived the first draw. The README lists what stays open.

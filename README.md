@@ -14,8 +14,9 @@ hierarchy is needed.
 ![routed layout](runs/r06_routed.png)
 
 The design is **signed off** and released as 1.0 and 1.1. Release 2.0, a
-new layout of 1.1's function with spare cells, is in progress and not
-signed off (section below). Release 1.1 (a
+new layout that mends three RTL defects and the abstract's keep-out and
+adds spare cells, is in progress and not signed off (section below). The
+1.0 and 1.1 abstracts obstruct the monitor's keep-out on M1 to M5. Release 1.1 (a
 new `ID` and at least 6.0 ps of hold, taken in as an ECO on the 1.0
 layout) is run r11: one `make signoff` from a clean checkout that rebuilt
 1.0 and signed it off again, applied the ECO and signed off 1.1, both in
@@ -90,6 +91,8 @@ section):
 | Spare cells: gates with tied inputs and an open output, flip-flops with only the data input tied and their clock, scan enable and chain pins connected, every spare locked and as the view lists it, every register within 25 um of a cluster of its clock | `make check-spares` (placed), `make check-spares-final` (final, against `views/dfs_spares.txt`) | `make check-spares-broken` (a spare input on a signal net, a spare output loaded, a spare moved) |
 | LEF pins by name, order, direction, use, layer and shape, and the size, against release 1.1's abstract | `make check-pins` | `make lef-pin-compare-test` (a moved pin, two pins swapped, a cut file) |
 | Setup and the 6.0 ps hold target, each mode at SS, TT and FF in a session of its own | `make timing-judge` | `make timing-judge-high` (a target above the database's hold) |
+| Keep-out in the LEF abstract: no pin or obstruction on M1 to M5 over the keep-out region, M1 to M5 obstructed elsewhere as M6 is, M6 to M9 obstructed over the square, nothing in the region on M1 to M5 in the layout | `make check-keepout` (built abstract, final database) | `make abstract-keepout-test` (release 1.1's abstract, a moved pin, a masked or cut file, a layout with metal in the square or without the keep-out; a cut copy of 1.1's abstract must pass) |
+| CONTEXT read answered within 58 core cycles of the core taking it, and at most two pulse entries hit by one decision, bound inside the RTL | `make bench-bound` (now also runs context_wait) | `make bench-bound-broken` (a copy that issues a readback only in a cycle with a power) |
 
 ## Layout of the repository
 
@@ -312,53 +315,90 @@ Open, each for the reason given:
 
 ## Release 2.0 (in progress)
 
-Release 2.0 is a new base layout of 1.1's function: `ID` reads 0xDF5A0200,
-and the outline, floorplan, pins, constraints and locked limits stay as
-they are. It adds spare cells for metal-only fixes, a flow that gives the
-same databases every time, and hold of at least 6.0 ps from the flow's own
-repair. `rtl/` and `tb/` carry the new `ID`. `make signoff` now builds and
-signs off 2.0 alone.
+Release 2.0 is a new base layout of the block. It mends three RTL defects
+and the keep-out in the hand-off abstract, reads 0xDF5A0200 from `ID`, and
+keeps the outline, floorplan, pins, constraints and locked limits. It adds
+spare cells for metal-only fixes, a flow that gives the same databases
+every time, and hold of at least 6.0 ps from the flow's own repair. It is
+not signed off: its closure run (r13) had not finished when this was
+written. `make signoff` builds and signs off 2.0 alone.
 
-- Spare cells (specification, "Spare cells"): 82 clusters of 16 RVT gates
-  and two scan flip-flops, 1,476 spares with a tie cell each, placed where
-  each clock's registers are, locked, the flip-flops on their clock's tree
-  and in the scan chains. Utilization after global placement is 56.5%
-  without them and 57.6% with them (run r12). `views/dfs_spares.txt`, the
+Defects mended against 1.0 and 1.1, each with the test that fails on 1.1's
+RTL or abstract and passes on 2.0:
+
+| Defect | Mend | Test |
+|---|---|---|
+| An enable left `TICK` and `RECORD_POINTERS` at the previous run's values until the new run's first frame | The merger restarts a stream when its enable rises, or when an enabled stream leaves the core reset | bench `enable_restart` |
+| One radar pulse could give two records (17 of 24 pulses split in the test) | A decision that matches two entries joins them; slots stay consecutive and in arrival order (specification, "Merger") | bench `pulse_merge`, `slot_order` |
+| A `CONTEXT` read was never answered while the filter bank was busy in every cycle | A waiting read holds the next frame start for one cycle, and is answered within 58 core cycles (interface, "Requests that meet") | bench `context_wait` |
+| The LEF abstract obstructed the monitor's keep-out on M1 to M5 | The views stage cuts the keep-out out of the obstructions, and the routing obstruction reaches the die's corner (integration notes, "Pins and layers") | `make check-keepout`, `make abstract-keepout-test` |
+
+The bench holds 17 tests in 12 runs (`+test=` takes a comma list). On
+the default draw, `signoff run --only bench,coverage,mutants` passes with
+28 of 30 and 18 of 20 mutants caught, 99.8% of lines and 99.0% of branches
+covered (run r13). These survive:
+
+- `u_matcher.rec_tick[30]` stuck at 0 needs 2^30 ticks, as in 1.0.
+- `u_detector.readback_forwarded` inverted: in the netlist the flag also
+  feeds its own hold path, so it flips at the read's issue and is right
+  again in the acknowledge cycle, the only cycle in which the register
+  block takes the data.
+- `upd_join` lost from the increment of stream 0's record count: a join
+  and a new entry of one stream never fall in one cycle, since the cycle
+  after a join carries the next subchannel of the same frame, which the
+  joined mask covers.
+- `~dec_first` stuck at 1 in the merger's match: the first decision of a
+  run is never active, since every context is then on its first visit.
+
+The other changes of 2.0:
+
+- Spare cells (specification, "Spare cells"): 84 clusters of 16 RVT gates
+  and two scan flip-flops, 1,512 spares with a tie cell each, placed where
+  each clock's registers are (every register within 19.5 um of a cluster
+  of its clock), locked, the flip-flops on their clock's tree and in the
+  scan chains. Starting utilization after global placement is 58.9%
+  without them and 60.1% with them (run r13). `views/dfs_spares.txt`, the
   spare view, is written by `make spare-view` and committed once the
   closure run has passed.
 - Repeatable flow: the detailed placer's mirroring step, whose result
   followed the nets' addresses in memory, is replaced by the project's own
   pass in database order (`flow/mirror.tcl`), after placement and after the
-  tree. Five placements and five clock trees of 2.0 from the same input, in
-  two folders, started as `make signoff` and as `make ci` start the stages,
+  tree. Five placements and five clock trees from the same input, in two
+  folders, started as `make signoff` and as `make ci` start the stages,
   with and without an empty `HOME`, two at a time, gave equal databases
-  (run r12; the fifth tree is the closure run's). Those trials ran before
-  the spares' supply pins were joined (below), so they have to be repeated
-  on the current flow.
+  on an Intel Xeon of family 6, model 85 (run r13), and the placement
+  equals the one built on an AMD EPYC in run r12.
 - Hold: global route repairs to 19 ps and the ECO stage to 7.0 ps, each
   derived from the 6.0 ps target in the specification ("Timing budgets").
   The ECO stage's buffer path routes only the changed nets.
 - Pins: `make check-pins` compares the built LEF's pins with release 1.1's.
+- Release 1.1's ECO patch and scripts are kept in `eco/1.1/` (release 1.1
+  above).
 
 Open, each for the reason given:
 
+- The closure run of 2.0 had not finished its global route when this was
+  written, so no routed figure of 2.0 exists yet, and the ECO stage, the
+  own checks on the final database, the views and sign-off have not run.
+  Its global route repairs hold at about 7,800 endpoints to the 19 ps
+  margin, which takes about 1.5 hours on this machine (run r13).
 - Starting utilization is 54.21% on the floorplan database, against the
   requirements' 52% (the floorplan check's tolerance is 2 points). The
   outline stays as fixed at RTL freeze (the locked die area), and the
   release 2.0 RTL changes (the merger's join and slot rule, the context
   read's hold) added cells. The floorplan check reports it as this listed
   miss up to 54.5% and fails above.
-- The spare gates and tie cells were left off the supplies by the first
-  2.0 placements, since the placement stage's last `global_connect` skips
-  dont-touch cells; `make ci` found it (run r12). The stage now joins them
-  before it sets dont-touch. The closure run of commit b8cc64e is void, and
-  detailed routing, the ECO stage, the own checks, the views and sign-off
-  of 2.0 have not run, so no 2.0 figure after the clock trees exists yet.
 - `make eco-route-test` has not run on a 2.0 routed database.
-- `runs/signoff.csv` and the committed views are still 1.0's. They are
-  rewritten by `signoff run --record` and `make update-views` on the
-  closure run that passes, before the release run.
+- `runs/signoff.csv` and the committed views are still 1.0's, so the
+  committed abstract still obstructs the keep-out. They are rewritten by
+  `signoff run --record` and `make update-views` on the closure run that
+  passes, before the release run.
 - The release run (a clean clone and one `make signoff`) has not started.
+- No test fills the record ring with joined pulses, so the rule that a
+  join counts one record less against the ring-full limit is not checked.
+- A `CONTEXT` read interrupted by a fabric reset makes the next read wait
+  for it first, so from the AXI request the wait can be up to about twice
+  the stated bound, as for `RECORD` reads.
 - Limits of the spare check: the view comparison covers cell, corner and
   orientation only; a spare flip-flop's output only has to reach a chain,
   so an extra load on it is not flagged; and a cluster's centre is the mean
