@@ -60,7 +60,7 @@
       "+test=reset_core,reset_fabric",
       "+test=level_step",
       "+test=subchannel_order",
-      "+test=disable,enable_restart",
+      "+test=disable,enable_restart,restart_discard",
       "+test=matcher",
       "+test=readback,context_wait",
       "+test=packing",

@@ -653,6 +653,26 @@ def matcher_restart():
     )
 
 
+def restart_discard():
+    # The quick re-enable of the disable case, with a tail whose youngest pulse sits in entry 0. Tone X
+    # opens first in entry 0 and closes, seven tones then hold entries 1 to 7, and tone W reopens
+    # entry 0. At the disable W waits behind the seven, so the enable meets it still waiting. The
+    # bench then reads TICK and RECORD_POINTERS with no sample fed, where a record of W would show.
+    run = Scene(1.0, noise=12, seed=193)
+    run.pulse(0.4, 0.15, (0.0, -40.0), 150, streams=(1,))
+    tail = Scene(1.2, noise=12, seed=194)
+    tail.tone(0.0, 0.3, 0, 100, 1)
+    for subchannel in range(2, dm.SUBCHANNELS, 2):
+        tail.tone(0.1, 1.1, subchannel, 100, 1, phase=0.4 * subchannel * subchannel)
+    tail.tone(0.5, 0.7, 0, 100, 1)
+    config = detector(factor=0x80, smooth=1, floor=2, learn=16)
+    return Case(
+        "restart_discard",
+        Phase(None, [], contexts=0),
+        reenable=Reenable(1, run, tail, config, repeats=4),
+    )
+
+
 def context_wait():
     # Samples for the bench to repeat at any rate it sets. Only rx0's contexts are compared with the
     # model, frame by frame, for the reads that the bench takes while rx0 runs from its enable
@@ -671,7 +691,7 @@ def context_wait():
 CASES = [
     workload, reset_core, reset_fabric, level_step, subchannel_order, disable,
     matcher, readback, packing, overload, registers, crowd, tick_wrap,
-    enable_restart, pulse_merge, context_wait, slot_order, matcher_restart,
+    enable_restart, pulse_merge, context_wait, slot_order, matcher_restart, restart_discard,
 ]
 
 

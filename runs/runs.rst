@@ -144,3 +144,13 @@ review or a failing test, named in its commit.
      - n/a
      - 14,498 (placement)
      - ``r12_repeatable_spares.rst``
+   * - r13
+     - 486a4e3
+     - repeat trials (5 placements, 5 trees equal, Intel Xeon); 2.0 closure run with the defect fixes to global route, 19 ps hold margin
+     - -9.7 (SS, global route)
+     - -82.3
+     - +34.1 (SS), +17.9 (FF), global route
+     - 0
+     - n/a
+     - 16,426 um2 (global route)
+     - ``r13_defects_closure.rst``

@@ -1821,7 +1821,8 @@ module dfs_tb;
       if (response != OKAY) report($sformatf("re-enable round %0d CTRL disable: response %0d", round, response));
       axi_write_wait(enable_ticket, response);
       if (response != OKAY) report($sformatf("re-enable round %0d CTRL enable: response %0d", round, response));
-      if (test_name == "matcher_restart") check_restart_state($sformatf("the re-enable of round %0d", round));
+      if (test_name == "matcher_restart" || test_name == "restart_discard")
+        check_restart_state($sformatf("the re-enable of round %0d", round));
     end
     check_reenable_other(1 - stream);
   endtask

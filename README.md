@@ -333,10 +333,12 @@ RTL or abstract and passes on 2.0:
 | A `CONTEXT` read was never answered while the filter bank was busy in every cycle | A waiting read holds the next frame start for one cycle, and is answered within 58 core cycles (interface, "Requests that meet") | bench `context_wait` |
 | The LEF abstract obstructed the monitor's keep-out on M1 to M5 | The views stage cuts the keep-out out of the obstructions, and the routing obstruction reaches the die's corner (integration notes, "Pins and layers") | `make check-keepout`, `make abstract-keepout-test` |
 
-The bench holds 17 tests in 12 runs (`+test=` takes a comma list). On
+The bench holds 18 tests in 12 runs (`+test=` takes a comma list). On
 the default draw, `signoff run --only bench,coverage,mutants` passes with
 28 of 30 and 18 of 20 mutants caught, 99.8% of lines and 99.0% of branches
-covered (run r13). These survive:
+covered, and on `--seed 2` with 27 of 30 and 18 of 20 before the
+restart_discard test, which then caught one more (run r13). These survive
+on the default draw:
 
 - `u_matcher.rec_tick[30]` stuck at 0 needs 2^30 ticks, as in 1.0.
 - `u_detector.readback_forwarded` inverted: in the netlist the flag also
@@ -349,6 +351,20 @@ covered (run r13). These survive:
   joined mask covers.
 - `~dec_first` stuck at 1 in the merger's match: the first decision of a
   run is never active, since every context is then on its first visit.
+
+And on `--seed 2`:
+
+- A merger entry's clock gate on the inverted clock, as in 1.0
+  (`make bench-bound` catches it).
+- Bit 13 of the high half of the absorbed entry's `sum_pk` stuck at 0.
+  Reaching it needs `sum_pk` of 2^39 in an open entry. Model sweeps of
+  full-scale tones gave at most 0.92 times that over the 4,095 frames that
+  `MAX_WIDTH` allows, which is a measurement and not a bound.
+- `bank_hold` held one cycle longer after a readback issues: it can move a
+  frame start by one cycle, which no port or register gives a fixed value
+  for. No cycle-by-cycle check of the scheduler is written.
+- The rx1 records macro enabled in every cycle: both readers sample its
+  output only in the cycle after their own read, which holds the same word.
 
 The other changes of 2.0:
 
