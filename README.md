@@ -393,11 +393,12 @@ The other changes of 2.0:
 
 Open, each for the reason given:
 
-- The closure run of 2.0 had not finished its global route when this was
-  written, so no routed figure of 2.0 exists yet, and the ECO stage, the
-  own checks on the final database, the views and sign-off have not run.
-  Its global route repairs hold at about 7,800 endpoints to the 19 ps
-  margin, which takes about 1.5 hours on this machine (run r13).
+- The closure run of 2.0 reached global route with no overflow, but setup
+  at SS reads -9.7 ps there (five merger sums registers, after 8,366 hold
+  buffers for the 19 ps margin; run r13). Detailed routing was started
+  to measure the hold drop; no routed figure of 2.0 exists yet, and the
+  ECO stage, the own checks on the final database, the views and sign-off
+  have not run.
 - Starting utilization is 54.21% on the floorplan database, against the
   requirements' 52% (the floorplan check's tolerance is 2 points). The
   outline stays as fixed at RTL freeze (the locked die area), and the
