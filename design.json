@@ -66,7 +66,7 @@
       "+test=packing",
       "+test=overload,matcher_restart",
       "+test=registers",
-      "+test=crowd,slot_order",
+      "+test=crowd,slot_order,ring_join",
       "+test=pulse_merge"
     ]
   },

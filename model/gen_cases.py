@@ -188,6 +188,7 @@ class Phase:
     fills_pool: bool = False        # all 16 entries open at once
     bridges_expected: tuple = ()    # streams that must see a decision reach two entries
     per_pulse: bool = False         # one record expected for each gated tone, built from its decisions
+    ring_full_joins: tuple = ()     # streams whose full record ring must meet a join, and drops with and without one pending
 
     def samples(self, stream):
         return self.scene.samples(stream) if self.scene else []
@@ -673,6 +674,71 @@ def restart_discard():
     )
 
 
+def ring_join():
+    # Each phase fills the record ring of one stream. A long tone opens first and keeps its slot
+    # reserved, so the matcher reads nothing of that stream until it ends, while rounds of seven
+    # short tones take the other 255 slots. In the later rounds three more tones start after the
+    # seven and each bridges two of their entries, so such a round counts seven new records and
+    # then three joins. The last round reaches the limit with joins pending. Tones that wait in it
+    # open when a join frees a record, three subchannels above the bridging tone, since a nearer
+    # decision would match the joined entry. Meanwhile the other stream bridges pulses of its own.
+    delay = [dm.BRANCHES * dm.TAPS / 2 / rate for rate in RATES_MHZ]
+
+    def fill(stream, base, start, singles, bridged, other, other_base):
+        """Tones (stream, start, width, subchannel) of the rounds and the other stream's pairs, and the next round's start."""
+        seven = [base + 2 * step for step in range(7)]
+        placed = []
+        at = start
+        for _ in range(singles):
+            placed += [(stream, at, 0.4, subchannel) for subchannel in seven]
+            at += 1.0
+        for _ in range(bridged):
+            placed += [(stream, at, 0.6, subchannel) for subchannel in seven]
+            placed += [(stream, at + 0.2, 0.4, subchannel) for subchannel in (base + 1, base + 5, base + 9)]
+            placed += [(other, at + 0.1, 0.6, other_base), (other, at + 0.1, 0.6, other_base + 2),
+                       (other, at + 0.3, 0.4, other_base + 1)]
+            at += 1.0
+        return placed, at
+
+    # The floor rises a little with every round on the same subchannels, and tones of 60 fall below
+    # the threshold well before the ring is full.
+    def scene(duration, placed, seed):
+        result = Scene(duration, noise=12, seed=seed)
+        for stream, begin, width, subchannel in placed:
+            result.tone(begin - delay[stream], width, subchannel, 100, stream, phase=0.4 * subchannel * subchannel)
+        return result
+
+    # rx0 reaches the limit with the two pairs at 2 and 4 and at 8 and 10, and the tones at 14, 6
+    # and 12 then wait, 6 and 12 for the joins at 3 and 9. Its hold tone starts once rx0 has left
+    # learning.
+    placed, at = fill(0, 2, 8.0, singles=29, bridged=12, other=1, other_base=4)
+    placed += [(0, at, 0.9, subchannel) for subchannel in (2, 4, 8, 10)]
+    placed += [(0, at + 0.1, 0.8, 14)]
+    placed += [(0, at + 0.2, 0.7, subchannel) for subchannel in (6, 12)]
+    placed += [(0, at + 0.4, 0.4, subchannel) for subchannel in (3, 9)]
+    at += 1.2
+    placed.append((0, 7.0, at - 7.0, 0))
+    first = scene(at + 6.0, placed, 211)
+
+    # rx1 takes its last free record with the single at 13 while the pair at 5 and 7 is open, and
+    # the tones at 3 and 9 wait for the join at 6
+    placed, at = fill(1, 1, 2.0, singles=30, bridged=10, other=0, other_base=8)
+    placed += [(1, at, 1.2, subchannel) for subchannel in (5, 7)]
+    placed += [(1, at, 1.0, subchannel) for subchannel in (1, 11, 13)]
+    placed += [(1, at + 0.2, 1.0, 3), (1, at + 0.3, 0.9, 9), (1, at + 0.6, 0.4, 6)]
+    at += 1.6
+    placed.append((1, 1.0, at - 1.0, 15))
+    second = scene(at + 6.0, placed, 212)
+
+    config = detector() + template(0, (0, 4095), (0, 0xFFFFF), 1, span=(0, 31)) + commit(0x01) + enable()
+    return Case(
+        "ring_join",
+        Phase(first, config, events_expected=(0, 1), bridges_expected=(0, 1), ring_full_joins=(0,)),
+        Phase(second, enable(), events_expected=(0, 1), bridges_expected=(0, 1), ring_full_joins=(1,)),
+        action=CONTINUE,
+    )
+
+
 def context_wait():
     # Samples for the bench to repeat at any rate it sets. Only rx0's contexts are compared with the
     # model, frame by frame, for the reads that the bench takes while rx0 runs from its enable
@@ -691,7 +757,7 @@ def context_wait():
 CASES = [
     workload, reset_core, reset_fabric, level_step, subchannel_order, disable,
     matcher, readback, packing, overload, registers, crowd, tick_wrap,
-    enable_restart, pulse_merge, context_wait, slot_order, matcher_restart, restart_discard,
+    enable_restart, pulse_merge, context_wait, slot_order, matcher_restart, restart_discard, ring_join,
 ]
 
 
@@ -763,6 +829,8 @@ def run_case(case):
     model = dm.DfsModel()
     if any(phase and phase.per_pulse for phase in (case.phase_a, case.phase_b)):
         model.merger = DecisionLog()
+    if any(phase and phase.ring_full_joins for phase in (case.phase_a, case.phase_b)):
+        model.merger = RingLog()
     results = []
 
     configure(model, case.phase_a.config)
@@ -838,6 +906,41 @@ class DecisionLog(dm.Merger):
     def take(self, stream, frame, subchannel, power_value, tick):
         self.decisions[stream].append((frame, subchannel, power_value, tick))
         super().take(stream, frame, subchannel, power_value, tick)
+
+
+# RING-FULL LIMIT
+# A decision dropped at the limit has a join pending when one of the entries open at that moment
+# is joined away later, which is known only at the end of the phase.
+class RingLog(DecisionLog):
+    """The model's merger, which also numbers its entries and notes the joins and drops at a full record ring."""
+
+    def __init__(self):
+        super().__init__()
+        self.opened = 0
+        self.joined = set()             # numbers of the entries joined into older ones
+        self.begin_phase()
+
+    def begin_phase(self):
+        self.full_joins = [0] * dm.STREAMS
+        self.full_drops = [[] for _ in range(dm.STREAMS)]   # numbers of the open entries at each drop
+
+    def take(self, stream, frame, subchannel, power_value, tick):
+        pool = self.pools[stream]
+        matches = [entry for entry in pool if entry.word is None and entry.mask >> subchannel & 1]
+        full = self.committed[stream] - self.read[stream] >= dm.RING_SLOTS
+        open_entries = {entry.number for entry in pool if entry.word is None}
+        dropped = self.dropped[stream]
+        super().take(stream, frame, subchannel, power_value, tick)
+        if len(matches) > 1:
+            self.joined.update(entry.number for entry in matches[1:])
+            if full:
+                self.full_joins[stream] += 1
+        elif not matches and self.dropped[stream] > dropped:
+            if full:
+                self.full_drops[stream].append(open_entries)
+        elif not matches:
+            pool[-1].number = self.opened
+            self.opened += 1
 
 
 def decision_marks(model):
@@ -969,6 +1072,8 @@ def begin_phase(model):
     for stream in range(dm.STREAMS):
         model.merger.lifetimes[stream].clear()
         model.merger.bridges[stream].clear()
+    if isinstance(model.merger, RingLog):
+        model.merger.begin_phase()
     return list(model.frames)
 
 
@@ -994,6 +1099,12 @@ def check_hazards(case, phase, model, start, label):
         require(peak == dm.ENTRIES, f"{case.name} phase {label}: at most {peak} pulses open at once")
     for stream in phase.bridges_expected:
         require(merger.bridges[stream], f"{case.name} phase {label}: no rx{stream} decision reaches two entries")
+    for stream in phase.ring_full_joins:
+        where = f"{case.name} phase {label}: rx{stream}"
+        pending = sum(1 for entries in merger.full_drops[stream] if entries & merger.joined)
+        require(merger.full_joins[stream], f"{where} has no join while its record ring is full")
+        require(pending, f"{where} drops no decision at the ring-full limit while a join is pending")
+        require(len(merger.full_drops[stream]) > pending, f"{where} drops no decision at the ring-full limit with no join pending")
 
 
 # SHARED POOL

@@ -333,8 +333,11 @@ RTL or abstract and passes on 2.0:
 | A `CONTEXT` read was never answered while the filter bank was busy in every cycle | A waiting read holds the next frame start for one cycle, and is answered within 58 core cycles (interface, "Requests that meet") | bench `context_wait` |
 | The LEF abstract obstructed the monitor's keep-out on M1 to M5 | The views stage cuts the keep-out out of the obstructions, and the routing obstruction reaches the die's corner (integration notes, "Pins and layers") | `make check-keepout`, `make abstract-keepout-test` |
 
-The bench holds 18 tests in 12 runs (`+test=` takes a comma list). On
-the default draw, `signoff run --only bench,coverage,mutants` passes with
+The bench holds 19 tests in 12 runs (`+test=` takes a comma list). The
+`ring_join` test fills each stream's record ring while bridged pulses are
+joined, so that decisions are dropped at the ring-full limit both with a
+join pending and without one. A record count that misses the join's
+decrement on rx1 alone passed every other test. On the default draw, `signoff run --only bench,coverage,mutants` passes with
 28 of 30 and 18 of 20 mutants caught, 99.8% of lines and 99.0% of branches
 covered, and on `--seed 2` with 27 of 30 and 18 of 20 before the
 restart_discard test, which then caught one more (run r13). These survive
@@ -411,8 +414,6 @@ Open, each for the reason given:
   `signoff run --record` and `make update-views` on the closure run that
   passes, before the release run.
 - The release run (a clean clone and one `make signoff`) has not started.
-- No test fills the record ring with joined pulses, so the rule that a
-  join counts one record less against the ring-full limit is not checked.
 - A `CONTEXT` read interrupted by a fabric reset makes the next read wait
   for it first, so from the AXI request the wait can be up to about twice
   the stated bound, as for `RECORD` reads.
