@@ -69,7 +69,7 @@ module dfs_join_check (
       if (absorbed != '0) joins++;
     end
 
-  final $display("CHECK %s merger joins: %0d", dfs_tb.test_name, joins);
+  final $display("CHECK merger joins in the whole run: %0d", joins);
 
 endmodule
 
