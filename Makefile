@@ -293,7 +293,8 @@ clean-recover:
 HOLD_GUARD_PS   := 1.0
 ECO_ROUTER_PINS ?=
 ECO_DIR      ?= $(BUILD_DIR)/eco
-ECO_INPUTS   := flow/eco.tcl flow/eco_route.tcl flow/corners.tcl scripts/clock_report.tcl $(CTS_SDC) \
+ECO_INPUTS   := flow/eco.tcl flow/eco_route.tcl flow/corners.tcl scripts/clock_report.tcl \
+                scripts/unique_net_names.tcl $(CTS_SDC) \
                 $(RECOVER_ODB) $(DRT_SPEF)
 ECO_SETTINGS := hold=$(HOLD_TARGET_PS)+$(HOLD_GUARD_PS) pins=$(ECO_ROUTER_PINS) threads=$(DRT_THREADS) \
                 $(OPENROAD_VERSION)

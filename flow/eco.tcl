@@ -19,7 +19,19 @@ foreach corner {slow fast} {
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 source [file dirname [info script]]/../scripts/clock_report.tcl
+source [file dirname [info script]]/../scripts/unique_net_names.tcl
 source [file dirname [info script]]/eco_route.tcl
+
+# OUTPUTS
+# The extraction is written afresh on every path out of this stage, since the final net names
+# are set only here.
+proc write_outputs {} {
+  unique_net_names [ord::get_db_block]
+  write_db $::env(OUTPUT_ODB)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(OUTPUT_SPEF)
+}
 
 proc timing_summary {title path} {
   set file [open $path a]
@@ -41,8 +53,8 @@ timing_summary "before the ECO" $reports/timing.rpt
 
 # MISSES
 # Hold is repaired to the release's hold target plus a guard for the difference between this
-# extraction and sign-off's, and setup to 0 ps, at both corners. A database that meets both passes
-# through unchanged, with the input extraction, and so does one that clock swaps bring there.
+# extraction and sign-off's, and setup to 0 ps, at both corners. A database that meets both keeps
+# its cells and wires, and so does one that clock swaps bring there.
 set hold_margin [expr {($::env(HOLD_TARGET_PS) + $::env(HOLD_GUARD_PS)) * 1e-12}]
 set setup_worst [sta::worst_slack_cmd max]
 set hold_worst [sta::worst_slack_cmd min]
@@ -54,8 +66,7 @@ if {$forced_buffers > 0} {
   puts "ECO: $forced_buffers hold buffers forced"
 } elseif {$setup_worst >= 0 && $hold_worst >= $hold_margin} {
   puts "ECO: nothing to repair"
-  write_db $::env(OUTPUT_ODB)
-  file copy -force $::env(INPUT_SPEF) $::env(OUTPUT_SPEF)
+  write_outputs
   exit
 }
 
@@ -157,8 +168,7 @@ sta::delays_invalid
 if {$forced_buffers == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= $hold_margin} {
   timing_summary "after the clock swaps" $reports/timing.rpt
   puts "ECO: met by clock swaps alone, no wire changes"
-  write_db $::env(OUTPUT_ODB)
-  file copy -force $::env(INPUT_SPEF) $::env(OUTPUT_SPEF)
+  write_outputs
   exit
 }
 
@@ -270,12 +280,9 @@ foreach net [eco_router_pin_nets $::env(ROUTER_PINS)] {
 # DETAILED ROUTE
 eco_route_changed $reports "ECO"
 global_connect
-write_db $::env(OUTPUT_ODB)
+write_outputs
 
-# PARASITICS AND REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(OUTPUT_SPEF)
+# REPORTS
 if {[catch {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(OUTPUT_SPEF)

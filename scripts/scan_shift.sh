@@ -48,6 +48,8 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
+source scripts/unique_net_names.tcl
+unique_net_names [ord::get_db_block]
 write_verilog -remove_cells $fill $::env(NETLIST)
 
 source scripts/scan_chains.tcl
