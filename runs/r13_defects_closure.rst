@@ -127,6 +127,11 @@ started on this database at 12:06 to measure the drop in hold from global
 route to extraction, which decides the margin of the next attempt. It had
 not finished when this record was written.
 
+The placement of the closure run, drawn from its DEF (spare clusters in
+green, the keep-out hatched at the northeast corner):
+
+.. image:: r13_placement.png
+
 Not done in this run
 --------------------
 

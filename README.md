@@ -396,12 +396,11 @@ The other changes of 2.0:
 
 Open, each for the reason given:
 
-- The closure run of 2.0 reached global route with no overflow, but setup
-  at SS reads -9.7 ps there (five merger sums registers, after 8,366 hold
-  buffers for the 19 ps margin; run r13). Detailed routing was started
-  to measure the hold drop; no routed figure of 2.0 exists yet, and the
-  ECO stage, the own checks on the final database, the views and sign-off
-  have not run.
+- The closure run of 2.0 routed with no violation in 272 minutes (run
+  r14). After extraction setup at SS read -20.6 ps on the merger's sums
+  registers and hold at FF +11.9 ps; the ECO stage's setup repair on the
+  routed database is the step that meets it. Sign-off of that database is
+  recorded in run r14.
 - Starting utilization is 54.21% on the floorplan database, against the
   requirements' 52% (the floorplan check's tolerance is 2 points). The
   outline stays as fixed at RTL freeze (the locked die area), and the
