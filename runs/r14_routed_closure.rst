@@ -54,3 +54,82 @@ above 30 ps were all taken back, since each moved the worst setup slack by
 The ECO stage found no hold endpoint under its 7.0 ps margin and repaired
 setup on the routed database: 9 cells resized (5 up, 4 to a lower threshold
 voltage), pins swapped on 2, for +0.7 ps in the repair's own estimate.
+The ECO stage took 48.5 minutes and 33.7 GB, most of it in the router,
+which took every clock net's rule off for the route and passed the whole
+design again (180 markers after the first pass, 5 after the second, 0 at
+the end). All 400 clock nets kept their wires and rules. After the route
+and a fresh extraction::
+
+   Timing after the ECO: slow  setup WNS     0.7 TNS        0.0   hold WNS    29.9 ps
+   Timing after the ECO: fast  setup WNS   242.1 TNS        0.0   hold WNS    12.0 ps
+
+Recovery took 25.2 minutes. Fill, GDS and the six view sessions took
+about 12 minutes together. Cell area is 16,426 um2 (66%).
+
+Net names
+---------
+
+The placement checks of the closure run stopped at ``make scan-shift``:
+Icarus refused the placed netlist, since each spare's tie net has its tie
+cell's name (1,512 nets), and Verilog keeps nets and instances in one name
+space. Verilator and Yosys refuse such a netlist too, so the final netlist
+would have failed every netlist reader. The ECO stage now renames such nets
+with the suffix ``_net`` before it writes the final database, and extracts
+its SPEF on every path out of the stage, so the two agree. The scan-shift
+script renames them in its own netlist. With that, all 16 chains of 792 to
+914 flip-flops shift at placement.
+
+The routed layout (keep-out at the northeast corner, free of metal on M1 to
+M5):
+
+.. image:: r14_routed.png
+
+Own checks on the final database
+--------------------------------
+
+``make timing-judge`` (one mode and corner a session, on the ECO stage's
+extraction)::
+
+   func  SS setup     +0.7 ps, hold  +29.9 ps (ports  +58.0 ps), 0 hold endpoints under 6.0 ps
+   func  TT setup   +161.3 ps, hold  +18.7 ps (ports  +35.4 ps), 0 hold endpoints under 6.0 ps
+   func  FF setup   +242.5 ps, hold  +12.0 ps (ports  +25.0 ps), 0 hold endpoints under 6.0 ps
+   shift SS setup   +457.0 ps, hold  +29.9 ps (ports  +58.0 ps), 0 hold endpoints under 6.0 ps
+   shift TT setup   +603.3 ps, hold  +18.7 ps (ports  +35.4 ps), 0 hold endpoints under 6.0 ps
+   shift FF setup   +685.6 ps, hold  +12.0 ps (ports  +25.0 ps), 0 hold endpoints under 6.0 ps
+
+``make check-spares-final`` passed against the spare view written from this
+database (1,512 spares and tie cells locked, farthest register 19.46 um
+from a ``clk`` cluster and 16.87 um from an ``aclk`` one). ``make
+check-pins`` found the 276 pins and the size equal to release 1.1's, and
+``make check-keepout`` found the abstract and the database clear in the
+keep-out on M1 to M5. The placement checks, ``make scan-shift`` and its bad
+input, ``make bench-bound`` and its bad inputs passed on this run's
+databases.
+
+Sign-off
+--------
+
+``signoff run signoff/dfs.toml -j 10 --record`` on this database (35.8
+minutes, beside the own checks) ended in::
+
+   SIGNOFF PASS dfs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with slack, clocks, electrical, drc, lvs, routing, gatesim, equiv, rtl,
+mutants, power and ir among the passed checks, and the committed views
+rebuilt equal. The run wrote its figures to ``runs/signoff.csv``, and the
+LEF, the three Liberty models and the spare view of this run are committed
+under ``views/``.
+
+Not done in this run
+--------------------
+
+- The release run (a clean clone and one ``make signoff``, then
+  ``--release``) was not started. From a clean checkout the chain now takes
+  about nine hours on this machine kind (global route 143 minutes, detailed
+  route 272, ECO 49), longer than a working session.
+- ``make eco-route-test`` did not run on the 2.0 database.
+- The records (``make corner-report path-report port-report
+  unit-picture``) were not run, and the integration notes keep the figures
+  of the run that they name.
+- The spare view's first line does not name its generator
+  (``scripts/spare_view.tcl``).

@@ -154,3 +154,13 @@ review or a failing test, named in its commit.
      - n/a
      - 16,426 um2 (global route)
      - ``r13_defects_closure.rst``
+   * - r14
+     - dc7bc55
+     - 2.0 closure run from r13's global route: detailed route, recovery, ECO, views, sign-off (SIGNOFF PASS)
+     - +0.7 (SS), +242.5 (FF)
+     - 0
+     - +29.9 (SS), +12.0 (FF)
+     - 0
+     - 0
+     - 16,426 um2
+     - ``r14_routed_closure.rst``

@@ -319,9 +319,10 @@ Release 2.0 is a new base layout of the block. It mends three RTL defects
 and the keep-out in the hand-off abstract, reads 0xDF5A0200 from `ID`, and
 keeps the outline, floorplan, pins, constraints and locked limits. It adds
 spare cells for metal-only fixes, a flow that gives the same databases
-every time, and hold of at least 6.0 ps from the flow's own repair. It is
-not signed off: its closure run (r13) had not finished when this was
-written. `make signoff` builds and signs off 2.0 alone.
+every time, and hold of at least 6.0 ps from the flow's own repair. Its
+closure run (r14) ended in `SIGNOFF PASS` with setup +0.7 ps at SS and hold
++12.0 ps at FF, and the views and `runs/signoff.csv` are that run's.
+`make signoff` builds and signs off 2.0 alone.
 
 Defects mended against 1.0 and 1.1, each with the test that fails on 1.1's
 RTL or abstract and passes on 2.0:
@@ -377,8 +378,7 @@ The other changes of 2.0:
   of its clock), locked, the flip-flops on their clock's tree and in the
   scan chains. Starting utilization after global placement is 58.9%
   without them and 60.1% with them (run r13). `views/dfs_spares.txt`, the
-  spare view, is written by `make spare-view` and committed once the
-  closure run has passed.
+  spare view, is written by `make spare-view` and committed from run r14.
 - Repeatable flow: the detailed placer's mirroring step, whose result
   followed the nets' addresses in memory, is replaced by the project's own
   pass in database order (`flow/mirror.tcl`), after placement and after the
@@ -396,11 +396,10 @@ The other changes of 2.0:
 
 Open, each for the reason given:
 
-- The closure run of 2.0 routed with no violation in 272 minutes (run
-  r14). After extraction setup at SS read -20.6 ps on the merger's sums
-  registers and hold at FF +11.9 ps; the ECO stage's setup repair on the
-  routed database is the step that meets it. Sign-off of that database is
-  recorded in run r14.
+- The release run of 2.0 (a clean clone and one `make signoff`, then
+  `--release`) has not run. The closure run (r14) took about nine hours
+  from a clean checkout on this machine kind. `make eco-route-test` and the
+  records have not run on the 2.0 database.
 - Starting utilization is 54.21% on the floorplan database, against the
   requirements' 52% (the floorplan check's tolerance is 2 points). The
   outline stays as fixed at RTL freeze (the locked die area), and the
@@ -408,11 +407,6 @@ Open, each for the reason given:
   read's hold) added cells. The floorplan check reports it as this listed
   miss up to 54.5% and fails above.
 - `make eco-route-test` has not run on a 2.0 routed database.
-- `runs/signoff.csv` and the committed views are still 1.0's, so the
-  committed abstract still obstructs the keep-out. They are rewritten by
-  `signoff run --record` and `make update-views` on the closure run that
-  passes, before the release run.
-- The release run (a clean clone and one `make signoff`) has not started.
 - A `CONTEXT` read interrupted by a fabric reset makes the next read wait
   for it first, so from the AXI request the wait can be up to about twice
   the stated bound, as for `RECORD` reads.
