@@ -59,7 +59,7 @@
       "+test=workload",
       "+test=reset_core,reset_fabric",
       "+test=level_step",
-      "+test=subchannel_order",
+      "+test=subchannel_order,long_pulses",
       "+test=disable,enable_restart,restart_discard",
       "+test=matcher",
       "+test=readback,context_wait",

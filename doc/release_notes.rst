@@ -168,8 +168,11 @@ locked limits, and changes the following:
   the new run's first frame reached the merger.
 * A decision that matches two open pulse entries joins them, so one radar
   pulse gives one record. Records keep consecutive slots in arrival order.
-  A closed entry now waits in the pool while two or more older pulses of
-  its stream are open.
+  Each entry takes its slot when it opens, and a closed entry leaves the
+  pool for the divider at once. Its record waits in one of 16 record
+  buffers until no older pulse of its stream can still be joined, so long
+  pulses that stay open no longer hold the entries of the pulses that close
+  behind them.
 * A ``CONTEXT`` read is answered within 58 core cycles of the core taking
   it. A waiting read holds the next frame start for one cycle, so the bank
   keeps at least 13/14 of its capacity while reads arrive back to back.

@@ -150,6 +150,30 @@ def check_matcher():
         "merger joins two entries that one decision bridges into one record",
     )
 
+    # two long pulses on 1 and 14, and 20 short ones on 7 that close while both are open
+    merger = dm.Merger()
+    shorts = range(2, 42, 2)
+    words = []
+    for frame in range(82):
+        if frame <= 60:
+            merger.take(0, frame, 1, 100, 2 * frame)
+        if frame <= 80:
+            merger.take(0, frame, 14, 100, 2 * frame)
+        if frame in shorts:
+            merger.take(0, frame, 7, 100, 2 * frame)
+        merger.end_frame(0, frame, 4095)
+        words += merger.readable(0)
+        if frame == 60:
+            held = len(words)
+        if frame == 61:
+            behind = sorted(merger.written[0])
+    arrivals = [dm.Record.unpack(word).arrival for word in words]
+    check(merger.dropped[0] == 0 and held == 0, "closed pulses behind two open ones free their entries")
+    check(
+        behind == list(range(2, 22)) and arrivals == [0, 0] + [2 * frame for frame in shorts],
+        "their slots are final once one of the two closes, and they are read after the other",
+    )
+
 
 def main():
     parser = argparse.ArgumentParser()

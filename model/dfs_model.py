@@ -362,19 +362,16 @@ class Entry:
     sum_pk: int
     tick: int               # tick of the first frame
     word: int = None        # the record, once closed
-    slot: int = None        # once given
+    slot: int = None        # once final
+    closed_at: int = None   # frame in which it closed
 
 
 def widen(subchannel):
     return (0b111 << subchannel >> 1) & 0xFFFF
 
 
-# Older entries of its stream that a closed entry may leave in the pool when it takes its slot
-OLDER_HELD = 1
-
-
 class Merger:
-    """One 16-entry pool for each stream, in age order; records are read by the matcher as soon as they are readable."""
+    """One 16-entry pool for each stream, with its closed entries kept in age order until their slots are final."""
 
     def __init__(self):
         self.pools = [[] for _ in range(STREAMS)]
@@ -434,7 +431,7 @@ class Merger:
                 self.release(stream, frame)
             return
 
-        if len(pool) >= ENTRIES or self.committed[stream] - self.read[stream] >= RING_SLOTS:
+        if self.open_count(stream) >= ENTRIES or self.committed[stream] - self.read[stream] >= RING_SLOTS:
             self.dropped[stream] += 1
             return
         pool.append(Entry(
@@ -452,19 +449,20 @@ class Merger:
             if entry.last < frame:
                 if reached:
                     self.hazards.append(f"rx{stream} frame {frame}: pulse ended as it reached MAX_WIDTH")
-                self.close(stream, entry, truncated=0, closed=0)
+                self.close(stream, entry, frame, truncated=0, closed=0)
             elif reached:
-                self.close(stream, entry, truncated=1, closed=0)
+                self.close(stream, entry, frame, truncated=1, closed=0)
         self.release(stream, frame)
 
     def close_all(self, stream, frame):
         for entry in self.pools[stream]:
             if entry.word is None:
-                self.close(stream, entry, truncated=0, closed=1)
+                self.close(stream, entry, frame, truncated=0, closed=1)
         self.release(stream, frame)
 
-    def close(self, stream, entry, truncated, closed):
+    def close(self, stream, entry, frame, truncated, closed):
         ticks = TICKS_PER_FRAME[stream]
+        entry.closed_at = frame
         if entry.sum_p:
             centre = 16 * entry.sum_pk // entry.sum_p
         else:
@@ -481,24 +479,18 @@ class Merger:
         )
 
     def release(self, stream, frame):
-        """Closed entries leave the pool for their slots, oldest first, once at most one older entry is left."""
+        """Slots ahead of the second-oldest open entry are final, and their closed records are written."""
         pool = self.pools[stream]
-        while True:
-            ahead = pool[: OLDER_HELD + 1]
-            closed = [index for index, entry in enumerate(ahead) if entry.word is not None]
-            if not closed:
-                return
-            index = closed[0]
-            for older in pool[:index]:
-                if older.slot is None:
-                    older.slot = self.given[stream]
-                    self.given[stream] += 1
-            entry = pool.pop(index)
+        opened = [index for index, entry in enumerate(pool) if entry.word is None]
+        final = opened[1] if len(opened) > 1 else len(pool)
+        for entry in pool[:final]:
             if entry.slot is None:
                 entry.slot = self.given[stream]
                 self.given[stream] += 1
-            self.written[stream][entry.slot] = entry.word
-            self.lifetimes[stream].append((entry.first, frame))
+            if entry.word is not None:
+                self.written[stream][entry.slot] = entry.word
+                self.lifetimes[stream].append((entry.first, entry.closed_at, frame))
+        pool[:final] = [entry for entry in pool[:final] if entry.word is None]
 
     def readable(self, stream):
         words = []

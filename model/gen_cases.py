@@ -189,6 +189,8 @@ class Phase:
     bridges_expected: tuple = ()    # streams that must see a decision reach two entries
     per_pulse: bool = False         # one record expected for each gated tone, built from its decisions
     ring_full_joins: tuple = ()     # streams whose full record ring must meet a join, and drops with and without one pending
+    fills_buffers: bool = False     # more records waiting for final slots than there are record buffers
+    whole_pulses: bool = False      # the merger's own records must be the per-pulse ones, with no drop
 
     def samples(self, stream):
         return self.scene.samples(stream) if self.scene else []
@@ -621,8 +623,8 @@ def pulse_merge():
 def slot_order():
     # Eight rx1 tones and seven short rx0 tones take entries 0 to 14, so the long rx0 tone L opens
     # in entry 15. Six of the short tones close and leave entries 9 to 14 free, the seventh holds
-    # entry 8, and tone N then opens in entry 9. N closes while L is still open, so L is given its
-    # slot, ahead of N's, when N is taken.
+    # entry 8, and tone N then opens in entry 9. N closes while L is still open, and its record must
+    # still take the slot after L's.
     delay = [dm.BRANCHES * dm.TAPS / 2 / rate for rate in RATES_MHZ]
     even = range(0, dm.SUBCHANNELS, 2)
     tones = [(1, 7.0, 3.0, subchannel) for subchannel in even]
@@ -739,6 +741,32 @@ def ring_join():
     )
 
 
+def long_pulses():
+    # Two long tones on rx1 stay open while 22 short bursts of the stream close between them, so
+    # their records wait for final slots until the first long tone ends, more of them than there
+    # are record buffers. Short bursts on rx0 need entries meanwhile. A merger that keeps the
+    # waiting entries in the pool runs out of entries and drops decisions of both streams. At this
+    # noise level most seeds let the floor of some subchannel sink to zero, and then noise alone
+    # makes records. Seed 1097 gives exactly one record for each pulse.
+    scene = GatedScene((540, 1020), noise=3, seed=1097)
+    scene.gate(1, 8 * 60, 8 * 900, 2, 40)
+    scene.gate(1, 8 * 63, 8 * 900, 12, 40)
+    for number in range(22):
+        scene.gate(1, 8 * (80 + 40 * number), 24, 7, 45)
+    for number in range(14):
+        scene.gate(0, 8 * (80 + 30 * number), 16, (4, 8, 12)[number % 3], 45)
+    config = (
+        detector(factor=0xFF, smooth=0, floor=2, learn=40, max_active=0, max_width=0)
+        + template(0, (0, 4095), (0, 0xFFFFF), 1, span=(0, 31))
+        + commit(0x01)
+        + enable()
+    )
+    return Case(
+        "long_pulses",
+        Phase(scene, config, events_expected=(0, 1), fills_buffers=True, per_pulse=True, whole_pulses=True),
+    )
+
+
 def context_wait():
     # Samples for the bench to repeat at any rate it sets. Only rx0's contexts are compared with the
     # model, frame by frame, for the reads that the bench takes while rx0 runs from its enable
@@ -758,6 +786,7 @@ CASES = [
     workload, reset_core, reset_fabric, level_step, subchannel_order, disable,
     matcher, readback, packing, overload, registers, crowd, tick_wrap,
     enable_restart, pulse_merge, context_wait, slot_order, matcher_restart, restart_discard, ring_join,
+    long_pulses,
 ]
 
 
@@ -890,9 +919,9 @@ def check_repeat(case, model, result):
 
 
 # ONE RECORD PER PULSE
-# The expected record of a gated tone sums every active decision inside the tone's window, as a
-# merger that joins all of a pulse's edges would. The detector alone decides which decisions
-# there are, so these records do not depend on the model's merger.
+# The expected record of a gated tone sums every active decision inside the tone's window and
+# near its subchannel, as a merger that joins all of a pulse's edges would. The detector alone
+# decides which decisions there are, so these records do not depend on the model's merger.
 PULSE_SPREAD = 2            # subchannels a decision may lie from its tone
 
 
@@ -962,7 +991,8 @@ def expect_pulses(case, phase, model, decisions_mark, result, label):
             # a sample reaches frames floor(t / 8) to floor((t + 127) / 8)
             earliest = first // 8
             latest = (first + length - 1 + dm.BRANCHES * dm.TAPS - 1) // 8 + 1
-            inside = [index for index, decision in enumerate(decisions) if earliest <= decision[0] <= latest]
+            inside = [index for index, decision in enumerate(decisions)
+                      if earliest <= decision[0] <= latest and abs(decision[1] - subchannel) <= PULSE_SPREAD]
             require(inside, f"{where}: rx{stream} tone at sample {first} has no active decision")
             require(not claimed.intersection(inside), f"{where}: rx{stream} tones at sample {first} and before overlap")
             claimed.update(inside)
@@ -970,6 +1000,11 @@ def expect_pulses(case, phase, model, decisions_mark, result, label):
         stray = [decisions[index] for index in range(len(decisions)) if index not in claimed]
         require(not stray, f"{where}: rx{stream} decisions outside the tones, first at frame {stray[0][0] if stray else 0}")
         result.records.append(records)
+    if phase.whole_pulses:
+        require(result.model_records == result.records,
+                f"{where}: the merger makes " + "/".join(str(len(r)) for r in result.model_records)
+                + " records, not one for each tone")
+        require(model.pulses_dropped == [0, 0], f"{where}: decisions dropped")
 
 
 def pulse_record(where, stream, tone, decisions, max_width):
@@ -1007,9 +1042,9 @@ def check_tick_move(case, model):
     for stream in range(dm.STREAMS):
         frame = case.tick_move[0] // dm.TICKS_PER_FRAME[stream]
         require(model.frames[stream] > frame, f"{case.name}: rx{stream} ends before its tick reaches {case.tick_move[0]}")
-        for first, close in model.merger.lifetimes[stream]:
-            require(close < frame - TICK_MOVE_QUIET[0] or first > frame + TICK_MOVE_QUIET[1],
-                    f"{case.name}: rx{stream} pulse in frames {first} to {close} is too close to the tick move")
+        for first, _, written in model.merger.lifetimes[stream]:
+            require(written < frame - TICK_MOVE_QUIET[0] or first > frame + TICK_MOVE_QUIET[1],
+                    f"{case.name}: rx{stream} pulse in frames {first} to {written} is too close to the tick move")
 
 
 # QUICK RE-ENABLE
@@ -1088,11 +1123,20 @@ def check_hazards(case, phase, model, start, label):
 
     held = []
     running = []
+    waiting = []
     for stream in range(dm.STREAMS):
-        for first, close in merger.lifetimes[stream]:
+        for first, close, written in merger.lifetimes[stream]:
             held.append((moment(stream, first), moment(stream, close + 1)))
             running.append((moment(stream, first + 1), moment(stream, close + 1)))
-    peak = busiest(pool_use(held), ties_open=True)
+            if written > close:
+                waiting.append((moment(stream, close + 1), moment(stream, written + 1)))
+    waits = busiest(waiting, ties_open=True)
+    if phase.fills_buffers:
+        require(waits > RECORD_BUFFERS, f"{case.name} phase {label}: at most {waits} records wait for their slots")
+        peak = busiest_with_overflow(pool_use(held), waiting)
+    else:
+        require(waits <= RECORD_BUFFERS, f"{case.name} phase {label}: up to {waits} records wait for their slots")
+        peak = busiest(pool_use(held), ties_open=True)
     require(peak <= dm.ENTRIES, f"{case.name} phase {label}: up to {peak} entries in use across both streams")
     if phase.fills_pool:
         peak = busiest(running, ties_open=False)
@@ -1113,8 +1157,14 @@ def check_hazards(case, phase, model, start, label):
 # the two streams together could need more entries than the pool has. A decision that reaches two
 # entries goes to the one opened first, and within a stream that order is the slot order, so the
 # other stream only matters to a bridge through the room it leaves.
+#
+# A record whose slot is not final yet waits in one of the record buffers, which both streams
+# share, and with every buffer taken the closed entries wait in the pool again. The model keeps no
+# buffers, so a phase is refused when more records wait than there are buffers, unless it is meant
+# to fill them. Such a phase counts the records beyond the buffers as entries in use.
 CLOSE_LATENCY = 0.1         # us from the last sample of a frame to its entries closing
 DIVIDER_TURN = 0.02         # us per record through the divider
+RECORD_BUFFERS = 16
 
 
 def pool_use(lifetimes):
@@ -1133,6 +1183,15 @@ def pool_use(lifetimes):
     for member in spell:
         free[member] = spell_end
     return [(lifetime[0], free[index]) for index, lifetime in enumerate(lifetimes)]
+
+
+def busiest_with_overflow(entries, waiting):
+    """Most entries in use at once, with every record past the buffers holding an entry as well."""
+    def level(spans, moment):
+        return sum(1 for begin, end in spans if begin <= moment <= end)
+
+    moments = sorted({moment for span in entries + waiting for moment in span})
+    return max([level(entries, moment) + max(0, level(waiting, moment) - RECORD_BUFFERS) for moment in moments], default=0)
 
 
 def busiest(spans, ties_open):

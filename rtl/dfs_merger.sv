@@ -26,6 +26,7 @@ module dfs_merger (
 );
 
   localparam int ENTRIES         = 16;
+  localparam int BUFFERS         = 16;
   localparam int PAIRS           = ENTRIES * (ENTRIES - 1) / 2;
   localparam int PEAK_MANTISSA   = 7;
   localparam int POWER_BITS      = 32;
@@ -35,7 +36,7 @@ module dfs_merger (
   localparam int PRODUCT_BITS    = POWER_BITS + INDEX_BITS;
   localparam int ARRIVAL_BITS    = 24;
   localparam int LAST_BITS       = 12;
-  localparam int WINDOW_BITS     = 13;
+  localparam int WINDOW_BITS     = 14;
   localparam int SUM_P_BITS      = 48;
   localparam int SUM_PK_BITS     = 52;
   localparam int SUM_P_LOW       = 24;
@@ -147,7 +148,6 @@ module dfs_merger (
   logic [ENTRIES-1:0]       entry_touched;    // took a decision in the current frame
   logic [ENTRIES-1:0]       entry_wide;       // width reaches MAX_WIDTH at the frame end
   logic [ENTRIES-1:0]       entry_closed;
-  logic [ENTRIES-1:0]       entry_fixed;      // holds a slot, given when a younger entry was taken
   logic [ENTRIES-1:0]       entry_stream;
   logic [ENTRIES-1:0][15:0] entry_mask;
   logic [ENTRIES-1:0][7:0]  entry_slot;
@@ -332,20 +332,26 @@ module dfs_merger (
 
   // ENTRY STATE
   logic [ENTRIES-1:0]                  taken;
-  logic [ENTRIES-1:0]                  slot_fix;             // takes the slot ahead of the entry being taken
-  logic [7:0]                          fix_slot;
+  logic [7:0]                          open_slot;            // slot of an entry opened in this cycle
+  logic [ENTRIES-1:0]                  slot_shift;           // younger than the entry joined one cycle ago
   logic [11:0]                         width_limit;          // MAX_WIDTH, 0 taken as 4095
   logic [11:0]                         in_frame_ticks;
   logic                                first_frame_wide;
   logic [WINDOW_BITS-1:0]              wide_arrival;         // latest arrival that is wide at the frame end
   logic [ENTRIES-1:0]                  width_reached;
 
+  // An entry takes its slot when it opens, the stream's record count before it. A join frees the
+  // younger entry's slot, and every younger entry and record of the stream moves down one slot,
+  // so slots stay consecutive and in arrival order.
+  assign open_slot = restart_stream[dec_stream] ? '0
+                   : stream_committed[7:0] - 8'(upd_join & (upd_stream == dec_stream));
+
   // Width check
   // The wide flags matter only at a frame end. They are registered while the frame's last decision
   // is in dec, against a bound registered while it was in the input stage. dec then holds index 14
   // of the same frame, so the stream's tick is already that of the ending frame. An open entry is
   // wide when its arrival is no later than that tick plus one frame minus MAX_WIDTH. Open pulses
-  // span at most 4094 ticks, so the 13-bit difference is exact as a signed number.
+  // span at most 4094 ticks, so the difference is exact as a signed number.
   assign width_limit    = (cfg_max_width == '0) ? WIDTH_LIMIT : cfg_max_width;
   assign in_frame_ticks = in_stream ? RX1_TICKS[11:0] : RX0_TICKS[11:0];
 
@@ -372,7 +378,6 @@ module dfs_merger (
 
   always_ff @(posedge clk) begin
     entry_touched <= sel | alloc | (entry_touched & ~survivor);
-    entry_fixed   <= (entry_fixed | slot_fix) & ~alloc;
     for (int e = 0; e < ENTRIES; e++) begin
       entry_wide[e]      <= alloc[e] ? first_frame_wide : width_reached[e];
       entry_closed[e]    <= disable_closing[e] | (entry_closed[e] & ~alloc[e]);
@@ -632,13 +637,13 @@ module dfs_merger (
 
     dfs_clock_gate u_slot_gate (
       .clk        (clk),
-      .enable     (slot_fix[e]),
+      .enable     (alloc[e] | slot_shift[e]),
       .test_enable(test_enable),
       .gated_clk  (slot_clk)
     );
 
     always_ff @(posedge slot_clk)
-      slot_n <= ~fix_slot;
+      slot_n <= alloc[e] ? ~open_slot : slot_n + 8'd1;
 
     dfs_clock_gate u_shape_gate (
       .clk        (clk),
@@ -688,27 +693,38 @@ module dfs_merger (
 
   // READY POINTERS
   // A slot at the write pointer is checked in one cycle and passed in the next, one slot every two
-  // cycles. Every slot below slots_given is written, in the divider, or fixed in an entry.
+  // cycles. Every slot below the record count is written, or held by an entry, the divider or a
+  // record buffer.
   logic [1:0][8:0]    write_pointer;
-  logic [1:0][8:0]    slots_given;
   logic [1:0]         slot_ready;
   logic [ENTRIES-1:0] holding;
   logic [ENTRIES-1:0] at_write_pointer;
+  logic [BUFFERS-1:0] buffer_at_write_pointer;
   logic [1:0]         held;
   logic               div_holding;
   logic               div_live;         // the divided entry's run has not restarted
   logic               div_stream;
   logic [7:0]         div_slot;
+  logic [BUFFERS-1:0]              buffer_valid;
+  logic [BUFFERS-1:0]              buffer_stream;
+  logic [BUFFERS-1:0][7:0]         buffer_slot;
 
   assign holding = entry_open | entry_waiting;
 
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_slot_shift
+    assign slot_shift[e] = upd_join & holding[e] & (entry_stream[e] == upd_stream) & |(older[e] & upd_absorbed);
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++)
-      at_write_pointer[e] = entry_fixed[e]
-                          & (entry_slot[e] == (entry_stream[e] ? write_pointer[1][7:0] : write_pointer[0][7:0]));
+      at_write_pointer[e] = entry_slot[e] == (entry_stream[e] ? write_pointer[1][7:0] : write_pointer[0][7:0]);
+    for (int b = 0; b < BUFFERS; b++)
+      buffer_at_write_pointer[b] = buffer_slot[b] == (buffer_stream[b] ? write_pointer[1][7:0] : write_pointer[0][7:0]);
     held[0] = |(holding & at_write_pointer & ~entry_stream)
+            | |(buffer_valid & buffer_at_write_pointer & ~buffer_stream)
             | (div_holding & ~div_stream & (div_slot == write_pointer[0][7:0]));
     held[1] = |(holding & at_write_pointer & entry_stream)
+            | |(buffer_valid & buffer_at_write_pointer & buffer_stream)
             | (div_holding & div_stream & (div_slot == write_pointer[1][7:0]));
   end
 
@@ -718,7 +734,7 @@ module dfs_merger (
       slot_ready    <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        slot_ready[s] <= (write_pointer[s] != slots_given[s]) & ~held[s] & ~slot_ready[s] & ~restart_stream[s];
+        slot_ready[s] <= (write_pointer[s] != committed[s]) & ~held[s] & ~slot_ready[s] & ~restart_stream[s];
         if (restart_stream[s])  write_pointer[s] <= '0;
         else if (slot_ready[s]) write_pointer[s] <= write_pointer[s] + 9'd1;
       end
@@ -735,7 +751,8 @@ module dfs_merger (
   logic                     div_busy;
   logic                     div_phase;
   logic [2:0]               div_step;
-  logic                     div_finish;
+  logic                     div_done;          // a record waits for a buffer
+  logic                     div_release;
   logic                     div_idle;
   logic [SUM_P_LOW-1:0]     take_sum_p_low;
   logic [SUM_P_BITS-SUM_P_LOW-1:0]     take_sum_p_high;
@@ -754,41 +771,44 @@ module dfs_merger (
   logic [3:0]               take_lowest;
   logic [3:0]               take_highest;
   logic [11:0]              take_peak;
-  logic [7:0]               take_fixed_slot;
-  logic                     take_fixed;
   logic [7:0]               take_slot;
+  logic                     take_shift;
   logic                     take_stream;
   logic                     take_touched;
   logic                     take_closed;
+  logic [ENTRIES-1:0]       take_ahead;
+  logic [ENTRIES-1:0]       div_ahead;         // open entries of its stream older than the divided one
+  logic                     div_shift;
+  logic                     buffer_load;
 
   // Take order
-  // Slots follow the age of a stream's entries, so a join never leaves one unwritten. A closed
-  // entry is taken once at most one older entry of its stream is still open or waiting. That one
-  // can no longer be joined into an older entry, so it is given the slot ahead of the taken one.
-  logic [ENTRIES-1:0][ENTRIES-1:0] ahead;     // ahead[e][j]: entry j, of e's stream, older and not taken
+  // Closed entries are taken oldest first. An entry's record is final once at most one older entry
+  // of its stream is open, since only open entries can still be joined. The divider and the record
+  // buffers keep those older open entries as a mask, clear each one that closes and move the
+  // record down one slot for each one joined.
+  logic [ENTRIES-1:0][ENTRIES-1:0] open_ahead;   // open_ahead[e][j]: entry j, of e's stream, older and open
   logic [ENTRIES-1:0]              takeable;
-  logic [ENTRIES-1:0]              take_ahead;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_take_order
-    assign ahead[e]    = older[e] & holding & ~(entry_stream ^ {ENTRIES{entry_stream[e]}});
-    assign takeable[e] = entry_waiting[e] & (lowest_set(ahead[e]) == ahead[e]);
+    assign open_ahead[e] = older[e] & entry_open & ~(entry_stream ^ {ENTRIES{entry_stream[e]}});
+    assign takeable[e]   = entry_waiting[e] & ~|(older[e] & entry_waiting);
   end
 
-  assign div_idle    = ~div_take & ~div_busy;
+  assign div_idle    = ~div_take & ~div_busy & ~div_done;
   assign take_valid  = div_take & |(take_onehot & entry_waiting);
   assign taken       = take_valid ? take_onehot : '0;
-  assign div_holding = (div_busy | div_finish) & div_live;
+  assign div_holding = (div_busy | div_done) & div_live;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      div_take   <= 1'b0;
-      div_busy   <= 1'b0;
-      div_phase  <= 1'b0;
-      div_step   <= '0;
-      div_finish <= 1'b0;
+      div_take  <= 1'b0;
+      div_busy  <= 1'b0;
+      div_phase <= 1'b0;
+      div_step  <= '0;
+      div_done  <= 1'b0;
     end else begin
-      div_take   <= div_idle & |takeable;
-      div_finish <= div_busy & div_phase & (div_step == LAST_DIVIDE_STEP);
+      div_take <= div_idle & |takeable;
+      div_done <= (div_done & ~div_release) | (div_busy & div_phase & (div_step == LAST_DIVIDE_STEP));
       if (take_valid) begin
         div_busy  <= 1'b1;
         div_phase <= 1'b0;
@@ -818,8 +838,8 @@ module dfs_merger (
     take_lowest    = '0;
     take_highest   = '0;
     take_peak      = '0;
-    take_fixed_slot = '0;
-    take_fixed     = 1'b0;
+    take_slot      = '0;
+    take_shift     = 1'b0;
     take_stream    = 1'b0;
     take_touched   = 1'b0;
     take_closed    = 1'b0;
@@ -837,34 +857,34 @@ module dfs_merger (
         take_lowest    |= entry_lowest[e];
         take_highest   |= entry_highest[e];
         take_peak      |= entry_peak[e];
-        take_fixed_slot |= entry_slot[e];
-        take_fixed     |= entry_fixed[e];
+        take_slot      |= entry_slot[e];
+        take_shift     |= slot_shift[e];
         take_stream    |= entry_stream[e];
         take_touched   |= entry_touched[e];
         take_closed    |= entry_closed[e];
-        take_ahead     |= ahead[e];
+        take_ahead     |= open_ahead[e];
       end
     end
   end
 
-  // Slot of the taken entry
-  // An entry that holds a slot has no older entry of its stream left, so nothing is fixed then.
-  assign slot_fix  = take_valid ? take_ahead & ~entry_fixed : '0;
-  assign fix_slot  = take_stream ? slots_given[1][7:0] : slots_given[0][7:0];
-  assign take_slot = take_fixed ? take_fixed_slot : fix_slot + 8'(|slot_fix);
+  // Slot of the divided entry
+  assign div_shift = |(div_ahead & upd_absorbed);
+
+  always_ff @(posedge clk) begin
+    if (take_valid) begin
+      div_slot  <= take_slot - 8'(take_shift);
+      div_ahead <= take_ahead;
+    end else begin
+      div_slot  <= div_slot - 8'(div_shift);
+      div_ahead <= div_ahead & entry_open;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slots_given <= '0;
-      div_live    <= 1'b0;
+      div_live <= 1'b0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (restart_stream[s])
-          slots_given[s] <= '0;
-        else if (take_valid && !take_fixed && take_stream == 1'(s))
-          slots_given[s] <= slots_given[s] + (|slot_fix ? 9'd2 : 9'd1);
-      end
-      if (take_valid)                    div_live <= ~restart_stream[take_stream];
+      if (take_valid)                      div_live <= ~restart_stream[take_stream];
       else if (restart_stream[div_stream]) div_live <= 1'b0;
     end
   end
@@ -873,10 +893,11 @@ module dfs_merger (
   assign take_sum_pk = {take_sum_pk_high + (SUM_PK_BITS - SUM_PK_LOW)'(take_carry_pk), take_sum_pk_low};
   assign take_zero   = take_peak == '0;   // sum_p is zero exactly when every power was
 
-  // Entries keep the low 13 bits of the arrival. An open pulse spans at most 4094 ticks. A closed
-  // one waits for older entries of its stream, which close within 4094 ticks of its arrival, and
-  // then for at most 16 records of 18 cycles in the divider, so the stream's tick is less than
-  // 8192 ticks past it. The upper bits are the tick's, less one where the low bits wrapped.
+  // Entries keep the low 14 bits of the arrival. A closed entry is taken oldest first, and waits
+  // only while all record buffers are full. Each buffered record was closed before the entry, so
+  // it is final within 4094 ticks of that close, and the stream's tick at the take is less than
+  // 8192 ticks plus the divider's backlog past the arrival. The upper bits are the tick's, less one
+  // where the low bits wrapped.
   assign take_tick         = take_stream ? tick[1][ARRIVAL_BITS-1:0] : tick[0][ARRIVAL_BITS-1:0];
   assign take_wrapped      = take_arrival > take_tick[WINDOW_BITS-1:0];
   assign take_full_arrival = {take_tick[ARRIVAL_BITS-1:WINDOW_BITS] - (ARRIVAL_BITS - WINDOW_BITS)'(take_wrapped),
@@ -911,7 +932,6 @@ module dfs_merger (
     div_lowest    <= take_lowest;
     div_highest   <= take_highest;
     div_peak      <= take_peak;
-    div_slot      <= take_slot;
     div_stream    <= take_stream;
     div_truncated <= take_touched & ~take_closed;
     div_closed    <= take_closed;
@@ -971,35 +991,120 @@ module dfs_merger (
     div_quotient <= {div_quotient[QUOTIENT_BITS-2:0], trial_fits};
   end
 
-  // RECORD
+  // RECORD BUFFERS
+  // A finished record waits in a buffer until its slot is final. While every buffer is in use the
+  // divider holds its record and takes no entry, so closed entries wait in the pool.
   logic [LAST_BITS-1:0] width_span;
   logic [12:0] width_ticks;
   logic [11:0] record_width;
   logic [7:0]  record_centre;
   logic [3:0]  record_span;
-  logic        record_clk;
-  logic        record_stream_n;         // held inverted, so the ports come straight from QN
-  logic [7:0]  record_slot_n;
-  logic [63:0] record_data_n;
+  logic [62:0] record_word;
+  logic [BUFFERS-1:0] buffer_free;      // the lowest empty buffer
+  logic [BUFFERS-1:0] buffer_final;
+  logic [BUFFERS-1:0] buffer_discard;
+  logic [BUFFERS-1:0] drain_choice;     // registered from buffer_final
+  logic [BUFFERS-1:0] drain;
+  logic [BUFFERS-1:0][62:0] buffer_word;
 
   assign width_span    = div_last - div_arrival[LAST_BITS-1:0];
   assign width_ticks   = 13'(width_span) + (div_stream ? 13'(RX1_TICKS) : 13'(RX0_TICKS));
   assign record_width  = width_ticks[12] ? WIDTH_LIMIT : width_ticks[11:0];
   assign record_centre = div_zero ? {div_lowest, CENTRE_FRACTION'(0)} : div_quotient;
   assign record_span   = div_highest - div_lowest;
+  assign record_word   = {div_closed, div_truncated, div_stream, record_span, record_centre, div_peak,
+                          record_width, div_arrival};
+
+  // A record of a run that has restarted is dropped.
+  assign buffer_free = lowest_set(~buffer_valid);
+  assign div_release = div_done & (~div_live | |buffer_free);
+  assign buffer_load = div_done & div_live & ~restart_stream[div_stream] & |buffer_free;
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
+    logic               word_clk;
+    logic               state_clk;
+    logic               load;
+    logic [62:0]        word_n;
+    logic [7:0]         slot_n;
+    logic [ENTRIES-1:0] ahead;
+
+    assign load = buffer_load & buffer_free[b];
+
+    dfs_clock_gate u_word_gate (
+      .clk        (clk),
+      .enable     (load),
+      .test_enable(test_enable),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk)
+      word_n <= ~record_word;
+
+    dfs_clock_gate u_state_gate (
+      .clk        (clk),
+      .enable     (load | |ahead),
+      .test_enable(test_enable),
+      .gated_clk  (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (load) begin
+        slot_n <= ~(div_slot - 8'(div_shift));
+        ahead  <= div_ahead & entry_open;
+      end else begin
+        slot_n <= slot_n + 8'(|(ahead & upd_absorbed));
+        ahead  <= ahead & entry_open;
+      end
+    end
+
+    assign buffer_word[b]    = ~word_n;
+    assign buffer_slot[b]    = ~slot_n;
+    assign buffer_stream[b]  = buffer_word[b][60];
+    assign buffer_final[b]   = buffer_valid[b] & ~drain[b] & (lowest_set(ahead) == ahead);
+    assign buffer_discard[b] = restart_stream[buffer_stream[b]];
+  end
+
+  assign drain = drain_choice & buffer_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_valid <= '0;
+      drain_choice <= '0;
+    end else begin
+      buffer_valid <= (buffer_valid & ~drain & ~buffer_discard) | (buffer_load ? buffer_free : '0);
+      drain_choice <= lowest_set(buffer_final);
+    end
+  end
+
+  // RECORD WRITE
+  logic [62:0] drain_word;
+  logic [7:0]  drain_slot;
+  logic        record_clk;
+  logic        record_stream_n;         // held inverted, so the ports come straight from QN
+  logic [7:0]  record_slot_n;
+  logic [63:0] record_data_n;
+
+  always_comb begin
+    drain_word = '0;
+    drain_slot = '0;
+    for (int b = 0; b < BUFFERS; b++)
+      if (drain[b]) begin
+        drain_word |= buffer_word[b];
+        drain_slot |= buffer_slot[b];
+      end
+  end
 
   dfs_clock_gate u_record_gate (
     .clk        (clk),
-    .enable     (div_finish),
+    .enable     (|drain),
     .test_enable(test_enable),
     .gated_clk  (record_clk)
   );
 
   always_ff @(posedge record_clk) begin
-    record_stream_n <= ~div_stream;
-    record_slot_n   <= ~div_slot;
-    record_data_n   <= ~{1'b0, div_closed, div_truncated, div_stream, record_span,
-                         record_centre, div_peak, record_width, div_arrival};
+    record_stream_n <= ~drain_word[60];
+    record_slot_n   <= ~drain_slot;
+    record_data_n   <= ~{1'b0, drain_word};
   end
 
   assign record_write_stream = ~record_stream_n;
@@ -1009,7 +1114,7 @@ module dfs_merger (
   // A record of a run that has restarted is not written.
   always_ff @(posedge clk) begin
     if (reset) record_write_valid <= 1'b0;
-    else       record_write_valid <= div_finish & div_live & ~restart_stream[div_stream];
+    else       record_write_valid <= |drain & ~restart_stream[drain_word[60]];
   end
 
 endmodule

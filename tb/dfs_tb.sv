@@ -79,6 +79,7 @@ module dfs_tb;
   localparam int EVENT_STORAGE    = 9;
   localparam int AXI_TIMEOUT      = 2000;
   localparam int DRAIN_CYCLES     = 400;
+  localparam int LONG_PULSES_WAIT = 60_000;    // clk cycles from the end of the feed to the reads
   localparam int PRINT_LIMIT      = 200;
   localparam int PROBE_INTERVAL   = 500;
   localparam int BURST_SAMPLES    = 8;
@@ -571,6 +572,7 @@ module dfs_tb;
     end
     if (test_name == "registers") total += 150_000;
     if (test_name == "enable_restart") total += 40_000;
+    if (test_name == "long_pulses") total += LONG_PULSES_WAIT;
     if (test_name == "context_wait") total += 2 * CONTEXT_TIMEOUT_CYCLES;
     if (counts[WORD_REENABLE_REPEATS] != 0) begin
       feed = longint'(counts[WORD_REENABLE_RUN]) + longint'(counts[WORD_REENABLE_TAIL]);
@@ -988,6 +990,7 @@ module dfs_tb;
   task automatic drain(input int phase);
     while (feed_active) @(posedge clk);
     repeat (DRAIN_CYCLES) @(posedge clk);
+    if (test_name == "long_pulses") repeat (LONG_PULSES_WAIT) @(posedge clk);
     settle_pointers($sformatf("phase %s", phase_name(phase)));
   endtask
 
