@@ -58,8 +58,8 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core,reset_fabric",
-      "+test=level_step",
-      "+test=subchannel_order,long_pulses",
+      "+test=level_step,buffer_join",
+      "+test=subchannel_order,long_pulses,held_discard",
       "+test=disable,enable_restart,restart_discard",
       "+test=matcher",
       "+test=readback,context_wait",

@@ -384,7 +384,7 @@ class Merger:
         # diagnostics for the case generator
         self.hazards = []
         self.lifetimes = [[] for _ in range(STREAMS)]
-        self.bridges = [[] for _ in range(STREAMS)]
+        self.bridges = [[] for _ in range(STREAMS)]    # frame, first frames and closed records moved, per join
 
     def restart(self, stream):
         self.pools[stream] = []
@@ -405,7 +405,9 @@ class Merger:
         pool = self.pools[stream]
         matches = [entry for entry in pool if entry.word is None and entry.mask >> subchannel & 1]
         if len(matches) > 1:
-            self.bridges[stream].append((frame, [entry.first for entry in matches]))
+            joined = next(index for index, entry in enumerate(pool) if entry is matches[1])
+            waiting = sum(entry.word is not None for entry in pool[joined:])
+            self.bridges[stream].append((frame, [entry.first for entry in matches], waiting))
         if len(matches) > 2:
             self.hazards.append(f"rx{stream} frame {frame}: subchannel {subchannel} reaches {len(matches)} entries")
 

@@ -148,6 +148,17 @@ class GatedScene(Scene):
         return signal
 
 
+class Excerpt:
+    """Frames first to last - 1 of a scene for each stream, fed as one phase."""
+
+    def __init__(self, *parts):
+        self.parts = parts          # (scene, first, last) for each stream
+
+    def samples(self, stream):
+        scene, first, last = self.parts[stream]
+        return scene.samples(stream)[8 * first:8 * last]
+
+
 # REGISTER WRITES
 def detector(factor=0x80, smooth=1, floor=5, learn=128, max_active=0, max_width=0xFFF):
     return [
@@ -191,6 +202,7 @@ class Phase:
     ring_full_joins: tuple = ()     # streams whose full record ring must meet a join, and drops with and without one pending
     fills_buffers: bool = False     # more records waiting for final slots than there are record buffers
     whole_pulses: bool = False      # the merger's own records must be the per-pulse ones, with no drop
+    joins_waiting: tuple = ()       # streams that must see a join move a closed record still waiting for its slot
 
     def samples(self, stream):
         return self.scene.samples(stream) if self.scene else []
@@ -220,6 +232,7 @@ class Case:
     reenable: Reenable = None       # after the phases, the bench's last step
     repeat_b: bool = False          # the bench feeds phase B again after a core reset with the streams enabled
     context_frames: int = 0         # rx0 frames of phase A's samples, repeated, whose contexts CONTEXT reads are held to
+    held_restart: bool = False      # phase B's config re-enables a stream while its closed entries wait behind a held divider
 
 
 # CASES
@@ -659,8 +672,8 @@ def matcher_restart():
 def restart_discard():
     # The quick re-enable of the disable case, with a tail whose youngest pulse sits in entry 0. Tone X
     # opens first in entry 0 and closes, seven tones then hold entries 1 to 7, and tone W reopens
-    # entry 0. At the disable W waits behind the seven, so the enable meets it still waiting. The
-    # bench then reads TICK and RECORD_POINTERS with no sample fed, where a record of W would show.
+    # entry 0. At the disable W waits behind the seven for the divider, so the enable meets it still
+    # waiting. The bench then reads TICK and RECORD_POINTERS with no sample fed.
     run = Scene(1.0, noise=12, seed=193)
     run.pulse(0.4, 0.15, (0.0, -40.0), 150, streams=(1,))
     tail = Scene(1.2, noise=12, seed=194)
@@ -767,6 +780,66 @@ def long_pulses():
     )
 
 
+def buffer_join():
+    # Two long rx1 tones at 2 and 4 stay open while 20 short tones close behind them, so more
+    # records wait for their slots than there are record buffers. A tone at 3 then bridges the two
+    # long ones, and the join must move the records in the buffers and in the divider down one slot.
+    delay = [dm.BRANCHES * dm.TAPS / 2 / rate for rate in RATES_MHZ]
+    placed = [(1, 4.0, 12.0, 2), (1, 4.1, 11.9, 4)]
+    placed += [(1, 5.0 + 0.4 * number, 0.25, 10 + 2 * (number % 3)) for number in range(20)]
+    placed.append((1, 14.0, 0.4, 3))
+    scene = Scene(18.0, noise=12, seed=215)
+    for stream, begin, width, subchannel in placed:
+        scene.tone(begin - delay[stream], width, subchannel, 100, stream, phase=0.4 * subchannel * subchannel)
+    config = detector() + template(0, (0, 4095), (0, 0xFFFFF), 1, span=(0, 31)) + commit(0x01) + enable()
+    return Case(
+        "buffer_join",
+        Phase(scene, config, bridges_expected=(1,), fills_buffers=True, joins_waiting=(1,)),
+    )
+
+
+def held_discard():
+    # rx1 holds the divider as in long_pulses. Two long tones stay open while 17 bursts close between
+    # them, so every record buffer holds a record whose slot is not final and the divider keeps the
+    # 17th. rx0 ends phase A with eight tones open, and phase B's config disables it and at once
+    # enables it again. The disable closes their entries, which wait behind the held divider until
+    # the enable discards them. The new rx0 run closes ten bursts before the first long tone ends,
+    # and these wait in the pool as well, so a merger that kept the old entries would have no room
+    # for the last four.
+    cut = 260                   # rx0 frames of phase A
+    restart = cut * FRAME_US[0]
+    old = Scene(restart, noise=12, seed=221, streams=(0,))
+    new = Scene(11.0, noise=12, seed=222, streams=(0,))
+    held = Scene(restart + 11.0, noise=12, seed=223, streams=(1,))
+
+    held.tone(1.5, restart + 7.5, 2, 100, 1)
+    held.tone(1.6, restart + 7.9, 12, 100, 1)
+    for number in range(17):
+        held.tone(2.0 + 0.6 * number, 0.4, 7, 100, 1)
+
+    old.tone(3.0, 0.4, 8, 100, 0)
+    for subchannel in range(0, dm.SUBCHANNELS, 2):
+        old.tone(restart - 1.2, 3.0, subchannel, 100, 0, phase=0.4 * subchannel * subchannel)
+    for number in range(10):
+        new.tone(2.5 + 0.5 * number, 0.4, (4, 8, 12)[number % 3], 100, 0)
+
+    config = (
+        detector(learn=40)
+        + template(0, (0, 4095), (0, 0xFFFFF), 1, span=(0, 31))
+        + commit(0x01)
+        + enable()
+    )
+    first = Excerpt((old, 0, cut), (held, 0, 2 * cut))
+    second = Excerpt((new, 0, new.frames(0)), (held, 2 * cut, held.frames(1)))
+    return Case(
+        "held_discard",
+        Phase(first, config, events_expected=(0,), ends_open=(0, 1)),
+        Phase(second, enable(0b10) + enable(0b11), events_expected=(0, 1), fills_buffers=True),
+        action=CONTINUE,
+        held_restart=True,
+    )
+
+
 def context_wait():
     # Samples for the bench to repeat at any rate it sets. Only rx0's contexts are compared with the
     # model, frame by frame, for the reads that the bench takes while rx0 runs from its enable
@@ -786,7 +859,7 @@ CASES = [
     workload, reset_core, reset_fabric, level_step, subchannel_order, disable,
     matcher, readback, packing, overload, registers, crowd, tick_wrap,
     enable_restart, pulse_merge, context_wait, slot_order, matcher_restart, restart_discard, ring_join,
-    long_pulses,
+    long_pulses, buffer_join, held_discard,
 ]
 
 
@@ -860,6 +933,8 @@ def run_case(case):
         model.merger = DecisionLog()
     if any(phase and phase.ring_full_joins for phase in (case.phase_a, case.phase_b)):
         model.merger = RingLog()
+    if case.held_restart:
+        model.merger = EntryLog()
     results = []
 
     configure(model, case.phase_a.config)
@@ -904,6 +979,8 @@ def run_case(case):
             expect_pulses(case, case.phase_b, model, decisions_mark, results[-1], "B")
     if case.repeat_b:
         check_repeat(case, model, results[-1])
+    if case.held_restart:
+        check_held_restart(case, model, results)
     return model, results
 
 
@@ -1143,6 +1220,9 @@ def check_hazards(case, phase, model, start, label):
         require(peak == dm.ENTRIES, f"{case.name} phase {label}: at most {peak} pulses open at once")
     for stream in phase.bridges_expected:
         require(merger.bridges[stream], f"{case.name} phase {label}: no rx{stream} decision reaches two entries")
+    for stream in phase.joins_waiting:
+        require(any(waiting for _, _, waiting in merger.bridges[stream]),
+                f"{case.name} phase {label}: no rx{stream} join moves a record waiting for its slot")
     for stream in phase.ring_full_joins:
         where = f"{case.name} phase {label}: rx{stream}"
         pending = sum(1 for entries in merger.full_drops[stream] if entries & merger.joined)
@@ -1171,7 +1251,7 @@ def pool_use(lifetimes):
     """(open, free) of every entry, with a closed entry free only at the end of the divider's busy spell."""
     free = [0.0] * len(lifetimes)
     spell = []
-    spell_end = -1.0
+    spell_end = -math.inf
     for index in sorted(range(len(lifetimes)), key=lambda index: lifetimes[index][1]):
         closed = lifetimes[index][1] + CLOSE_LATENCY
         if spell and closed > spell_end:
@@ -1203,6 +1283,115 @@ def busiest(spans, ties_open):
         level += step
         peak = max(peak, level)
     return peak
+
+
+# RE-ENABLE BEHIND A HELD DIVIDER
+# The phase checks see an entry only once its record is written, and none that a restart ends. A
+# case that re-enables a stream while the divider is held is therefore replayed as a whole, through
+# a divider that takes closed entries oldest first and keeps its record while every record buffer
+# is in use. Both phases run on one time line, with the restart at the end of phase A. The bench
+# pauses there, which only gives the divider time, so the replay overstates the entries in use.
+# The case is refused when the pool overflows, and also when it would still have room with the
+# restarted stream's old entries kept, since it would then pass a merger that keeps them.
+@dataclass
+class Replayed:
+    opened: float           # us, from the start of phase A
+    closed: float           # waiting for the divider from here, or joined into an older entry
+    final: float            # its slot is final
+    ended: float = None     # its run ended at a restart
+    joined: bool = False
+
+
+class EntryLog(dm.Merger):
+    """The model's merger, which also keeps the frames of every entry of every run."""
+
+    def __init__(self):
+        super().__init__()
+        self.runs = [0] * dm.STREAMS
+        self.entries = []       # stream, run, first frame, frame closed, frame written
+        self.joined = []        # stream, run, first frame, frame joined
+
+    def restart(self, stream):
+        super().restart(stream)
+        self.runs[stream] += 1
+
+    def take(self, stream, frame, subchannel, power_value, tick):
+        matches = [entry for entry in self.pools[stream] if entry.word is None and entry.mask >> subchannel & 1]
+        self.joined += [(stream, self.runs[stream], entry.first, frame) for entry in matches[1:]]
+        super().take(stream, frame, subchannel, power_value, tick)
+
+    def release(self, stream, frame):
+        known = len(self.lifetimes[stream])
+        super().release(stream, frame)
+        self.entries += [(stream, self.runs[stream]) + lifetime for lifetime in self.lifetimes[stream][known:]]
+
+
+def replay(entries, discard):
+    """Most entries in use at once, and the number that a restart discards."""
+    pending = sorted((entry for entry in entries if not entry.joined), key=lambda entry: entry.opened)
+    spans = [(entry.opened, entry.closed) for entry in entries if entry.joined]
+    buffers = []                # moments the buffered records drain
+    now = -math.inf
+    discarded = 0
+    while pending:
+        ready = max(now, min(entry.closed for entry in pending))
+        gone = [entry for entry in pending if discard and entry.ended is not None and entry.ended <= ready]
+        if gone:
+            for entry in gone:
+                spans.append((entry.opened, entry.ended))
+                pending.remove(entry)
+            discarded += len(gone)
+            continue
+        entry = next(entry for entry in pending if entry.closed <= ready)
+        pending.remove(entry)
+        spans.append((entry.opened, ready))
+
+        done = ready + DIVIDER_TURN
+        drain = entry.final if entry.ended is None else min(entry.final, entry.ended)
+        buffers = [moment for moment in buffers if moment > done]
+        if len(buffers) >= RECORD_BUFFERS:
+            free = min(buffers)
+            if entry.ended is not None and ready <= entry.ended < free:
+                now = max(done, entry.ended)
+                continue
+            buffers.remove(free)
+            done = free
+        buffers.append(max(done, drain))
+        now = done
+    return busiest(spans, ties_open=True), discarded
+
+
+def check_held_restart(case, model, results):
+    merger = model.merger
+    durations = {round(frames * FRAME_US[stream], 9) for stream, frames in enumerate(results[0].frames)}
+    require(len(durations) == 1, f"{case.name}: the streams' phase A samples end at different moments")
+    require(model.pulses_dropped == [0, 0], f"{case.name}: decisions dropped, which the replay cannot follow")
+    restart = durations.pop()
+    restarted = [stream for stream in range(dm.STREAMS) if merger.runs[stream] == 2]
+    require(case.action == CONTINUE and restarted and set(merger.runs) <= {1, 2},
+            f"{case.name}: phase B must continue phase A, with one stream restarted once by its config")
+
+    def moment(stream, run, frame):
+        return (restart if run > 1 else 0.0) + frame * FRAME_US[stream]
+
+    def ended(stream, run):
+        return restart if stream in restarted and run == 1 else None
+
+    entries = []
+    for stream, run, first, close, written in merger.entries:
+        closed = moment(stream, run, close + 1) + CLOSE_LATENCY
+        final = moment(stream, run, written + 1) + CLOSE_LATENCY if written > close else closed
+        entries.append(Replayed(moment(stream, run, first), closed, final, ended(stream, run)))
+    for stream, run, first, frame in merger.joined:
+        closed = moment(stream, run, frame + 1) + CLOSE_LATENCY
+        entries.append(Replayed(moment(stream, run, first), closed, closed, ended(stream, run), joined=True))
+
+    peak, discarded = replay(entries, discard=True)
+    require(peak <= dm.ENTRIES, f"{case.name}: up to {peak} entries in use across both streams")
+    require(discarded, f"{case.name}: no entry of the restarted stream is left in the pool at the restart")
+    kept, _ = replay(entries, discard=False)
+    require(kept > dm.ENTRIES,
+            f"{case.name}: with the {discarded} entries kept at the restart, at most {kept} entries are in use")
 
 
 # WRITING THE FILES

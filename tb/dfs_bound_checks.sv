@@ -47,34 +47,158 @@ endmodule
 
 bind dfs_merger dfs_tick_mover u_tick_mover (.clk(clk), .tick0(tick0), .tick1(tick1));
 
-// MERGER JOINS
-// A decision reaches at most two open entries, since the merger joins just one into the other,
-// and an entry that holds a slot is never the one joined away.
+// MERGER JOINS AND RECORD SLOTS
+// A decision reaches at most two open entries, since the merger joins just one into the other. A
+// join moves every younger record of its stream down one slot, and a record in the ring cannot
+// move, so the entry joined away must lie above every slot of its stream that has been written
+// and not yet passed by the ready pointer. Slots count from the write pointer, modulo 256.
 module dfs_join_check (
-  input logic        clk,
-  input logic        reset,
-  input logic [15:0] hit,
-  input logic [15:0] absorbed,
-  input logic [15:0] entry_fixed
+  input logic             clk,
+  input logic             reset,
+  input logic [15:0]      hit,
+  input logic [15:0]      absorbed,
+  input logic [15:0]      upd_absorbed,
+  input logic             upd_stream,
+  input logic [15:0][7:0] entry_slot,
+  input logic [1:0]       restart_stream,
+  input logic [1:0][8:0]  committed,
+  input logic [8:0]       ready_pointer0,
+  input logic [8:0]       ready_pointer1,
+  input logic             record_write_valid,
+  input logic             record_write_stream,
+  input logic [7:0]       record_write_slot,
+  input logic [15:0]      buffer_valid,
+  input logic             div_holding,
+  input logic             div_shift,
+  input logic             div_done,
+  input logic             div_release
 );
 
-  longint joins = 0;
+  bit              written [2][256];      // written and not yet passed by the ready pointer
+  logic [1:0][8:0] passed;                // ready pointer as last seen
+  logic [1:0][8:0] pointer;
+  logic [7:0]      joined_slot;
+  logic [7:0]      pointer_slot;
+  logic [7:0]      joined_distance;
+  logic [7:0]      write_distance;
+  logic [8:0]      write_span;
+  bit              behind;
+  int              moved;                 // first written slot at or above the joined one, or -1
+  logic [15:0]     buffer_moved;
+  longint          joins = 0;
+  longint          joins_behind_written = 0;
+  longint          buffer_moves = 0;
+  longint          divider_moves = 0;
+  longint          held_cycles = 0;
+
+  assign pointer = {ready_pointer1, ready_pointer0};
+
+  always_comb begin
+    joined_slot = '0;
+    for (int e = 0; e < 16; e++)
+      if (upd_absorbed[e]) joined_slot |= entry_slot[e];
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_buffer_moved
+    assign buffer_moved[b] = buffer_valid[b] & |(dfs_merger.g_buffer[b].ahead & upd_absorbed);
+  end
 
   always @(posedge clk)
-    if (dfs_tb.monitors_on && !reset) begin
-      if ($countones(hit) > 2)
-        dfs_tb.report($sformatf("%m: a decision reaches %0d entries (hit 0x%04h)", $countones(hit), hit));
-      if ((absorbed & entry_fixed) != '0)
-        dfs_tb.report($sformatf("%m: entry with a slot joined away (absorbed 0x%04h)", absorbed));
-      if (absorbed != '0) joins++;
+    if (reset) begin
+      foreach (written[s, slot]) written[s][slot] = 1'b0;
+      passed = '0;
+    end else begin
+      // Slots passed by the pointer
+      // Cleared before the checks, since the distances below count from the pointer of this cycle.
+      for (int s = 0; s < 2; s++)
+        while (passed[s] != pointer[s]) begin
+          written[s][passed[s][7:0]] = 1'b0;
+          passed[s] += 9'd1;
+        end
+
+      // Decisions and joins
+      if (dfs_tb.monitors_on) begin
+        if ($countones(hit) > 2)
+          dfs_tb.report($sformatf("%m: a decision reaches %0d entries (hit 0x%04h)", $countones(hit), hit));
+        if (absorbed != '0) joins++;
+      end
+
+      if (upd_absorbed != '0) begin
+        pointer_slot    = pointer[upd_stream][7:0];
+        joined_distance = joined_slot - pointer_slot;
+        behind = 1'b0;
+        moved  = -1;
+        for (int slot = 0; slot < 256; slot++)
+          if (written[upd_stream][slot]) begin
+            behind = 1'b1;
+            if (moved < 0 && 8'(slot) - pointer_slot >= joined_distance) moved = slot;
+          end
+        if (dfs_tb.monitors_on) begin
+          if (moved >= 0)
+            dfs_tb.report($sformatf("%m: rx%0d entry at slot %0d joined away after slot %0d was written (write pointer %0d)",
+                                    upd_stream, joined_slot, moved, pointer[upd_stream]));
+          if (behind) joins_behind_written++;
+          if (buffer_moved != '0) buffer_moves++;
+          if (div_holding && div_shift) divider_moves++;
+        end
+      end
+
+      if (dfs_tb.monitors_on && div_done && !div_release) held_cycles++;
+
+      // Record writes
+      if (record_write_valid) begin
+        write_distance = record_write_slot - pointer[record_write_stream][7:0];
+        write_span     = committed[record_write_stream] - pointer[record_write_stream];
+        if (dfs_tb.monitors_on) begin
+          if (9'(write_distance) >= write_span)
+            dfs_tb.report($sformatf("%m: rx%0d record written to slot %0d, outside write pointer %0d to record count %0d",
+                                    record_write_stream, record_write_slot, pointer[record_write_stream],
+                                    committed[record_write_stream]));
+          if (written[record_write_stream][record_write_slot])
+            dfs_tb.report($sformatf("%m: rx%0d slot %0d written twice before the write pointer passed it",
+                                    record_write_stream, record_write_slot));
+        end
+        written[record_write_stream][record_write_slot] = 1'b1;
+      end
+
+      // A restart clears the ring and the pointer
+      for (int s = 0; s < 2; s++)
+        if (restart_stream[s]) begin
+          foreach (written[s][slot]) written[s][slot] = 1'b0;
+          passed[s] = '0;
+        end
     end
 
-  final $display("CHECK merger joins in the whole run: %0d", joins);
+  final begin
+    $display("CHECK merger joins in the whole run: %0d", joins);
+    $display("CHECK merger joins behind a written slot in the whole run: %0d", joins_behind_written);
+    $display("CHECK merger joins that moved a buffered record in the whole run: %0d", buffer_moves);
+    $display("CHECK merger joins that moved the divided record in the whole run: %0d", divider_moves);
+    $display("CHECK merger cycles with a finished record held for a free buffer in the whole run: %0d", held_cycles);
+  end
 
 endmodule
 
 bind dfs_merger dfs_join_check u_join_check (
-  .clk(clk), .reset(reset), .hit(hit), .absorbed(absorbed), .entry_fixed(entry_fixed)
+  .clk                (clk),
+  .reset              (reset),
+  .hit                (hit),
+  .absorbed           (absorbed),
+  .upd_absorbed       (upd_absorbed),
+  .upd_stream         (upd_stream),
+  .entry_slot         (entry_slot),
+  .restart_stream     (restart_stream),
+  .committed          (committed),
+  .ready_pointer0     (ready_pointer0),
+  .ready_pointer1     (ready_pointer1),
+  .record_write_valid (record_write_valid),
+  .record_write_stream(record_write_stream),
+  .record_write_slot  (record_write_slot),
+  .buffer_valid       (buffer_valid),
+  .div_holding        (div_holding),
+  .div_shift          (div_shift),
+  .div_done           (div_done),
+  .div_release        (div_release)
 );
 
 // CONTEXT READS

@@ -92,7 +92,7 @@ section):
 | LEF pins by name, order, direction, use, layer and shape, and the size, against release 1.1's abstract | `make check-pins` | `make lef-pin-compare-test` (a moved pin, two pins swapped, a cut file) |
 | Setup and the 6.0 ps hold target, each mode at SS, TT and FF in a session of its own | `make timing-judge` | `make timing-judge-high` (a target above the database's hold) |
 | Keep-out in the LEF abstract: no pin or obstruction on M1 to M5 over the keep-out region, M1 to M5 obstructed elsewhere as M6 is, M6 to M9 obstructed over the square, nothing in the region on M1 to M5 in the layout | `make check-keepout` (built abstract, final database) | `make abstract-keepout-test` (release 1.1's abstract, a moved pin, a masked or cut file, a layout with metal in the square or without the keep-out; a cut copy of 1.1's abstract must pass) |
-| CONTEXT read answered within 58 core cycles of the core taking it, and at most two pulse entries hit by one decision, bound inside the RTL | `make bench-bound` (now also runs context_wait) | `make bench-bound-broken` (a copy that issues a readback only in a cycle with a power) |
+| CONTEXT read answered within 58 core cycles of the core taking it, at most two pulse entries hit by one decision, every record written between the write pointer and the record count, no slot written twice, and no written record that a later join would have to move, bound inside the RTL | `make bench-bound` (now also runs context_wait, ring_join, long_pulses and buffer_join, and requires a finished record held for a free buffer in long_pulses and a join that moves a buffered record in buffer_join) | `make bench-bound-broken` (a copy that issues a readback only in a cycle with a power, and a copy that counts every record buffer final, which buffer_join must report) |
 
 ## Layout of the repository
 
@@ -334,7 +334,7 @@ RTL or abstract and passes on 2.0:
 | A `CONTEXT` read was never answered while the filter bank was busy in every cycle | A waiting read holds the next frame start for one cycle, and is answered within 58 core cycles (interface, "Requests that meet") | bench `context_wait` |
 | The LEF abstract obstructed the monitor's keep-out on M1 to M5 | The views stage cuts the keep-out out of the obstructions, and the routing obstruction reaches the die's corner (integration notes, "Pins and layers") | `make check-keepout`, `make abstract-keepout-test` |
 
-The bench holds 19 tests in 12 runs (`+test=` takes a comma list). The
+The bench holds 21 tests in 12 runs (`+test=` takes a comma list). The
 `ring_join` test fills each stream's record ring while bridged pulses are
 joined, so that decisions are dropped at the ring-full limit both with a
 join pending and without one. A record count that misses the join's
