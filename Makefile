@@ -176,10 +176,12 @@ check-floorplan-rotated: $(PLACE_ODB)
 
 # CLOCK TREE
 # Trees for clk and aclk with the SRAMs on register leaves, then setup and hold repair at SS and FF.
-# CTS_GATE_BALANCE (ps) evens out the gated branches. Left empty it gives the r06 trees.
+# CTS_GATE_BALANCE (ps) evens out the gated branches. The merger's sums registers sit behind their
+# entries' clock gates, whose branches came out up to 74 ps early against the registers that launch
+# the update (run r14), and that lost setup at SS on every 2.0 layout. Empty, it gives the r06 trees.
 CTS_SDC          ?= $(PLACE_SDC)
 CTS_DIR          ?= $(BUILD_DIR)/cts
-CTS_GATE_BALANCE ?=
+CTS_GATE_BALANCE ?= 15
 CTS_INPUTS   := flow/cts.tcl flow/mirror.tcl flow/cts_gate_balance.tcl flow/corners.tcl scripts/clock_report.tcl $(CTS_SDC) $(PLACE_ODB)
 CTS_SETTINGS := threads=$(THREADS) $(OPENROAD_VERSION) \
                 $(if $(CTS_GATE_BALANCE),gate_balance=$(CTS_GATE_BALANCE))
@@ -447,9 +449,10 @@ xcheck:
 	scripts/xcheck.sh
 
 # Bench runs with tb/dfs_bound_checks.sv, which the sign-off bench may not use since it reaches
-# inside the design: gated clock edges, context macro reads, the CONTEXT read wait, and tick
-# counters moved past 2^30 and the 32-bit wrap. The second target must see three faults in a copy
-# of the RTL reported, and a CONTEXT read that is never answered in a second copy.
+# inside the design: gated clock edges, context macro reads, the CONTEXT read wait, the merger's
+# joins and record slots, and tick counters moved past 2^30 and the 32-bit wrap. The second target
+# must see three faults in a copy of the RTL reported, a CONTEXT read that is never answered in a
+# second copy, and a record written before its slot is final in a third.
 .PHONY: bench-bound bench-bound-broken
 bench-bound:
 	scripts/bench_bound.sh

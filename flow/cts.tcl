@@ -141,7 +141,7 @@ estimate_parasitics -placement
 clock_tree_report "after the tree" $reports/clock_tree.rpt
 
 # GATED BRANCH BALANCE
-# Off unless CTS_GATE_BALANCE names a tolerance in ps; run r07 judged it and left it off.
+# On when CTS_GATE_BALANCE names a tolerance in ps (the Makefile sets 15).
 if {[info exists ::env(CTS_GATE_BALANCE)] && $::env(CTS_GATE_BALANCE) ne ""} {
   set gate_tolerance $::env(CTS_GATE_BALANCE)
   source [file dirname [info script]]/cts_gate_balance.tcl
