@@ -59,7 +59,7 @@
       "+test=workload",
       "+test=reset_core,reset_fabric",
       "+test=level_step,buffer_join",
-      "+test=subchannel_order,long_pulses,held_discard",
+      "+test=subchannel_order,long_pulses,held_discard,held_discard_low",
       "+test=disable,enable_restart,restart_discard",
       "+test=matcher",
       "+test=readback,context_wait",

@@ -232,7 +232,7 @@ class Case:
     reenable: Reenable = None       # after the phases, the bench's last step
     repeat_b: bool = False          # the bench feeds phase B again after a core reset with the streams enabled
     context_frames: int = 0         # rx0 frames of phase A's samples, repeated, whose contexts CONTEXT reads are held to
-    held_restart: bool = False      # phase B's config re-enables a stream while its closed entries wait behind a held divider
+    held_restart: tuple = ()        # entries that phase B's config must discard behind a held divider, each one enough to overflow the pool if kept
 
 
 # CASES
@@ -801,27 +801,51 @@ def buffer_join():
 def held_discard():
     # rx1 holds the divider as in long_pulses. Two long tones stay open while 17 bursts close between
     # them, so every record buffer holds a record whose slot is not final and the divider keeps the
-    # 17th. rx0 ends phase A with eight tones open, and phase B's config disables it and at once
-    # enables it again. The disable closes their entries, which wait behind the held divider until
-    # the enable discards them. The new rx0 run closes ten bursts before the first long tone ends,
-    # and these wait in the pool as well, so a merger that kept the old entries would have no room
-    # for the last four.
-    cut = 260                   # rx0 frames of phase A
+    # 17th. rx0 then opens two long tones and closes twelve bursts behind them, which wait in the
+    # pool, and phase B's config disables rx0 and at once enables it again. Its 14 entries, 2 to 15,
+    # are discarded there. The new run opens 14 entries before the first long tone ends, six bursts
+    # and then eight tones together, which fills the pool exactly, so a merger that kept any one of
+    # the old entries drops the last tone.
+    return held_restart("held_discard", range(2, dm.ENTRIES), lead=False, seeds=(221, 222, 223))
+
+
+def held_discard_low():
+    # held_discard with two short rx1 tones in entries 0 and 1 while the long tones open, so that
+    # these take entries 2 and 3 and the discarded rx0 entries are 0, 1 and 4 to 15.
+    caught = [0, 1] + list(range(4, dm.ENTRIES))
+    return held_restart("held_discard_low", caught, lead=True, seeds=(224, 225, 227))
+
+
+def held_restart(name, caught, lead, seeds):
+    cut = 268                   # rx0 frames of phase A
     restart = cut * FRAME_US[0]
-    old = Scene(restart, noise=12, seed=221, streams=(0,))
-    new = Scene(11.0, noise=12, seed=222, streams=(0,))
-    held = Scene(restart + 11.0, noise=12, seed=223, streams=(1,))
+    old = Scene(restart, noise=12, seed=seeds[0], streams=(0,))
+    new = Scene(10.0, noise=12, seed=seeds[1], streams=(0,))
+    held = Scene(restart + 10.0, noise=12, seed=seeds[2], streams=(1,))
 
-    held.tone(1.5, restart + 7.5, 2, 100, 1)
-    held.tone(1.6, restart + 7.9, 12, 100, 1)
+    # Divider held by rx1
+    if lead:
+        for subchannel in (5, 9):
+            held.tone(1.05, 0.9, subchannel, 100, 1)
+    held.tone(1.5, restart + 5.5, 2, 100, 1)
+    held.tone(1.6, restart + 5.9, 12, 100, 1)
     for number in range(17):
-        held.tone(2.0 + 0.6 * number, 0.4, 7, 100, 1)
+        held.tone(2.4 + 0.6 * (number // 2), 0.4, (6, 9)[number % 2], 100, 1)
 
+    # Old rx0 run
+    # The long tones open ahead of the bursts, so that no burst's slot is final before the disable
+    # and the model writes none of the records that the restart discards.
     old.tone(3.0, 0.4, 8, 100, 0)
+    old.tone(8.2, restart - 7.2, 1, 100, 0)
+    old.tone(8.3, restart - 7.3, 14, 100, 0)
+    for number in range(12):
+        old.tone(8.8 + 0.6 * (number // 2), 0.4, (4, 8, 6, 10)[number % 4], 100, 0)
+
+    # New rx0 run
+    for number in range(6):
+        new.tone(2.4 + 0.6 * (number // 2), 0.4, (4, 8, 6, 10)[number % 4], 100, 0)
     for subchannel in range(0, dm.SUBCHANNELS, 2):
-        old.tone(restart - 1.2, 3.0, subchannel, 100, 0, phase=0.4 * subchannel * subchannel)
-    for number in range(10):
-        new.tone(2.5 + 0.5 * number, 0.4, (4, 8, 12)[number % 3], 100, 0)
+        new.tone(4.6, 1.0, subchannel, 100, 0, phase=0.4 * subchannel * subchannel)
 
     config = (
         detector(learn=40)
@@ -832,11 +856,11 @@ def held_discard():
     first = Excerpt((old, 0, cut), (held, 0, 2 * cut))
     second = Excerpt((new, 0, new.frames(0)), (held, 2 * cut, held.frames(1)))
     return Case(
-        "held_discard",
+        name,
         Phase(first, config, events_expected=(0,), ends_open=(0, 1)),
         Phase(second, enable(0b10) + enable(0b11), events_expected=(0, 1), fills_buffers=True),
         action=CONTINUE,
-        held_restart=True,
+        held_restart=tuple(caught),
     )
 
 
@@ -859,7 +883,7 @@ CASES = [
     workload, reset_core, reset_fabric, level_step, subchannel_order, disable,
     matcher, readback, packing, overload, registers, crowd, tick_wrap,
     enable_restart, pulse_merge, context_wait, slot_order, matcher_restart, restart_discard, ring_join,
-    long_pulses, buffer_join, held_discard,
+    long_pulses, buffer_join, held_discard, held_discard_low,
 ]
 
 
@@ -1290,11 +1314,23 @@ def busiest(spans, ties_open):
 # case that re-enables a stream while the divider is held is therefore replayed as a whole, through
 # a divider that takes closed entries oldest first and keeps its record while every record buffer
 # is in use. Both phases run on one time line, with the restart at the end of phase A. The bench
-# pauses there, which only gives the divider time, so the replay overstates the entries in use.
-# The case is refused when the pool overflows, and also when it would still have room with the
-# restarted stream's old entries kept, since it would then pass a merger that keeps them.
-@dataclass
+# pauses there, which only gives the divider time, so the replay overstates the entries in use
+# unless the divider stays held.
+#
+# An old entry kept at the restart is older than every entry of the new run, so the divider takes
+# it first and its record goes to its old slot, which the new run overwrites or never makes ready.
+# It shows only while it holds a pool entry. The case is therefore refused unless the divider is
+# held from the restart until the pool is exactly full, and every entry number the case claims
+# belongs to an old entry at the restart whose keeping alone overflows the pool. The numbers come
+# from the RTL's rule, lowest free entry first, and must not change when the frees or the rx1
+# frames move by NUMBER_MARGIN either way.
+NUMBER_MARGIN = 0.1         # us
+
+
+@dataclass(eq=False)
 class Replayed:
+    stream: int
+    order: int              # opening order within the stream
     opened: float           # us, from the start of phase A
     closed: float           # waiting for the divider from here, or joined into an older entry
     final: float            # its slot is final
@@ -1308,43 +1344,60 @@ class EntryLog(dm.Merger):
     def __init__(self):
         super().__init__()
         self.runs = [0] * dm.STREAMS
-        self.entries = []       # stream, run, first frame, frame closed, frame written
-        self.joined = []        # stream, run, first frame, frame joined
+        self.opened = 0
+        self.entries = []       # stream, run, order, first frame, frame closed, frame written
+        self.joined = []        # stream, run, order, first frame, frame joined
 
     def restart(self, stream):
         super().restart(stream)
         self.runs[stream] += 1
 
     def take(self, stream, frame, subchannel, power_value, tick):
-        matches = [entry for entry in self.pools[stream] if entry.word is None and entry.mask >> subchannel & 1]
-        self.joined += [(stream, self.runs[stream], entry.first, frame) for entry in matches[1:]]
+        pool = self.pools[stream]
+        matches = [entry for entry in pool if entry.word is None and entry.mask >> subchannel & 1]
+        self.joined += [(stream, self.runs[stream], entry.order, entry.first, frame) for entry in matches[1:]]
+        count = len(pool)
         super().take(stream, frame, subchannel, power_value, tick)
+        if not matches and len(pool) > count:
+            pool[-1].order = self.opened
+            self.opened += 1
 
     def release(self, stream, frame):
-        known = len(self.lifetimes[stream])
+        closed = [entry for entry in self.pools[stream] if entry.word is not None]
         super().release(stream, frame)
-        self.entries += [(stream, self.runs[stream]) + lifetime for lifetime in self.lifetimes[stream][known:]]
+        remaining = {id(entry) for entry in self.pools[stream]}
+        self.entries += [(stream, self.runs[stream], entry.order, entry.first, entry.closed_at, frame)
+                         for entry in closed if id(entry) not in remaining]
 
 
-def replay(entries, discard):
-    """Most entries in use at once, and the number that a restart discards."""
-    pending = sorted((entry for entry in entries if not entry.joined), key=lambda entry: entry.opened)
-    spans = [(entry.opened, entry.closed) for entry in entries if entry.joined]
+@dataclass
+class Replay:
+    spans: list             # entry, moment it opened, moment it left the pool
+    takes: list             # moments the divider took an entry
+    discarded: list         # entries a restart removed from the pool
+
+
+def replay(entries, kept=()):
+    """The pool through the whole case, with the old entries in kept surviving the restart."""
+    pending = sorted((entry for entry in entries if not entry.joined), key=lambda entry: (entry.opened, entry.order))
+    spans = [(entry, entry.opened, entry.closed) for entry in entries if entry.joined]
+    takes = []
+    discarded = []
     buffers = []                # moments the buffered records drain
     now = -math.inf
-    discarded = 0
     while pending:
         ready = max(now, min(entry.closed for entry in pending))
-        gone = [entry for entry in pending if discard and entry.ended is not None and entry.ended <= ready]
+        gone = [entry for entry in pending if entry not in kept and entry.ended is not None and entry.ended <= ready]
         if gone:
             for entry in gone:
-                spans.append((entry.opened, entry.ended))
+                spans.append((entry, entry.opened, entry.ended))
                 pending.remove(entry)
-            discarded += len(gone)
+            discarded += gone
             continue
         entry = next(entry for entry in pending if entry.closed <= ready)
         pending.remove(entry)
-        spans.append((entry.opened, ready))
+        spans.append((entry, entry.opened, ready))
+        takes.append(ready)
 
         done = ready + DIVIDER_TURN
         drain = entry.final if entry.ended is None else min(entry.final, entry.ended)
@@ -1358,7 +1411,30 @@ def replay(entries, discard):
             done = free
         buffers.append(max(done, drain))
         now = done
-    return busiest(spans, ties_open=True), discarded
+    return Replay(spans, takes, discarded)
+
+
+def in_use(spans, moment):
+    return sum(1 for _, opened, left in spans if opened <= moment < left)
+
+
+def entry_numbers(spans, free_shift, rx1_shift):
+    """The entry each one takes, the lowest free at its open. An entry left in a cycle is offered from the next."""
+    changes = []
+    for entry, opened, left in spans:
+        shift = rx1_shift if entry.stream == 1 else 0.0
+        changes.append((opened + shift, 0, entry.stream, entry.order, entry))
+        changes.append((left + shift + free_shift, 1, entry.stream, entry.order, entry))
+    free = list(range(dm.ENTRIES))
+    numbers = {}
+    for _, leaving, _, _, entry in sorted(changes, key=lambda change: change[:4]):
+        if leaving:
+            if entry in numbers:
+                free.append(numbers[entry])
+        elif free:
+            numbers[entry] = min(free)
+            free.remove(numbers[entry])
+    return numbers
 
 
 def check_held_restart(case, model, results):
@@ -1378,20 +1454,43 @@ def check_held_restart(case, model, results):
         return restart if stream in restarted and run == 1 else None
 
     entries = []
-    for stream, run, first, close, written in merger.entries:
+    for stream, run, order, first, close, written in merger.entries:
         closed = moment(stream, run, close + 1) + CLOSE_LATENCY
         final = moment(stream, run, written + 1) + CLOSE_LATENCY if written > close else closed
-        entries.append(Replayed(moment(stream, run, first), closed, final, ended(stream, run)))
-    for stream, run, first, frame in merger.joined:
+        entries.append(Replayed(stream, order, moment(stream, run, first), closed, final, ended(stream, run)))
+    for stream, run, order, first, frame in merger.joined:
         closed = moment(stream, run, frame + 1) + CLOSE_LATENCY
-        entries.append(Replayed(moment(stream, run, first), closed, closed, ended(stream, run), joined=True))
+        entries.append(Replayed(stream, order, moment(stream, run, first), closed, closed, ended(stream, run), joined=True))
 
-    peak, discarded = replay(entries, discard=True)
+    # Exactly full behind the held divider
+    held = replay(entries)
+    peak = busiest([span[1:] for span in held.spans], ties_open=True)
     require(peak <= dm.ENTRIES, f"{case.name}: up to {peak} entries in use across both streams")
-    require(discarded, f"{case.name}: no entry of the restarted stream is left in the pool at the restart")
-    kept, _ = replay(entries, discard=False)
-    require(kept > dm.ENTRIES,
-            f"{case.name}: with the {discarded} entries kept at the restart, at most {kept} entries are in use")
+    require(held.discarded, f"{case.name}: no entry of the restarted stream is left in the pool at the restart")
+    levels = [(in_use(held.spans, opened), opened) for _, opened, _ in held.spans if opened >= restart]
+    full = min((opened for level, opened in levels if level == dm.ENTRIES), default=None)
+    require(full is not None, f"{case.name}: the pool never fills after the restart, "
+                              f"at most {max(levels, default=(0, 0))[0]} entries in use")
+    taken = [take - restart for take in held.takes if restart <= take <= full]
+    require(not taken, f"{case.name}: the divider takes an entry {taken[0] if taken else 0:.2f} us after the restart, "
+                       f"before the pool fills")
+
+    # Old entries by number
+    margins = (-NUMBER_MARGIN, 0.0, NUMBER_MARGIN)
+    numbered = [entry_numbers(held.spans, free_shift, rx1_shift) for free_shift in margins for rx1_shift in margins]
+    require(all(len(numbers) == len(held.spans) for numbers in numbered),
+            f"{case.name}: an entry finds no free number in the replay")
+    numbers = entry_numbers(held.spans, 0.0, 0.0)
+    require(all(other[entry] == numbers[entry] for other in numbered for entry in held.discarded),
+            f"{case.name}: the numbers of the discarded entries change when the frees or rx1 move by {NUMBER_MARGIN} us")
+    old = sorted(numbers[entry] for entry in held.discarded)
+    for number in case.held_restart:
+        kept = [entry for entry in held.discarded if numbers[entry] == number]
+        require(kept, f"{case.name}: entry {number} holds no entry of the restarted stream at the restart "
+                      f"(entries {old} do)")
+        level = in_use(replay(entries, kept).spans, full)
+        require(level > dm.ENTRIES,
+                f"{case.name}: with entry {number} kept at the restart, {level} entries are in use when the pool fills")
 
 
 # WRITING THE FILES
@@ -1531,8 +1630,15 @@ def main():
 
     failed = False
     started = time.time()
-    for build in CASES:
-        case = build()
+    cases = [build() for build in CASES]
+
+    # A restart discard lost on any one entry must fail some case
+    missing = sorted(set(range(dm.ENTRIES)).difference(*(case.held_restart for case in cases)))
+    if missing:
+        print(f"held restarts: no case catches a kept entry {', '.join(map(str, missing))}")
+        failed = True
+
+    for case in cases:
         if args.only and case.name not in args.only:
             continue
         begin = time.time()

@@ -14,7 +14,7 @@ hierarchy is needed.
 ![routed layout](runs/r06_routed.png)
 
 The design is **signed off** and released as 1.0 and 1.1. Release 2.0, a
-new layout that mends three RTL defects and the abstract's keep-out and
+new layout that mends four RTL defects and the abstract's keep-out and
 adds spare cells, is in progress and not signed off (section below). The
 1.0 and 1.1 abstracts obstruct the monitor's keep-out on M1 to M5. Release 1.1 (a
 new `ID` and at least 6.0 ps of hold, taken in as an ECO on the 1.0
@@ -315,17 +315,22 @@ Open, each for the reason given:
 
 ## Release 2.0 (in progress)
 
-Release 2.0 is a new base layout of the block. It mends three RTL defects
+Release 2.0 is a new base layout of the block. It mends four RTL defects
 and the keep-out in the hand-off abstract, reads 0xDF5A0200 from `ID`, and
 keeps the outline, floorplan, pins, constraints and locked limits. It adds
 spare cells for metal-only fixes, a flow that gives the same databases
-every time, and hold of at least 6.0 ps from the flow's own repair. Its
-closure run (r14) ended in `SIGNOFF PASS` with setup +0.7 ps at SS and hold
-+12.0 ps at FF, and the views and `runs/signoff.csv` are that run's.
+every time, and hold of at least 6.0 ps from the flow's own repair.
 `make signoff` builds and signs off 2.0 alone.
 
-Defects mended against 1.0 and 1.1, each with the test that fails on 1.1's
-RTL or abstract and passes on 2.0:
+The closure run r14 signed off the layout of commit dc7bc55, before the
+mend of the held entries (the last row below) changed the merger. Release
+2.0 is therefore laid out again in run r15, which has not finished, and is
+not signed off. The views under `views/` and `runs/signoff.csv` are still
+r14's and do not match the present RTL.
+
+Defects mended, each with the test that fails on the RTL or abstract it
+mends and passes on 2.0 (the first four against release 1.1, the last
+against the RTL of run r14):
 
 | Defect | Mend | Test |
 |---|---|---|
@@ -333,16 +338,28 @@ RTL or abstract and passes on 2.0:
 | One radar pulse could give two records (17 of 24 pulses split in the test) | A decision that matches two entries joins them; slots stay consecutive and in arrival order (specification, "Merger") | bench `pulse_merge`, `slot_order` |
 | A `CONTEXT` read was never answered while the filter bank was busy in every cycle | A waiting read holds the next frame start for one cycle, and is answered within 58 core cycles (interface, "Requests that meet") | bench `context_wait` |
 | The LEF abstract obstructed the monitor's keep-out on M1 to M5 | The views stage cuts the keep-out out of the obstructions, and the routing obstruction reaches the die's corner (integration notes, "Pins and layers") | `make check-keepout`, `make abstract-keepout-test` |
+| While two long pulses of a stream were open, every pulse of that stream that closed behind them kept its merger entry, so the pool filled and both streams lost decisions (44 and 44 dropped in the test, 8 of 14 and 16 of 24 records written) | Every entry takes its record slot when it opens, and a join moves the younger entries and records down one slot. A closed entry goes to the divider at once, and its record waits in one of 16 record buffers until its slot is final (specification, "Merger") | bench `long_pulses`, `buffer_join`, `held_discard`, `held_discard_low` |
 
-The bench holds 21 tests in 12 runs (`+test=` takes a comma list). The
+The bench holds 23 tests in 12 runs (`+test=` takes a comma list). The
 `ring_join` test fills each stream's record ring while bridged pulses are
 joined, so that decisions are dropped at the ring-full limit both with a
 join pending and without one. A record count that misses the join's
-decrement on rx1 alone passed every other test. On the default draw, `signoff run --only bench,coverage,mutants` passes with
-28 of 30 and 18 of 20 mutants caught, 99.8% of lines and 99.0% of branches
-covered, and on `--seed 2` with 27 of 30 and 18 of 20 before the
-restart_discard test, which then caught one more (run r13). These survive
-on the default draw:
+decrement on rx1 alone passed every other test. `long_pulses` is the case
+of the fifth defect, and it fills all 16 record buffers. In `buffer_join`
+a bridge joins two long pulses while 20 records wait behind them, so the
+records in the buffers and in the divider move down one slot. In
+`held_discard` and `held_discard_low`, rx0 is re-enabled while rx1's
+records fill every record buffer and 14 rx0 entries wait behind the held
+divider, and the new run then fills the pool exactly. The discarded entries
+of the two tests cover all 16 entry numbers, so a merger that keeps any
+single entry at the re-enable drops a decision of the new run.
+
+On the default draw, `signoff run --only lock,design,bench,coverage,mutants`
+passes with 28 of 30 and 18 of 20 mutants caught, 99.8% of lines and 99.0%
+of branches covered, and on `--seed 2` with 29 of 30 and 19 of 20 (run
+r15). Before `held_discard` took its present form, the restart discard of
+one entry stuck at 0 survived both draws. These survive on the default
+draw:
 
 - `u_matcher.rec_tick[30]` stuck at 0 needs 2^30 ticks, as in 1.0.
 - `u_detector.readback_forwarded` inverted: in the netlist the flag also
@@ -358,8 +375,6 @@ on the default draw:
 
 And on `--seed 2`:
 
-- A merger entry's clock gate on the inverted clock, as in 1.0
-  (`make bench-bound` catches it).
 - Bit 13 of the high half of the absorbed entry's `sum_pk` stuck at 0.
   Reaching it needs `sum_pk` of 2^39 in an open entry. Model sweeps of
   full-scale tones gave at most 0.92 times that over the 4,095 frames that
@@ -367,18 +382,16 @@ And on `--seed 2`:
 - `bank_hold` held one cycle longer after a readback issues: it can move a
   frame start by one cycle, which no port or register gives a fixed value
   for. No cycle-by-cycle check of the scheduler is written.
-- The rx1 records macro enabled in every cycle: both readers sample its
-  output only in the cycle after their own read, which holds the same word.
 
 The other changes of 2.0:
 
-- Spare cells (specification, "Spare cells"): 84 clusters of 16 RVT gates
-  and two scan flip-flops, 1,512 spares with a tie cell each, placed where
-  each clock's registers are (every register within 19.5 um of a cluster
+- Spare cells (specification, "Spare cells"): 85 clusters of 16 RVT gates
+  and two scan flip-flops, 1,530 spares with a tie cell each, placed where
+  each clock's registers are (every register within 19.0 um of a cluster
   of its clock), locked, the flip-flops on their clock's tree and in the
-  scan chains. Starting utilization after global placement is 58.9%
-  without them and 60.1% with them (run r13). `views/dfs_spares.txt`, the
-  spare view, is written by `make spare-view` and committed from run r14.
+  scan chains. Utilization after global placement is 62.9% without them
+  and 64.0% with them (run r15). `views/dfs_spares.txt`, the spare view,
+  is written by `make spare-view`.
 - Repeatable flow: the detailed placer's mirroring step, whose result
   followed the nets' addresses in memory, is replaced by the project's own
   pass in database order (`flow/mirror.tcl`), after placement and after the
@@ -390,6 +403,10 @@ The other changes of 2.0:
 - Hold: global route repairs to 19 ps and the ECO stage to 7.0 ps, each
   derived from the 6.0 ps target in the specification ("Timing budgets").
   The ECO stage's buffer path routes only the changed nets.
+- Clock trees: the tree stage evens out the gated branches to 15 ps
+  (`CTS_GATE_BALANCE`, studied in run r07). Without it, setup repair after
+  the tree stopped at -11.3 ps on the merger entries' sums registers behind
+  their clock gates (run r15).
 - Pins: `make check-pins` compares the built LEF's pins with release 1.1's.
 - Release 1.1's ECO patch and scripts are kept in `eco/1.1/` (release 1.1
   above).
@@ -400,12 +417,22 @@ Open, each for the reason given:
   `--release`) has not run. The closure run (r14) took about nine hours
   from a clean checkout on this machine kind. `make eco-route-test` and the
   records have not run on the 2.0 database.
-- Starting utilization is 54.21% on the floorplan database, against the
+- Starting utilization is 57.68% on the floorplan database, against the
   requirements' 52% (the floorplan check's tolerance is 2 points). The
   outline stays as fixed at RTL freeze (the locked die area), and the
-  release 2.0 RTL changes (the merger's join and slot rule, the context
-  read's hold) added cells. The floorplan check reports it as this listed
-  miss up to 54.5% and fails above.
+  release 2.0 RTL changes (the merger's join, slots and record buffers,
+  the context read's hold) added cells. The floorplan check reports it as
+  this listed miss up to 57.7% and fails above.
+- While all 16 record buffers hold records whose slots are not final, the
+  divider waits, so the long pulses of one stream delay the records of
+  both streams, and a stream disabled then needs longer than 400 core
+  cycles before it is enabled again (specification, "Merger").
+- `held_discard` and `held_discard_low` reach an exactly full pool by the
+  case generator's frame-level timing. Mutant copies that keep one entry
+  at the re-enable fail them for every entry number, but no check in the
+  bench asserts that the pool is full. The sign-off bench compares records
+  only, so that a join moves a buffered record is required by `make
+  bench-bound` alone.
 - `make eco-route-test` has not run on a 2.0 routed database.
 - A `CONTEXT` read interrupted by a fabric reset makes the next read wait
   for it first, so from the AXI request the wait can be up to about twice
