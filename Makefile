@@ -231,8 +231,9 @@ clean-grt:
 
 # DETAILED ROUTE
 # The routed database and DEF, then the extraction that the later stages time with. The router
-# takes 10 threads of its own, since it runs alone for most of an hour and a half.
-DRT_THREADS  := 10
+# runs alone and takes 14 threads. Its peak memory was 31 GB at 8 threads (run r05) and 34 GB at
+# 10 (run r14), so nothing else large may run beside it.
+DRT_THREADS  := 14
 DRT_DIR      ?= $(BUILD_DIR)/drt
 DRT_INPUTS   := flow/drt.tcl $(GRT_ODB)
 DRT_SETTINGS := threads=$(DRT_THREADS) $(OPENROAD_VERSION)

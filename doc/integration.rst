@@ -353,9 +353,14 @@ takes it. For the integrator it differs from 1.1 in these ways:
   so software can start its slot index at 0 right after the enable.
 * One radar pulse gives one record, where 1.1 could split it into two, so
   a template that relied on the extra record counts fewer pulses.
+* Long pulses that stay open no longer hold the merger entries of the
+  pulses that close behind them. Their records wait in 16 record buffers
+  instead. While all 16 hold records that wait for long pulses, the
+  records of both streams are delayed, so a stream disabled then needs
+  longer than 400 core cycles before it is enabled again.
 * A ``CONTEXT`` read is answered within 58 core cycles of the core taking
   it, whatever the sample input does.
-* The layout carries 1,512 spare cells in 84 clusters for metal-only
+* The layout carries 1,530 spare cells in 85 clusters for metal-only
   changes. ``views/dfs_spares.txt`` lists each one's name, kind, drive,
   clock and place. Their inputs are tied and their outputs open, and the
   spare flip-flops sit in the scan chains.
