@@ -210,7 +210,9 @@ if {$forced_buffers > 0} {
   }
 }
 repair_timing -hold -hold_margin [expr {1e12 * $hold_margin}] -verbose
-repair_timing -setup -setup_margin 0 -verbose
+# On the routed database, setup is repaired by sizing, threshold voltage and pin swaps only. A
+# buffering move rebuilds a net from its global route, which failed there (RSZ-0074, run r15).
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 
 # Spares keep their master and place whatever the repair did.
 foreach inst [$block getInsts] {
