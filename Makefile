@@ -294,7 +294,9 @@ clean-recover:
 # the difference between this stage's extraction and sign-off's. ECO_ROUTER_PINS names pins that
 # the router reports without an access point (DRT-1231) on this database read back.
 HOLD_GUARD_PS   := 1.0
-ECO_ROUTER_PINS ?=
+# Run r15 read three scan enable pins back without an access point.
+ECO_ROUTER_PINS ?= u_history.g_delay[1].g_entry[6].entry[22]$$_DFF_P_/SE \
+                   u_matcher.g_event[0].word[31]$$_DFF_P_/SE u_matcher.g_event[6].word[56]$$_DFF_P_/SE
 ECO_DIR      ?= $(BUILD_DIR)/eco
 ECO_INPUTS   := flow/eco.tcl flow/eco_route.tcl flow/corners.tcl scripts/clock_report.tcl \
                 scripts/unique_net_names.tcl $(CTS_SDC) \
