@@ -164,3 +164,13 @@ review or a failing test, named in its commit.
      - 0
      - 16,426 um2
      - ``r14_routed_closure.rst``
+   * - r15
+     - fc9ab3d
+     - 2.0 laid out again from synthesis with the record buffers: tree with gated branch balance, detailed route, recovery, ECO (setup missed, not signed off)
+     - -6.9 (SS), +193.0 (FF)
+     - -35.7
+     - +38.0 (SS), +12.0 (FF)
+     - 0
+     - 0
+     - 17,630 um2 (global route)
+     - ``r15_record_buffers.rst``

@@ -11,44 +11,41 @@ interrupt; an AXI4-Lite port serves configuration, status and record
 readback. It is one flat level with seven SRAMs, so no timing across a
 hierarchy is needed.
 
-![routed layout](runs/r06_routed.png)
+![routed layout](runs/r15_routed.png)
 
 The design is **signed off** and released as 1.0 and 1.1. Release 2.0, a
 new layout that mends four RTL defects and the abstract's keep-out and
-adds spare cells, is in progress and not signed off (section below). The
-1.0 and 1.1 abstracts obstruct the monitor's keep-out on M1 to M5. Release 1.1 (a
-new `ID` and at least 6.0 ps of hold, taken in as an ECO on the 1.0
-layout) is run r11: one `make signoff` from a clean checkout that rebuilt
-1.0 and signed it off again, applied the ECO and signed off 1.1, both in
-`SIGNOFF PASS`; `signoff run --release` passed on both databases with
-nothing pending. Run r09 rebuilt 1.0 with
-one `make signoff` from a clean checkout, reproduced r06's databases byte
-for byte, and ended in `SIGNOFF PASS` (30 checks passed, four not
-applicable) in both modes at SS, TT and FF. The routed picture is r06's,
-since the two layouts are equal.
+adds spare cells, is **not signed off**: its layout of run r15 routes clean
+but misses setup at SS by 6.9 ps (section below). The table and the
+picture above give that layout's figures. Release 1.1 (a new `ID` and at
+least 6.0 ps of hold, taken in as an ECO on the 1.0 layout) is run r11: one
+`make signoff` from a clean checkout that rebuilt 1.0 and signed it off
+again, applied the ECO and signed off 1.1, both in `SIGNOFF PASS`;
+`signoff run --release` passed on both databases with nothing pending.
+The figures of 1.0 are in the release notes and in the record of run r09.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup at SS (0.63 V, 100 C) | 941 ps, 28 ps uncertainty, 5% OCV | +3.1 ps (func); +450 ps in scan shift | r09 sign-off |
-| Fabric clock `aclk` | 1882 ps, edge-aligned with `clk` | met; the worst setup of both clocks is the +3.1 ps above | r09 sign-off |
-| Hold, every mode and corner | met | +17.9 ps SS, +9.7 ps TT, +3.7 ps FF | r09 sign-off |
-| Sample-stream, event and AXI4-Lite port budgets | 376, 424 and 940 ps | met; port register skew 38.8 ps (`clk`, limit 47.1) | r09 sign-off |
-| Sustained throughput, both streams | at least 480 MS/s, none dropped | 480.1 MS/s, 0 dropped | r09 sign-off (bench) |
-| Placed cells | about 50,000 (an estimate) | 85,149 placed (78,734 at synthesis; r01 explains the difference) | r01, r09 |
-| Outline | aspect 1.4:1 at 52% | core 186.192 x 133.920 um (1.39), 52.0% at the start, 60.2% routed; die 190.512 x 138.240 um (26,336 um2, the locked goal) | r03, r09 |
-| Keep-out, northeast | 20 x 20 um, no cells, no M1 to M5 | no cells, M1 to M5 obstructed and free of grid (placed database) | floorplan check |
-| Keep-out in the LEF abstract | M1 to M5 free for the monitor's wiring | missed: the 1.0 and 1.1 abstracts obstruct it on M1 to M5; 2.0's is not built yet | `make check-keepout` (bad input: 1.1's abstract, `make abstract-keepout-test`) |
-| Pins | samples west, events east, AXI4-Lite south | as specified | floorplan check |
-| Layers | signals M1 to M7, grid M8 and M9 | no signal above M7 | r09 sign-off |
-| `clk` and `aclk` mean insertion delay | within 20 ps at SS and FF | -1.4 ps at SS, +2.2 ps at FF | r09 clock check |
-| Clock slew | 60 ps | 39.7 ps at TT | r09 sign-off |
-| Vt mix after leakage recovery | RVT at least 35%, SLVT at most 25% | RVT 86.9%, LVT 7.3%, SLVT 5.7% (before: 77.2%, 5.7%, 17.1%) | r09 |
-| TT leakage, standard cells | reported | 54.1 uW after recovery, 129.9 uW before, 54.4 uW on the final database (430.2 uW at SS); SRAMs 902.3 uW | r09 |
-| Static IR drop at the workload's power | within 2% per rail | 0.91% VDD, 0.88% VSS (78.4 mW at TT) | r09 sign-off |
-| Routing, DRC, LVS, antennas | clean | 0 router violations, DRC and LVS pass; ASAP7 has no antenna rules | r09 sign-off |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.0%; 29 of 30, 20 of 20 | r09 sign-off |
+| Core clock `clk`, setup at SS (0.63 V, 100 C) | 941 ps, 28 ps uncertainty, 5% OCV | **missed**: -6.9 ps (func; -4.9 ps and TNS -21.6 ps in the ECO stage's report); +429.0 ps in scan shift | r15 `make timing-judge` |
+| Fabric clock `aclk` | 1882 ps, edge-aligned with `clk` | met; the worst setup of both clocks is the -6.9 ps above, from the event port's `evt_ready`, and sign-off's slack check fails on 11 of 32,135 endpoints (35.7 ps in all) | r15 |
+| Hold, every mode and corner | met | +38.0 ps SS, +24.0 ps TT, +12.0 ps FF (func and shift), no endpoint under the 6.0 ps target | r15 `make timing-judge` |
+| Sample-stream, event and AXI4-Lite port budgets | 376, 424 and 940 ps | met: sign-off's slack check passed every item but setup in func at SS, whose worst path starts at `evt_ready`; port hold +68.1 ps at SS, +24.6 ps at FF | r15 sign-off |
+| Sustained throughput, both streams | at least 480 MS/s, none dropped | 480.1 MS/s, 0 dropped | r15 (bench) |
+| Placed cells | about 50,000 (an estimate) | 109,185 on the final database without taps and fill (89,715 at synthesis); r01 explains the difference for 1.0 | r15 |
+| Outline | aspect 1.4:1 at 52% | core 186.192 x 133.920 um (1.39); **missed**: 57.68% at the start (a listed miss), 71% at global route; die 190.512 x 138.240 um (26,336 um2, the locked goal) | r15 |
+| Keep-out, northeast | 20 x 20 um, no cells, no M1 to M5 | no cells, M1 to M5 obstructed and free of grid (placed database) | r15 floorplan check |
+| Keep-out in the LEF abstract | M1 to M5 free for the monitor's wiring | met: no pin or obstruction on M1 to M5 over the keep-out, M6 to M9 obstructed over it, and the layout clear there on M1 to M5 | r15 `make check-keepout` (bad input: 1.1's abstract, `make abstract-keepout-test`) |
+| Pins | samples west, events east, AXI4-Lite south | as specified | r15 floorplan check |
+| Layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 | r15 floorplan check |
+| `clk` and `aclk` mean insertion delay | within 20 ps at SS and FF | -4.7 ps at SS, +1.7 ps at FF | r15 clock check |
+| Clock slew | 60 ps | met (sign-off's electrical check, 13 items) | r15 sign-off |
+| Vt mix after leakage recovery | RVT at least 35%, SLVT at most 25% | RVT 86.5%, LVT 5.6%, SLVT 7.8% (before: 81.7%, 5.3%, 13.0%) | r15 |
+| TT leakage, standard cells | reported | 86.8 uW after recovery, 133.3 uW before; SRAMs 902.3 uW | r15 |
+| Static IR drop at the workload's power | within 2% per rail | 0.92% VDD, 0.88% VSS (sign-off's static IR check) | r15 sign-off |
+| Routing, DRC, LVS, antennas | clean | 0 router violations after detailed route and after the ECO stage; DRC (56 of 280 windows) and LVS pass in sign-off; ASAP7 has no antenna rules | r15 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.0%; 28 of 30, 18 of 20 (29 of 30, 19 of 20 with `--seed 2`) | r15 (`signoff run --only`) |
 
 Figures name the run that gave them; `runs/runs.rst` has the table of runs
 and a record of each. Paths that touch an SRAM are estimates, since the
@@ -324,9 +321,15 @@ every time, and hold of at least 6.0 ps from the flow's own repair.
 
 The closure run r14 signed off the layout of commit dc7bc55, before the
 mend of the held entries (the last row below) changed the merger. Release
-2.0 is therefore laid out again in run r15, which has not finished, and is
-not signed off. The views under `views/` and `runs/signoff.csv` are still
-r14's and do not match the present RTL.
+2.0 was therefore laid out again in run r15, from synthesis, with the
+gated clock branches balanced in the tree stage, 14 router threads and an
+ECO stage that repairs setup by sizing alone. It routes with 0 violations
+and meets hold, but misses setup at SS by 6.9 ps (`make timing-judge`,
+-4.9 ps in the ECO stage's own report), on four event data registers of
+the matcher and the merger's record count, so it is **not signed off**.
+The views under `views/` (the LEF is unchanged from r14's) and
+`runs/signoff.csv` are r15's. The picture at the top is r15's routed
+layout.
 
 Defects mended, each with the test that fails on the RTL or abstract it
 mends and passes on 2.0 (the first four against release 1.1, the last
@@ -413,10 +416,17 @@ The other changes of 2.0:
 
 Open, each for the reason given:
 
+- Setup at SS is missed by 6.9 ps on the layout of run r15 (11 endpoints,
+  35.7 ps in all): the matcher's event data registers, fed from
+  `evt_ready` and from `p1_tracker_count` behind the matcher's stage gate,
+  and the merger's record count. The ECO stage's sizing reached +0.2 ps in
+  its own estimate, which did not hold after the route. 2.0 is not signed
+  off until a layout meets it.
 - The release run of 2.0 (a clean clone and one `make signoff`, then
-  `--release`) has not run. The closure run (r14) took about nine hours
-  from a clean checkout on this machine kind. `make eco-route-test` and the
-  records have not run on the 2.0 database.
+  `--release`) has not run. Run r15 took about six hours from synthesis on
+  an Intel Xeon of family 6, model 106 (global route 95 minutes, detailed
+  route 105). `make eco-route-test` and the records have not run on a 2.0
+  database.
 - Starting utilization is 57.68% on the floorplan database, against the
   requirements' 52% (the floorplan check's tolerance is 2 points). The
   outline stays as fixed at RTL freeze (the locked die area), and the
