@@ -354,10 +354,11 @@ takes it. For the integrator it differs from 1.1 in these ways:
 * One radar pulse gives one record, where 1.1 could split it into two, so
   a template that relied on the extra record counts fewer pulses.
 * Long pulses that stay open no longer hold the merger entries of the
-  pulses that close behind them. Their records wait in 16 record buffers
-  instead. While all 16 hold records that wait for long pulses, the
-  records of both streams are delayed, so a stream disabled then needs
-  longer than 400 core cycles before it is enabled again.
+  pulses that close behind them, and their records are written into the
+  ring at once. A join that frees a slot below written records moves them
+  down one slot, three core cycles a record, and the stream's write pointer
+  waits meanwhile. A stream disabled right after such joins needs those
+  cycles beyond the 400 before it is enabled again.
 * A ``CONTEXT`` read is answered within 58 core cycles of the core taking
   it, whatever the sample input does.
 * The layout carries 1,530 spare cells in 85 clusters for metal-only

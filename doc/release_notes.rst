@@ -169,10 +169,11 @@ locked limits, and changes the following:
 * A decision that matches two open pulse entries joins them, so one radar
   pulse gives one record. Records keep consecutive slots in arrival order.
   Each entry takes its slot when it opens, and a closed entry leaves the
-  pool for the divider at once. Its record waits in one of 16 record
-  buffers until no older pulse of its stream can still be joined, so long
-  pulses that stay open no longer hold the entries of the pulses that close
-  behind them.
+  pool for the divider at once. Its record is written into its slot at
+  once, and when a later join frees a slot below it, the matcher moves the
+  stream's written records down one slot. Long pulses that stay open no
+  longer hold the entries of the pulses that close behind them, and one
+  stream's records never wait for the other's.
 * A ``CONTEXT`` read is answered within 58 core cycles of the core taking
   it. A waiting read holds the next frame start for one cycle, so the bank
   keeps at least 13/14 of its capacity while reads arrive back to back.

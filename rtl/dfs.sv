@@ -307,6 +307,11 @@ module dfs #(
   logic        record_write_stream;
   logic [7:0]  record_write_slot;
   logic [63:0] record_write_data;
+  logic        record_move_valid;
+  logic        record_move_stream;
+  logic [7:0]  record_move_slot;
+  logic [7:0]  record_move_top;
+  logic [1:0]  record_move_busy;
   logic [8:0]  ready_pointer0;
   logic [8:0]  ready_pointer1;
   logic [8:0]  read_pointer0;
@@ -334,6 +339,11 @@ module dfs #(
     .record_write_stream(record_write_stream),
     .record_write_slot  (record_write_slot),
     .record_write_data  (record_write_data),
+    .record_move_valid  (record_move_valid),
+    .record_move_stream (record_move_stream),
+    .record_move_slot   (record_move_slot),
+    .record_move_top    (record_move_top),
+    .record_move_busy   (record_move_busy),
     .ready_pointer0     (ready_pointer0),
     .ready_pointer1     (ready_pointer1),
     .stream_restart     (stream_restart),
@@ -359,6 +369,11 @@ module dfs #(
     .record_write_stream(record_write_stream),
     .record_write_slot  (record_write_slot),
     .record_write_data  (record_write_data),
+    .record_move_valid  (record_move_valid),
+    .record_move_stream (record_move_stream),
+    .record_move_slot   (record_move_slot),
+    .record_move_top    (record_move_top),
+    .record_move_busy   (record_move_busy),
     .ready_pointer0     (ready_pointer0),
     .ready_pointer1     (ready_pointer1),
     .stream_restart     (stream_restart),

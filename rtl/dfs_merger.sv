@@ -17,6 +17,11 @@ module dfs_merger (
   output logic        record_write_stream,
   output logic [7:0]  record_write_slot,
   output logic [63:0] record_write_data,
+  output logic        record_move_valid,
+  output logic        record_move_stream,
+  output logic [7:0]  record_move_slot,
+  output logic [7:0]  record_move_top,
+  input  logic [1:0]  record_move_busy,
   output logic [8:0]  ready_pointer0,
   output logic [8:0]  ready_pointer1,
   output logic [1:0]  stream_restart,
@@ -26,7 +31,6 @@ module dfs_merger (
 );
 
   localparam int ENTRIES         = 16;
-  localparam int BUFFERS         = 16;
   localparam int PAIRS           = ENTRIES * (ENTRIES - 1) / 2;
   localparam int PEAK_MANTISSA   = 7;
   localparam int POWER_BITS      = 32;
@@ -36,7 +40,7 @@ module dfs_merger (
   localparam int PRODUCT_BITS    = POWER_BITS + INDEX_BITS;
   localparam int ARRIVAL_BITS    = 24;
   localparam int LAST_BITS       = 12;
-  localparam int WINDOW_BITS     = 14;
+  localparam int WINDOW_BITS     = 13;
   localparam int SUM_P_BITS      = 48;
   localparam int SUM_PK_BITS     = 52;
   localparam int SUM_P_LOW       = 24;
@@ -694,20 +698,19 @@ module dfs_merger (
   // READY POINTERS
   // A slot at the write pointer is checked in one cycle and passed in the next, one slot every two
   // cycles. Every slot below the record count is written, or held by an entry, the divider or a
-  // record buffer.
+  // finished record. A stream's pointer also waits while its written records move down.
   logic [1:0][8:0]    write_pointer;
   logic [1:0]         slot_ready;
   logic [ENTRIES-1:0] holding;
   logic [ENTRIES-1:0] at_write_pointer;
-  logic [BUFFERS-1:0] buffer_at_write_pointer;
   logic [1:0]         held;
   logic               div_holding;
   logic               div_live;         // the divided entry's run has not restarted
   logic               div_stream;
   logic [7:0]         div_slot;
-  logic [BUFFERS-1:0]              buffer_valid;
-  logic [BUFFERS-1:0]              buffer_stream;
-  logic [BUFFERS-1:0][7:0]         buffer_slot;
+  logic [1:0]         finished_valid;
+  logic [1:0][7:0]    finished_slot;
+  logic [1:0]         moving;           // written records of the stream move, or are about to
 
   assign holding = entry_open | entry_waiting;
 
@@ -715,17 +718,21 @@ module dfs_merger (
     assign slot_shift[e] = upd_join & holding[e] & (entry_stream[e] == upd_stream) & |(older[e] & upd_absorbed);
   end
 
+  // A move request sent in this cycle reaches the matcher's busy flag in the next.
+  assign moving[0] = record_move_busy[0] | (record_move_valid & ~record_move_stream);
+  assign moving[1] = record_move_busy[1] | (record_move_valid & record_move_stream);
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++)
       at_write_pointer[e] = entry_slot[e] == (entry_stream[e] ? write_pointer[1][7:0] : write_pointer[0][7:0]);
-    for (int b = 0; b < BUFFERS; b++)
-      buffer_at_write_pointer[b] = buffer_slot[b] == (buffer_stream[b] ? write_pointer[1][7:0] : write_pointer[0][7:0]);
     held[0] = |(holding & at_write_pointer & ~entry_stream)
-            | |(buffer_valid & buffer_at_write_pointer & ~buffer_stream)
-            | (div_holding & ~div_stream & (div_slot == write_pointer[0][7:0]));
+            | (div_holding & ~div_stream & (div_slot == write_pointer[0][7:0]))
+            | (finished_valid[0] & (finished_slot[0] == write_pointer[0][7:0]))
+            | moving[0];
     held[1] = |(holding & at_write_pointer & entry_stream)
-            | |(buffer_valid & buffer_at_write_pointer & buffer_stream)
-            | (div_holding & div_stream & (div_slot == write_pointer[1][7:0]));
+            | (div_holding & div_stream & (div_slot == write_pointer[1][7:0]))
+            | (finished_valid[1] & (finished_slot[1] == write_pointer[1][7:0]))
+            | moving[1];
   end
 
   always_ff @(posedge clk) begin
@@ -751,8 +758,7 @@ module dfs_merger (
   logic                     div_busy;
   logic                     div_phase;
   logic [2:0]               div_step;
-  logic                     div_done;          // a record waits for a buffer
-  logic                     div_release;
+  logic                     div_finish;        // the record is complete in this cycle
   logic                     div_idle;
   logic [SUM_P_LOW-1:0]     take_sum_p_low;
   logic [SUM_P_BITS-SUM_P_LOW-1:0]     take_sum_p_high;
@@ -779,36 +785,42 @@ module dfs_merger (
   logic [ENTRIES-1:0]       take_ahead;
   logic [ENTRIES-1:0]       div_ahead;         // open entries of its stream older than the divided one
   logic                     div_shift;
-  logic                     buffer_load;
+  logic [1:0]               finished_go;       // finished record written in this cycle
 
   // Take order
-  // Closed entries are taken oldest first. An entry's record is final once at most one older entry
-  // of its stream is open, since only open entries can still be joined. The divider and the record
-  // buffers keep those older open entries as a mask, clear each one that closes and move the
-  // record down one slot for each one joined.
+  // Closed entries are taken oldest first, of the streams whose finished record is empty or leaves
+  // in this cycle. The divider then always has room for its record, and a stream whose records
+  // move holds back none of the other's. The divider and the finished records keep the older open
+  // entries of their stream as a mask, clear each one that closes and move the record down one
+  // slot for each one joined.
   logic [ENTRIES-1:0][ENTRIES-1:0] open_ahead;   // open_ahead[e][j]: entry j, of e's stream, older and open
   logic [ENTRIES-1:0]              takeable;
+  logic [1:0]                      stream_takes;
+  logic [ENTRIES-1:0]              eligible_take;
+
+  assign stream_takes = ~finished_valid | finished_go;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_take_order
+    assign eligible_take[e] = entry_waiting[e] & stream_takes[entry_stream[e]];
     assign open_ahead[e] = older[e] & entry_open & ~(entry_stream ^ {ENTRIES{entry_stream[e]}});
-    assign takeable[e]   = entry_waiting[e] & ~|(older[e] & entry_waiting);
+    assign takeable[e]   = eligible_take[e] & ~|(older[e] & eligible_take);
   end
 
-  assign div_idle    = ~div_take & ~div_busy & ~div_done;
+  assign div_idle    = ~div_take & ~div_busy & ~div_finish;
   assign take_valid  = div_take & |(take_onehot & entry_waiting);
   assign taken       = take_valid ? take_onehot : '0;
-  assign div_holding = (div_busy | div_done) & div_live;
+  assign div_holding = (div_busy | div_finish) & div_live;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      div_take  <= 1'b0;
-      div_busy  <= 1'b0;
-      div_phase <= 1'b0;
-      div_step  <= '0;
-      div_done  <= 1'b0;
+      div_take   <= 1'b0;
+      div_busy   <= 1'b0;
+      div_phase  <= 1'b0;
+      div_step   <= '0;
+      div_finish <= 1'b0;
     end else begin
-      div_take <= div_idle & |takeable;
-      div_done <= (div_done & ~div_release) | (div_busy & div_phase & (div_step == LAST_DIVIDE_STEP));
+      div_take   <= div_idle & |takeable;
+      div_finish <= div_busy & div_phase & (div_step == LAST_DIVIDE_STEP);
       if (take_valid) begin
         div_busy  <= 1'b1;
         div_phase <= 1'b0;
@@ -893,11 +905,11 @@ module dfs_merger (
   assign take_sum_pk = {take_sum_pk_high + (SUM_PK_BITS - SUM_PK_LOW)'(take_carry_pk), take_sum_pk_low};
   assign take_zero   = take_peak == '0;   // sum_p is zero exactly when every power was
 
-  // Entries keep the low 14 bits of the arrival. A closed entry is taken oldest first, and waits
-  // only while all record buffers are full. Each buffered record was closed before the entry, so
-  // it is final within 4094 ticks of that close, and the stream's tick at the take is less than
-  // 8192 ticks plus the divider's backlog past the arrival. The upper bits are the tick's, less one
-  // where the low bits wrapped.
+  // Entries keep the low 13 bits of the arrival. An open pulse spans at most 4094 ticks. A closed
+  // entry then waits for the divider while its stream's finished record waits for a move, at most
+  // 15 joins of 255 records each at about six cycles a record (870 ticks), and behind at most 16
+  // records of 18 cycles, so the stream's tick at the take is less than 8192 ticks past the
+  // arrival. The upper bits are the tick's, less one where the low bits wrapped.
   assign take_tick         = take_stream ? tick[1][ARRIVAL_BITS-1:0] : tick[0][ARRIVAL_BITS-1:0];
   assign take_wrapped      = take_arrival > take_tick[WINDOW_BITS-1:0];
   assign take_full_arrival = {take_tick[ARRIVAL_BITS-1:WINDOW_BITS] - (ARRIVAL_BITS - WINDOW_BITS)'(take_wrapped),
@@ -991,21 +1003,18 @@ module dfs_merger (
     div_quotient <= {div_quotient[QUOTIENT_BITS-2:0], trial_fits};
   end
 
-  // RECORD BUFFERS
-  // A finished record waits in a buffer until its slot is final. While every buffer is in use the
-  // divider holds its record and takes no entry, so closed entries wait in the pool.
+  // FINISHED RECORDS
+  // Each stream has room for one finished record, which leaves for its slot in the next cycle
+  // unless the stream's written records are moving. A record of a run that has restarted is dropped.
   logic [LAST_BITS-1:0] width_span;
   logic [12:0] width_ticks;
   logic [11:0] record_width;
   logic [7:0]  record_centre;
   logic [3:0]  record_span;
   logic [62:0] record_word;
-  logic [BUFFERS-1:0] buffer_free;      // the lowest empty buffer
-  logic [BUFFERS-1:0] buffer_final;
-  logic [BUFFERS-1:0] buffer_discard;
-  logic [BUFFERS-1:0] drain_choice;     // registered from buffer_final
-  logic [BUFFERS-1:0] drain;
-  logic [BUFFERS-1:0][62:0] buffer_word;
+  logic [1:0]  finished_load;
+  logic [1:0]  joining;
+  logic [1:0][62:0] finished_word;
 
   assign width_span    = div_last - div_arrival[LAST_BITS-1:0];
   assign width_ticks   = 13'(width_span) + (div_stream ? 13'(RX1_TICKS) : 13'(RX0_TICKS));
@@ -1015,24 +1024,26 @@ module dfs_merger (
   assign record_word   = {div_closed, div_truncated, div_stream, record_span, record_centre, div_peak,
                           record_width, div_arrival};
 
-  // A record of a run that has restarted is dropped.
-  assign buffer_free = lowest_set(~buffer_valid);
-  assign div_release = div_done & (~div_live | |buffer_free);
-  assign buffer_load = div_done & div_live & ~restart_stream[div_stream] & |buffer_free;
+  // A record waits out a join of its stream one cycle ago, so that the join is judged against the
+  // written slots alone.
+  assign joining[0] = upd_join & ~upd_stream;
+  assign joining[1] = upd_join & upd_stream;
 
-  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
+  assign finished_go[0] = finished_valid[0] & ~moving[0] & ~joining[0] & ~restart_stream[0];
+  assign finished_go[1] = finished_valid[1] & ~moving[1] & ~joining[1] & ~restart_stream[1] & ~finished_go[0];
+
+  for (genvar s = 0; s < 2; s++) begin : g_finished
     logic               word_clk;
     logic               state_clk;
-    logic               load;
     logic [62:0]        word_n;
     logic [7:0]         slot_n;
     logic [ENTRIES-1:0] ahead;
 
-    assign load = buffer_load & buffer_free[b];
+    assign finished_load[s] = div_finish & div_live & (div_stream == 1'(s)) & ~restart_stream[s];
 
     dfs_clock_gate u_word_gate (
       .clk        (clk),
-      .enable     (load),
+      .enable     (finished_load[s]),
       .test_enable(test_enable),
       .gated_clk  (word_clk)
     );
@@ -1042,13 +1053,13 @@ module dfs_merger (
 
     dfs_clock_gate u_state_gate (
       .clk        (clk),
-      .enable     (load | |ahead),
+      .enable     (finished_load[s] | |ahead),
       .test_enable(test_enable),
       .gated_clk  (state_clk)
     );
 
     always_ff @(posedge state_clk) begin
-      if (load) begin
+      if (finished_load[s]) begin
         slot_n <= ~(div_slot - 8'(div_shift));
         ahead  <= div_ahead & entry_open;
       end else begin
@@ -1057,64 +1068,98 @@ module dfs_merger (
       end
     end
 
-    assign buffer_word[b]    = ~word_n;
-    assign buffer_slot[b]    = ~slot_n;
-    assign buffer_stream[b]  = buffer_word[b][60];
-    assign buffer_final[b]   = buffer_valid[b] & ~drain[b] & (lowest_set(ahead) == ahead);
-    assign buffer_discard[b] = restart_stream[buffer_stream[b]];
+    assign finished_word[s] = ~word_n;
+    assign finished_slot[s] = ~slot_n;
   end
 
-  assign drain = drain_choice & buffer_valid;
-
   always_ff @(posedge clk) begin
-    if (reset) begin
-      buffer_valid <= '0;
-      drain_choice <= '0;
-    end else begin
-      buffer_valid <= (buffer_valid & ~drain & ~buffer_discard) | (buffer_load ? buffer_free : '0);
-      drain_choice <= lowest_set(buffer_final);
-    end
+    if (reset) finished_valid <= '0;
+    else       finished_valid <= (finished_valid & ~finished_go & ~restart_stream) | finished_load;
   end
 
   // RECORD WRITE
-  logic [62:0] drain_word;
-  logic [7:0]  drain_slot;
+  logic        write_go;
+  logic        write_stream;
+  logic [7:0]  write_slot;
+  logic [62:0] write_word;
   logic        record_clk;
   logic        record_stream_n;         // held inverted, so the ports come straight from QN
   logic [7:0]  record_slot_n;
   logic [63:0] record_data_n;
 
-  always_comb begin
-    drain_word = '0;
-    drain_slot = '0;
-    for (int b = 0; b < BUFFERS; b++)
-      if (drain[b]) begin
-        drain_word |= buffer_word[b];
-        drain_slot |= buffer_slot[b];
-      end
-  end
+  assign write_go     = |finished_go;
+  assign write_stream = finished_go[1];
+  assign write_slot   = finished_go[1] ? finished_slot[1] : finished_slot[0];
+  assign write_word   = finished_go[1] ? finished_word[1] : finished_word[0];
 
   dfs_clock_gate u_record_gate (
     .clk        (clk),
-    .enable     (|drain),
+    .enable     (write_go),
     .test_enable(test_enable),
     .gated_clk  (record_clk)
   );
 
   always_ff @(posedge record_clk) begin
-    record_stream_n <= ~drain_word[60];
-    record_slot_n   <= ~drain_slot;
-    record_data_n   <= ~{1'b0, drain_word};
+    record_stream_n <= ~write_stream;
+    record_slot_n   <= ~write_slot;
+    record_data_n   <= ~{1'b0, write_word};
   end
 
   assign record_write_stream = ~record_stream_n;
   assign record_write_slot   = ~record_slot_n;
   assign record_write_data   = ~record_data_n;
 
-  // A record of a run that has restarted is not written.
   always_ff @(posedge clk) begin
     if (reset) record_write_valid <= 1'b0;
-    else       record_write_valid <= |drain & ~restart_stream[drain_word[60]];
+    else       record_write_valid <= write_go;
+  end
+
+  // RECORD MOVES
+  // A record is written before its slot is final, so a later join of an older entry leaves a gap
+  // below it. The matcher then moves every written record above the joined entry's slot down one
+  // slot, up to the highest written slot of the stream. While it does, the stream writes no record
+  // and its pointer waits, so the joins of one batch are at most 15, the older entries that were
+  // open when it began.
+  logic [1:0][8:0] written_top;         // one past the highest written slot of the run
+  logic [1:0]      move_needed;
+  logic [7:0]      join_slot;           // slot of the entry joined one cycle ago
+
+  always_comb begin
+    join_slot = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (upd_absorbed[e]) join_slot |= entry_slot[e];
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_move
+    logic [8:0] top_distance;
+    logic [8:0] write_distance;
+    logic [8:0] join_distance;
+    logic [8:0] write_top;
+    logic       raises_top;
+
+    assign top_distance   = written_top[s] - write_pointer[s];
+    assign write_distance = {1'b0, finished_slot[s] - write_pointer[s][7:0]};
+    assign write_top      = write_pointer[s] + write_distance + 9'd1;
+    assign raises_top     = write_distance >= top_distance;
+    assign join_distance  = {1'b0, join_slot - write_pointer[s][7:0]};
+    assign move_needed[s] = joining[s] & ~restart_stream[s] & (join_distance < top_distance);
+
+    always_ff @(posedge clk) begin
+      if (reset || restart_stream[s])      written_top[s] <= '0;
+      else if (finished_go[s] && raises_top) written_top[s] <= write_top;
+      else if (move_needed[s])             written_top[s] <= written_top[s] - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) record_move_valid <= 1'b0;
+    else       record_move_valid <= |move_needed;
+  end
+
+  always_ff @(posedge clk) begin
+    record_move_stream <= upd_stream;
+    record_move_slot   <= join_slot;
+    record_move_top    <= upd_stream ? written_top[1][7:0] : written_top[0][7:0];
   end
 
 endmodule

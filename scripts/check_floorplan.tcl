@@ -3,7 +3,7 @@ set util_tolerance 2.0
 
 # Release 2.0's RTL changes added cells on the outline fixed at RTL freeze, so the starting
 # utilization stands above the target. Up to util_listed that is the listed miss, not a failure.
-set util_listed 57.7
+set util_listed 56.2
 set util_listed_reason "the outline is fixed at RTL freeze and release 2.0's RTL added cells"
 set aspect_target 1.4
 set aspect_tolerance 0.05
