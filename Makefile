@@ -453,9 +453,10 @@ xcheck:
 
 # Bench runs with tb/dfs_bound_checks.sv, which the sign-off bench may not use since it reaches
 # inside the design: gated clock edges, context macro reads, the CONTEXT read wait, the merger's
-# joins and record slots, and tick counters moved past 2^30 and the 32-bit wrap. The second target
-# must see three faults in a copy of the RTL reported, a CONTEXT read that is never answered in a
-# second copy, and a record written before its slot is final in a third.
+# joins and record slots, the record ring and its moves, and tick counters moved past 2^30 and the
+# 32-bit wrap. The second target must see three faults in a copy of the RTL reported, a CONTEXT
+# read that is never answered in a second copy, a record written in the cycle of a join in a
+# third, and moves that leave the gap in place in a fourth.
 .PHONY: bench-bound bench-bound-broken
 bench-bound:
 	scripts/bench_bound.sh

@@ -58,10 +58,10 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core,reset_fabric",
-      "+test=level_step,buffer_join",
-      "+test=subchannel_order,long_pulses,held_discard,held_discard_low",
-      "+test=disable,enable_restart,restart_discard",
-      "+test=matcher",
+      "+test=level_step,buffer_join,record_moves",
+      "+test=subchannel_order,long_pulses,held_discard,held_discard_low,waiting_records",
+      "+test=disable,enable_restart,restart_discard,disable_waiting",
+      "+test=matcher,short_pulses",
       "+test=readback,context_wait",
       "+test=packing",
       "+test=overload,matcher_restart",

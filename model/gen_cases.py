@@ -24,6 +24,7 @@ CORE_RESET = 1
 FABRIC_RESET = 2
 DRAIN_DISABLE = 3
 CONTINUE = 4
+DISABLE_IN_TRAFFIC = 5      # phase A only: the stream whose samples end first is disabled while the other runs on
 
 # FEED AND EVENT READY PATTERNS
 FEED_FULL_RATE = 0
@@ -148,17 +149,6 @@ class GatedScene(Scene):
         return signal
 
 
-class Excerpt:
-    """Frames first to last - 1 of a scene for each stream, fed as one phase."""
-
-    def __init__(self, *parts):
-        self.parts = parts          # (scene, first, last) for each stream
-
-    def samples(self, stream):
-        scene, first, last = self.parts[stream]
-        return scene.samples(stream)[8 * first:8 * last]
-
-
 # REGISTER WRITES
 def detector(factor=0x80, smooth=1, floor=5, learn=128, max_active=0, max_width=0xFFF):
     return [
@@ -200,9 +190,10 @@ class Phase:
     bridges_expected: tuple = ()    # streams that must see a decision reach two entries
     per_pulse: bool = False         # one record expected for each gated tone, built from its decisions
     ring_full_joins: tuple = ()     # streams whose full record ring must meet a join, and drops with and without one pending
-    fills_buffers: bool = False     # more records waiting for final slots than there are record buffers
+    many_waiting: bool = False      # more records wait for their slots at once than the pool has entries
     whole_pulses: bool = False      # the merger's own records must be the per-pulse ones, with no drop
     joins_waiting: tuple = ()       # streams that must see a join move a closed record still waiting for its slot
+    every_pulse: bool = False       # each gated tone leaves a record of its own and no record lies outside them, with no drop
 
     def samples(self, stream):
         return self.scene.samples(stream) if self.scene else []
@@ -232,7 +223,7 @@ class Case:
     reenable: Reenable = None       # after the phases, the bench's last step
     repeat_b: bool = False          # the bench feeds phase B again after a core reset with the streams enabled
     context_frames: int = 0         # rx0 frames of phase A's samples, repeated, whose contexts CONTEXT reads are held to
-    held_restart: tuple = ()        # entries that phase B's config must discard behind a held divider, each one enough to overflow the pool if kept
+    restart_discards: tuple = ()    # entries that phase B's config must discard, and whose records must then stay out of the ring
 
 
 # CASES
@@ -756,11 +747,11 @@ def ring_join():
 
 def long_pulses():
     # Two long tones on rx1 stay open while 22 short bursts of the stream close between them, so
-    # their records wait for final slots until the first long tone ends, more of them than there
-    # are record buffers. Short bursts on rx0 need entries meanwhile. A merger that keeps the
-    # waiting entries in the pool runs out of entries and drops decisions of both streams. At this
-    # noise level most seeds let the floor of some subchannel sink to zero, and then noise alone
-    # makes records. Seed 1097 gives exactly one record for each pulse.
+    # their records wait for their slots until the first long tone ends, more of them at once than
+    # the pool has entries. Short bursts on rx0 need entries meanwhile. A merger that kept the
+    # waiting entries in the pool would run out of entries and drop decisions of both streams. At
+    # this noise level most seeds let the floor of some subchannel sink to zero, and then noise
+    # alone makes records. Seed 1097 gives exactly one record for each pulse.
     scene = GatedScene((540, 1020), noise=3, seed=1097)
     scene.gate(1, 8 * 60, 8 * 900, 2, 40)
     scene.gate(1, 8 * 63, 8 * 900, 12, 40)
@@ -776,14 +767,15 @@ def long_pulses():
     )
     return Case(
         "long_pulses",
-        Phase(scene, config, events_expected=(0, 1), fills_buffers=True, per_pulse=True, whole_pulses=True),
+        Phase(scene, config, events_expected=(0, 1), many_waiting=True, per_pulse=True, whole_pulses=True),
     )
 
 
 def buffer_join():
     # Two long rx1 tones at 2 and 4 stay open while 20 short tones close behind them, so more
-    # records wait for their slots than there are record buffers. A tone at 3 then bridges the two
-    # long ones, and the join must move the records in the buffers and in the divider down one slot.
+    # records wait for their slots at once than the pool has entries. A tone at 3 then bridges the
+    # two long ones, and the join must move the written records down one slot, along with the
+    # record in the divider.
     delay = [dm.BRANCHES * dm.TAPS / 2 / rate for rate in RATES_MHZ]
     placed = [(1, 4.0, 12.0, 2), (1, 4.1, 11.9, 4)]
     placed += [(1, 5.0 + 0.4 * number, 0.25, 10 + 2 * (number % 3)) for number in range(20)]
@@ -794,58 +786,93 @@ def buffer_join():
     config = detector() + template(0, (0, 4095), (0, 0xFFFFF), 1, span=(0, 31)) + commit(0x01) + enable()
     return Case(
         "buffer_join",
-        Phase(scene, config, bridges_expected=(1,), fills_buffers=True, joins_waiting=(1,)),
+        Phase(scene, config, bridges_expected=(1,), many_waiting=True, joins_waiting=(1,)),
+    )
+
+
+def record_moves():
+    # rx1 opens pairs of long tones, and short tones then close behind them. Their records are
+    # written at once, above the slots that the pairs hold. A tone between the two tones of a pair
+    # bridges them, and the join frees the younger one's slot below the written records, which the
+    # matcher then moves down one slot each. Bridges that start together leave several gaps for one
+    # batch of moves. Short rx0 tones end as the bridges start, so the matcher reads rx0 records
+    # while rx1 moves, and in the second round an rx1 short tone closes meanwhile and waits.
+    delay = [dm.BRANCHES * dm.TAPS / 2 / rate for rate in RATES_MHZ]
+    placed = []
+
+    def round_of_moves(start, pairs, shorts, bridge_step, late_short=False):
+        """Tones of one round, and the start of the next."""
+        for number, low in enumerate(pairs):
+            placed.append((1, start + 0.2 * number, 7.0, low))
+            placed.append((1, start + 0.2 * number + 0.1, 6.9, low + 2))
+        singles = (12, 14) if max(pairs) < 9 else (15,)
+        for number in range(shorts):
+            placed.append((1, start + 1.0 + 0.4 * number, 0.25, singles[number % len(singles)]))
+        bridge = start + 1.4 + 0.4 * shorts
+        for number, low in enumerate(pairs):
+            placed.append((1, bridge + bridge_step * number, 0.4, low + 1))
+        placed.extend((0, bridge - 0.8, 0.6, subchannel) for subchannel in (0, 4, 8, 12))
+        if late_short:
+            placed.append((1, bridge - 0.27, 0.3, singles[0]))
+        return start + 8.5
+
+    at = round_of_moves(7.0, (1, 7), shorts=10, bridge_step=0.0)
+    at = round_of_moves(at, (1,), shorts=12, bridge_step=0.0, late_short=True)
+    at = round_of_moves(at, (1, 7), shorts=8, bridge_step=0.3)
+    at = round_of_moves(at, (0, 5, 10), shorts=8, bridge_step=0.0)
+
+    # In the last round the shorts at 10 and 14 close a frame apart, and the record of the second,
+    # the highest slot, is ready to be written in the very cycle of the join at 1 below it. It must
+    # wait for the join and then for the move. The round starts where the clk and sample clocks line
+    # up, every 0.4 us, and its tone times were found by simulation of this scene. A change to the
+    # scene can lose that cycle, and the bound checks' run then fails for want of such a wait.
+    at = 0.4 * math.ceil(at / 0.4)
+    placed.extend([(1, at, 5.0, 0), (1, at + 0.1, 4.9, 2)])
+    placed.extend((1, at + 1.0 + 0.4 * number, 0.25, 14) for number in range(3))
+    placed.extend([(1, at + 2.2, 0.25, 10), (1, at + 2.225, 0.275, 14), (1, at + 2.475, 0.4, 1)])
+    at += 6.0
+    scene = Scene(at + 1.0, noise=12, seed=231)
+    for stream, begin, width, subchannel in placed:
+        scene.tone(begin - delay[stream], width, subchannel, 100, stream, phase=0.4 * subchannel * subchannel)
+    config = detector() + template(0, (0, 4095), (0, 0xFFFFF), 1, span=(0, 31)) + commit(0x01) + enable()
+    return Case(
+        "record_moves",
+        Phase(scene, config, events_expected=(0, 1), bridges_expected=(1,), joins_waiting=(1,)),
     )
 
 
 def held_discard():
-    # rx1 holds the divider as in long_pulses. Two long tones stay open while 17 bursts close between
-    # them, so every record buffer holds a record whose slot is not final and the divider keeps the
-    # 17th. rx0 then opens two long tones and closes twelve bursts behind them, which wait in the
-    # pool, and phase B's config disables rx0 and at once enables it again. Its 14 entries, 2 to 15,
-    # are discarded there. The new run opens 14 entries before the first long tone ends, six bursts
-    # and then eight tones together, which fills the pool exactly, so a merger that kept any one of
-    # the old entries drops the last tone.
-    return held_restart("held_discard", range(2, dm.ENTRIES), lead=False, seeds=(221, 222, 223))
+    # Eight long rx1 tones open first, in entries 0 to 7. Eight short rx0 tones then take entries 8
+    # to 15 and close, and eight long rx0 tones open in the same entries, so the pool is full when
+    # phase A ends. Phase B's config disables both streams and at once enables rx0 again. rx1's
+    # entries are older, so the divider takes them first, and the enable finds all of rx0's entries
+    # still waiting and discards them. The bench reads rx0's slots above the write pointer before
+    # and after the config, and a merger that kept any one entry writes its record there.
+    return restart_case("held_discard", range(8, dm.ENTRIES), lead=False, seed=221)
 
 
 def held_discard_low():
-    # held_discard with two short rx1 tones in entries 0 and 1 while the long tones open, so that
-    # these take entries 2 and 3 and the discarded rx0 entries are 0, 1 and 4 to 15.
-    caught = [0, 1] + list(range(4, dm.ENTRIES))
-    return held_restart("held_discard_low", caught, lead=True, seeds=(224, 225, 227))
+    # held_discard with the short rx0 tones opening ahead of rx1's long ones, so that they take
+    # entries 0 to 7, rx1's tones take 8 to 15, and the long rx0 tones then 0 to 7.
+    return restart_case("held_discard_low", range(8), lead=True, seed=224)
 
 
-def held_restart(name, caught, lead, seeds):
-    cut = 268                   # rx0 frames of phase A
-    restart = cut * FRAME_US[0]
-    old = Scene(restart, noise=12, seed=seeds[0], streams=(0,))
-    new = Scene(10.0, noise=12, seed=seeds[1], streams=(0,))
-    held = Scene(restart + 10.0, noise=12, seed=seeds[2], streams=(1,))
+def restart_case(name, caught, lead, seed):
+    cut = 100                   # rx0 frames of phase A
+    old = Scene(cut * FRAME_US[0], noise=12, seed=seed)
+    new = Scene(5.0, noise=12, seed=seed + 1, streams=(0,))
 
-    # Divider held by rx1
-    if lead:
-        for subchannel in (5, 9):
-            held.tone(1.05, 0.9, subchannel, 100, 1)
-    held.tone(1.5, restart + 5.5, 2, 100, 1)
-    held.tone(1.6, restart + 5.9, 12, 100, 1)
-    for number in range(17):
-        held.tone(2.4 + 0.6 * (number // 2), 0.4, (6, 9)[number % 2], 100, 1)
-
-    # Old rx0 run
-    # The long tones open ahead of the bursts, so that no burst's slot is final before the disable
-    # and the model writes none of the records that the restart discards.
-    old.tone(3.0, 0.4, 8, 100, 0)
-    old.tone(8.2, restart - 7.2, 1, 100, 0)
-    old.tone(8.3, restart - 7.3, 14, 100, 0)
-    for number in range(12):
-        old.tone(8.8 + 0.6 * (number // 2), 0.4, (4, 8, 6, 10)[number % 4], 100, 0)
+    # Old runs
+    even = range(0, dm.SUBCHANNELS, 2)
+    for subchannel in even:
+        phase = 0.4 * subchannel * subchannel
+        old.tone(2.8 if lead else 1.5, 10.0, subchannel, 100, 1, phase=phase)
+        old.tone(2.1, 0.6, subchannel, 100, 0, phase=phase)
+        old.tone(3.6, 10.0, subchannel, 100, 0, phase=phase)
 
     # New rx0 run
     for number in range(6):
         new.tone(2.4 + 0.6 * (number // 2), 0.4, (4, 8, 6, 10)[number % 4], 100, 0)
-    for subchannel in range(0, dm.SUBCHANNELS, 2):
-        new.tone(4.6, 1.0, subchannel, 100, 0, phase=0.4 * subchannel * subchannel)
 
     config = (
         detector(learn=40)
@@ -853,14 +880,75 @@ def held_restart(name, caught, lead, seeds):
         + commit(0x01)
         + enable()
     )
-    first = Excerpt((old, 0, cut), (held, 0, 2 * cut))
-    second = Excerpt((new, 0, new.frames(0)), (held, 2 * cut, held.frames(1)))
     return Case(
         name,
-        Phase(first, config, events_expected=(0,), ends_open=(0, 1)),
-        Phase(second, enable(0b10) + enable(0b11), events_expected=(0, 1), fills_buffers=True),
+        Phase(old, config, events_expected=(0,), ends_open=(0, 1)),
+        Phase(new, enable(0) + enable(0b01), events_expected=(0, 1)),
         action=CONTINUE,
-        held_restart=tuple(caught),
+        restart_discards=tuple(caught),
+    )
+
+
+WAITING_SEED = 170           # rx1 noise of waiting_records, which disable_waiting repeats
+
+
+def waiting_pulses(frames, seed, length, bursts):
+    """Two long rx1 tones at 2 and 12 with short bursts at 7 closing between them, as in long_pulses."""
+    scene = GatedScene(frames, noise=3, seed=seed)
+    scene.gate(1, 8 * 60, 8 * length, 2, 40)
+    scene.gate(1, 8 * 63, 8 * length, 12, 40)
+    for number in range(bursts):
+        scene.gate(1, 8 * (80 + 40 * number), 24, 7, 45)
+    return scene
+
+
+def waiting_config():
+    return (
+        detector(factor=0xFF, smooth=0, floor=2, learn=40, max_active=0, max_width=0)
+        + template(0, (0, 4095), (0, 0xFFFFF), 1, span=(0, 31))
+        + commit(0x01)
+        + enable()
+    )
+
+
+def waiting_records():
+    # long_pulses at a noise seed where some bursts leave a one- or two-frame record beside their
+    # own, 27 short rx1 records in all, which wait for their slots together.
+    scene = waiting_pulses((540, 1020), WAITING_SEED, length=900, bursts=22)
+    for number in range(14):
+        scene.gate(0, 8 * (80 + 30 * number), 16, (4, 8, 12)[number % 3], 45)
+    return Case(
+        "waiting_records",
+        Phase(scene, waiting_config(), events_expected=(0, 1), many_waiting=True, every_pulse=True),
+    )
+
+
+def short_pulses():
+    # waiting_records with longer tones and 30 rx1 and 20 rx0 bursts, so that more records wait for
+    # their slots than the pool has entries whatever the noise, unless a long tone breaks up. Every
+    # pulse leaves a record of its own and none is dropped. Seed 298 gives one record for each rx0
+    # burst and four more short rx1 records than bursts.
+    scene = waiting_pulses((720, 1420), 298, length=1300, bursts=30)
+    for number in range(20):
+        scene.gate(0, 8 * (80 + 30 * number), 16, (4, 8, 12)[number % 3], 45)
+    return Case(
+        "short_pulses",
+        Phase(scene, waiting_config(), events_expected=(0, 1), many_waiting=True, every_pulse=True),
+    )
+
+
+def disable_waiting():
+    # rx1 as in waiting_records. Two short rx0 bursts close while more rx1 records wait for their
+    # slots than the pool has entries, and rx0 stops at frame 430, the moment of rx1's frame 860. The
+    # bench then disables rx0 while rx1 runs on, and both rx0 records must be written within 400 clk
+    # cycles of the CTRL write, whatever rx1's records wait for.
+    scene = waiting_pulses((430, 1020), WAITING_SEED, length=900, bursts=22)
+    scene.gate(0, 8 * 390, 16, 4, 45)
+    scene.gate(0, 8 * 410, 16, 10, 45)
+    return Case(
+        "disable_waiting",
+        Phase(scene, waiting_config(), events_expected=(0, 1), many_waiting=True, every_pulse=True),
+        action=DISABLE_IN_TRAFFIC,
     )
 
 
@@ -883,7 +971,8 @@ CASES = [
     workload, reset_core, reset_fabric, level_step, subchannel_order, disable,
     matcher, readback, packing, overload, registers, crowd, tick_wrap,
     enable_restart, pulse_merge, context_wait, slot_order, matcher_restart, restart_discard, ring_join,
-    long_pulses, buffer_join, held_discard, held_discard_low,
+    long_pulses, buffer_join, held_discard, held_discard_low, waiting_records, short_pulses, disable_waiting,
+    record_moves,
 ]
 
 
@@ -914,6 +1003,18 @@ def run_phase(model, phase, fraction=1.0):
     return samples
 
 
+def run_phase_disabling(case, model, phase):
+    """The phase with the stream whose samples end first disabled at that moment, while the other runs on."""
+    samples = [phase.samples(stream) for stream in range(dm.STREAMS)]
+    ends = [len(samples[stream]) // 8 * FRAME_US[stream] for stream in range(dm.STREAMS)]
+    stream = ends.index(min(ends))
+    require(ends[stream] < ends[1 - stream], f"{case.name}: both streams' samples end at {ends[stream]} us")
+    model.feed(stream, samples[stream])
+    model.write(dm.CTRL, model.config.enables & ~(1 << stream))
+    model.feed(1 - stream, samples[1 - stream])
+    return samples
+
+
 def snapshot(model, phase, marks, samples, events_before):
     return Result(
         records=[model.records[stream][marks[stream]:] for stream in range(dm.STREAMS)],
@@ -930,6 +1031,20 @@ def snapshot(model, phase, marks, samples, events_before):
 def marks(model):
     records = [len(model.records[stream]) for stream in range(dm.STREAMS)]
     events = [len(model.events[stream]) for stream in range(dm.STREAMS)]
+    return records, events
+
+
+def configure_phase(model, writes):
+    """Applies phase B's config and returns the phase's record and event marks."""
+    # Records that the config's disables close belong to the phase, unless the config enables their
+    # stream again at once, and then the restart discards them and their events.
+    records, events = marks(model)
+    runs = list(model.records)
+    configure(model, writes)
+    for stream in range(dm.STREAMS):
+        if model.records[stream] is not runs[stream]:
+            records[stream] = 0
+            del model.events[stream][events[stream]:]
     return records, events
 
 
@@ -957,7 +1072,7 @@ def run_case(case):
         model.merger = DecisionLog()
     if any(phase and phase.ring_full_joins for phase in (case.phase_a, case.phase_b)):
         model.merger = RingLog()
-    if case.held_restart:
+    if case.restart_discards:
         model.merger = EntryLog()
     results = []
 
@@ -972,6 +1087,9 @@ def run_case(case):
         if case.action == FABRIC_RESET:
             open_streams = [model.open_pulses(stream) > 0 for stream in range(dm.STREAMS)]
             require(all(open_streams), f"{case.name}: no pulse open at the fabric reset")
+    elif case.action == DISABLE_IN_TRAFFIC:
+        samples = run_phase_disabling(case, model, case.phase_a)
+        check_closed(model, case.phase_a, f"{case.name} phase A")
     else:
         samples = run_phase(model, case.phase_a)
         if case.phase_a.compare:
@@ -982,8 +1100,14 @@ def run_case(case):
         model.write(dm.CTRL, 0)
     results.append(snapshot(model, case.phase_a, records_mark, samples, events_mark))
     check_hazards(case, case.phase_a, model, start, "A")
+    if case.action == DISABLE_IN_TRAFFIC:
+        check_disable_in_traffic(case, model, start, results[-1])
+    if case.restart_discards:
+        check_restart_discards(case, model, start)
     if case.phase_a.per_pulse:
         expect_pulses(case, case.phase_a, model, decisions_mark, results[-1], "A")
+    elif case.phase_a.every_pulse:
+        expect_every_pulse(case, case.phase_a, model, start, results[-1], "A")
 
     if case.action == CORE_RESET:
         model.core_reset()
@@ -991,8 +1115,7 @@ def run_case(case):
         model.fabric_reset()
 
     if case.phase_b:
-        configure(model, case.phase_b.config)
-        records_mark, events_mark = marks(model)
+        records_mark, events_mark = configure_phase(model, case.phase_b.config)
         decisions_mark = decision_marks(model)
         start = begin_phase(model)
         samples = run_phase(model, case.phase_b)
@@ -1001,10 +1124,10 @@ def run_case(case):
         check_hazards(case, case.phase_b, model, start, "B")
         if case.phase_b.per_pulse:
             expect_pulses(case, case.phase_b, model, decisions_mark, results[-1], "B")
+        elif case.phase_b.every_pulse:
+            expect_every_pulse(case, case.phase_b, model, start, results[-1], "B")
     if case.repeat_b:
         check_repeat(case, model, results[-1])
-    if case.held_restart:
-        check_held_restart(case, model, results)
     return model, results
 
 
@@ -1106,6 +1229,27 @@ def expect_pulses(case, phase, model, decisions_mark, result, label):
                 f"{where}: the merger makes " + "/".join(str(len(r)) for r in result.model_records)
                 + " records, not one for each tone")
         require(model.pulses_dropped == [0, 0], f"{where}: decisions dropped")
+
+
+# The model's records stay the expected ones. A record belongs to the tone whose frames hold its
+# first frame and whose subchannel lies near its centre.
+def expect_every_pulse(case, phase, model, start, result, label):
+    where = f"{case.name} phase {label}"
+    require(isinstance(phase.scene, GatedScene) and not phase.scene.pulses, f"{where}: pulses must be gated tones")
+    require(model.pulses_dropped == [0, 0], f"{where}: decisions dropped")
+    for stream in range(dm.STREAMS):
+        tones = sorted(phase.scene.gates[stream])
+        owned = [0] * len(tones)
+        for word in result.records[stream]:
+            record = dm.Record.unpack(word)
+            frame = record.arrival // dm.TICKS_PER_FRAME[stream] - start[stream]
+            owners = [index for index, (first, length, subchannel, _, _) in enumerate(tones)
+                      if first // 8 <= frame <= (first + length - 1 + dm.BRANCHES * dm.TAPS - 1) // 8 + 1
+                      and abs(record.centre - 16 * subchannel) <= 16 * PULSE_SPREAD]
+            require(owners, f"{where}: rx{stream} record at frame {frame} belongs to no tone")
+            owned[owners[0]] += 1
+        missing = [tones[index][0] for index, count in enumerate(owned) if not count]
+        require(not missing, f"{where}: rx{stream} tone at sample {missing[0] if missing else 0} leaves no record of its own")
 
 
 def pulse_record(where, stream, tone, decisions, max_width):
@@ -1222,23 +1366,20 @@ def check_hazards(case, phase, model, start, label):
     def moment(stream, frame):
         return (frame - start[stream]) * FRAME_US[stream]
 
-    held = []
+    lifetimes = []
     running = []
     waiting = []
     for stream in range(dm.STREAMS):
         for first, close, written in merger.lifetimes[stream]:
-            held.append((moment(stream, first), moment(stream, close + 1)))
+            lifetimes.append((moment(stream, first), moment(stream, close + 1)))
             running.append((moment(stream, first + 1), moment(stream, close + 1)))
             if written > close:
                 waiting.append((moment(stream, close + 1), moment(stream, written + 1)))
-    waits = busiest(waiting, ties_open=True)
-    if phase.fills_buffers:
-        require(waits > RECORD_BUFFERS, f"{case.name} phase {label}: at most {waits} records wait for their slots")
-        peak = busiest_with_overflow(pool_use(held), waiting)
-    else:
-        require(waits <= RECORD_BUFFERS, f"{case.name} phase {label}: up to {waits} records wait for their slots")
-        peak = busiest(pool_use(held), ties_open=True)
+    peak = busiest(pool_use(lifetimes), ties_open=True)
     require(peak <= dm.ENTRIES, f"{case.name} phase {label}: up to {peak} entries in use across both streams")
+    if phase.many_waiting:
+        waits = busiest(waiting, ties_open=True)
+        require(waits > dm.ENTRIES, f"{case.name} phase {label}: at most {waits} records wait for their slots at once")
     if phase.fills_pool:
         peak = busiest(running, ties_open=False)
         require(peak == dm.ENTRIES, f"{case.name} phase {label}: at most {peak} pulses open at once")
@@ -1257,18 +1398,15 @@ def check_hazards(case, phase, model, start, label):
 
 # SHARED POOL
 # The RTL keeps one pool of entries for both streams, and a closed entry stays in use until the
-# divider takes its record, while the model keeps a pool for each stream. A phase is refused when
-# the two streams together could need more entries than the pool has. A decision that reaches two
-# entries goes to the one opened first, and within a stream that order is the slot order, so the
-# other stream only matters to a bridge through the room it leaves.
-#
-# A record whose slot is not final yet waits in one of the record buffers, which both streams
-# share, and with every buffer taken the closed entries wait in the pool again. The model keeps no
-# buffers, so a phase is refused when more records wait than there are buffers, unless it is meant
-# to fill them. Such a phase counts the records beyond the buffers as entries in use.
+# divider takes it, while the model keeps a pool for each stream. A phase is refused when the two
+# streams together could need more entries than the pool has. A decision that reaches two entries
+# goes to the one opened first, and within a stream that order is the slot order, so the other
+# stream only matters to a bridge through the room it leaves. A record leaves the divider for its
+# slot at once, whether or not the slot is final, so records waiting for their slots take no entry.
+# The check leaves out the record moves after a join, which hold the stream's closed entries back
+# by three clk cycles a record.
 CLOSE_LATENCY = 0.1         # us from the last sample of a frame to its entries closing
 DIVIDER_TURN = 0.02         # us per record through the divider
-RECORD_BUFFERS = 16
 
 
 def pool_use(lifetimes):
@@ -1289,15 +1427,6 @@ def pool_use(lifetimes):
     return [(lifetime[0], free[index]) for index, lifetime in enumerate(lifetimes)]
 
 
-def busiest_with_overflow(entries, waiting):
-    """Most entries in use at once, with every record past the buffers holding an entry as well."""
-    def level(spans, moment):
-        return sum(1 for begin, end in spans if begin <= moment <= end)
-
-    moments = sorted({moment for span in entries + waiting for moment in span})
-    return max([level(entries, moment) + max(0, level(waiting, moment) - RECORD_BUFFERS) for moment in moments], default=0)
-
-
 def busiest(spans, ties_open):
     order = -1 if ties_open else 1
     changes = sorted([(begin, 1) for begin, _ in spans] + [(end, -1) for _, end in spans],
@@ -1309,53 +1438,45 @@ def busiest(spans, ties_open):
     return peak
 
 
-# RE-ENABLE BEHIND A HELD DIVIDER
-# The phase checks see an entry only once its record is written, and none that a restart ends. A
-# case that re-enables a stream while the divider is held is therefore replayed as a whole, through
-# a divider that takes closed entries oldest first and keeps its record while every record buffer
-# is in use. Both phases run on one time line, with the restart at the end of phase A. The bench
-# pauses there, which only gives the divider time, so the replay overstates the entries in use
-# unless the divider stays held.
+# RE-ENABLE
+# A config that disables a stream and enables it again discards the stream's open and waiting
+# entries, and none of their records may reach the ring. The bench reads the stream's slots from
+# its write pointer on before such a config and again once the divider has had time for every
+# entry, and requires them unchanged. A merger that keeps an entry at the enable divides it soon
+# after and writes its record into its old slot, above the write pointer.
 #
-# An old entry kept at the restart is older than every entry of the new run, so the divider takes
-# it first and its record goes to its old slot, which the new run overwrites or never makes ready.
-# It shows only while it holds a pool entry. The case is therefore refused unless the divider is
-# held from the restart until the pool is exactly full, and every entry number the case claims
-# belongs to an old entry at the restart whose keeping alone overflows the pool. The numbers come
-# from the RTL's rule, lowest free entry first, and must not change when the frees or the rx1
-# frames move by NUMBER_MARGIN either way.
+# The enable discards only the entries still in the pool, and the config's disable closes the open
+# ones into the divider's queue some 12 clk cycles before. A case therefore disables the other
+# stream in the same write, with an open entry of it older than every entry of the restarted
+# stream, so that the divider takes that one first, for 18 clk cycles. The case is refused unless
+# every entry number it claims holds an entry of the restarted stream at the end of phase A. The
+# numbers come from the RTL's rule, lowest free entry first, and must not change when the frees or
+# the rx1 frames move by NUMBER_MARGIN either way.
 NUMBER_MARGIN = 0.1         # us
 
 
 @dataclass(eq=False)
-class Replayed:
+class Pooled:
     stream: int
-    order: int              # opening order within the stream
-    opened: float           # us, from the start of phase A
+    order: int              # opening order within the model
+    opened: float           # us, from the start of the phase
     closed: float           # waiting for the divider from here, or joined into an older entry
-    final: float            # its slot is final
-    ended: float = None     # its run ended at a restart
     joined: bool = False
 
 
 class EntryLog(dm.Merger):
-    """The model's merger, which also keeps the frames of every entry of every run."""
+    """The model's merger, which also keeps the frames of every entry that leaves its pool."""
 
     def __init__(self):
         super().__init__()
-        self.runs = [0] * dm.STREAMS
         self.opened = 0
-        self.entries = []       # stream, run, order, first frame, frame closed, frame written
-        self.joined = []        # stream, run, order, first frame, frame joined
-
-    def restart(self, stream):
-        super().restart(stream)
-        self.runs[stream] += 1
+        self.entries = []       # stream, order, first frame, frame closed
+        self.joined = []        # stream, order, first frame, frame joined
 
     def take(self, stream, frame, subchannel, power_value, tick):
         pool = self.pools[stream]
         matches = [entry for entry in pool if entry.word is None and entry.mask >> subchannel & 1]
-        self.joined += [(stream, self.runs[stream], entry.order, entry.first, frame) for entry in matches[1:]]
+        self.joined += [(stream, entry.order, entry.first, frame) for entry in matches[1:]]
         count = len(pool)
         super().take(stream, frame, subchannel, power_value, tick)
         if not matches and len(pool) > count:
@@ -1366,56 +1487,22 @@ class EntryLog(dm.Merger):
         closed = [entry for entry in self.pools[stream] if entry.word is not None]
         super().release(stream, frame)
         remaining = {id(entry) for entry in self.pools[stream]}
-        self.entries += [(stream, self.runs[stream], entry.order, entry.first, entry.closed_at, frame)
+        self.entries += [(stream, entry.order, entry.first, entry.closed_at)
                          for entry in closed if id(entry) not in remaining]
 
 
-@dataclass
-class Replay:
-    spans: list             # entry, moment it opened, moment it left the pool
-    takes: list             # moments the divider took an entry
-    discarded: list         # entries a restart removed from the pool
-
-
-def replay(entries, kept=()):
-    """The pool through the whole case, with the old entries in kept surviving the restart."""
+def pool_spans(entries):
+    """(entry, opened, left) of every entry, with closed entries taken by the divider oldest first."""
     pending = sorted((entry for entry in entries if not entry.joined), key=lambda entry: (entry.opened, entry.order))
     spans = [(entry, entry.opened, entry.closed) for entry in entries if entry.joined]
-    takes = []
-    discarded = []
-    buffers = []                # moments the buffered records drain
     now = -math.inf
     while pending:
         ready = max(now, min(entry.closed for entry in pending))
-        gone = [entry for entry in pending if entry not in kept and entry.ended is not None and entry.ended <= ready]
-        if gone:
-            for entry in gone:
-                spans.append((entry, entry.opened, entry.ended))
-                pending.remove(entry)
-            discarded += gone
-            continue
         entry = next(entry for entry in pending if entry.closed <= ready)
         pending.remove(entry)
         spans.append((entry, entry.opened, ready))
-        takes.append(ready)
-
-        done = ready + DIVIDER_TURN
-        drain = entry.final if entry.ended is None else min(entry.final, entry.ended)
-        buffers = [moment for moment in buffers if moment > done]
-        if len(buffers) >= RECORD_BUFFERS:
-            free = min(buffers)
-            if entry.ended is not None and ready <= entry.ended < free:
-                now = max(done, entry.ended)
-                continue
-            buffers.remove(free)
-            done = free
-        buffers.append(max(done, drain))
-        now = done
-    return Replay(spans, takes, discarded)
-
-
-def in_use(spans, moment):
-    return sum(1 for _, opened, left in spans if opened <= moment < left)
+        now = ready + DIVIDER_TURN
+    return spans
 
 
 def entry_numbers(spans, free_shift, rx1_shift):
@@ -1437,60 +1524,68 @@ def entry_numbers(spans, free_shift, rx1_shift):
     return numbers
 
 
-def check_held_restart(case, model, results):
+def check_restart_discards(case, model, start):
+    """Phase A's entries, checked at its end, before phase B's config restarts a stream."""
+    writes = [data for address, data in case.phase_b.config if address == dm.CTRL]
+    require(case.action == CONTINUE and len(writes) == 2 and writes[0] == 0 and writes[1] in (0b01, 0b10),
+            f"{case.name}: phase B's config must disable both streams and then enable one of them")
+    restarted = writes[1].bit_length() - 1
     merger = model.merger
-    durations = {round(frames * FRAME_US[stream], 9) for stream, frames in enumerate(results[0].frames)}
-    require(len(durations) == 1, f"{case.name}: the streams' phase A samples end at different moments")
-    require(model.pulses_dropped == [0, 0], f"{case.name}: decisions dropped, which the replay cannot follow")
-    restart = durations.pop()
-    restarted = [stream for stream in range(dm.STREAMS) if merger.runs[stream] == 2]
-    require(case.action == CONTINUE and restarted and set(merger.runs) <= {1, 2},
-            f"{case.name}: phase B must continue phase A, with one stream restarted once by its config")
 
-    def moment(stream, run, frame):
-        return (restart if run > 1 else 0.0) + frame * FRAME_US[stream]
+    def moment(stream, frame):
+        return (frame - start[stream]) * FRAME_US[stream]
 
-    def ended(stream, run):
-        return restart if stream in restarted and run == 1 else None
+    entries = [Pooled(stream, order, moment(stream, first), moment(stream, close + 1) + CLOSE_LATENCY)
+               for stream, order, first, close in merger.entries]
+    entries += [Pooled(stream, order, moment(stream, first), moment(stream, frame + 1), joined=True)
+                for stream, order, first, frame in merger.joined]
+    ending = [Pooled(stream, entry.order, moment(stream, entry.first), math.inf)
+              for stream in range(dm.STREAMS) for entry in merger.pools[stream] if entry.word is None]
+    discarded = [entry for entry in ending if entry.stream == restarted]
+    older = [entry for entry in ending if entry.stream != restarted
+             and all(entry.opened < other.opened for other in discarded)]
+    require(discarded, f"{case.name}: rx{restarted} has no open entry at the end of phase A")
+    require(older, f"{case.name}: no rx{1 - restarted} entry open at the end of phase A is older than every "
+                   f"rx{restarted} entry")
 
-    entries = []
-    for stream, run, order, first, close, written in merger.entries:
-        closed = moment(stream, run, close + 1) + CLOSE_LATENCY
-        final = moment(stream, run, written + 1) + CLOSE_LATENCY if written > close else closed
-        entries.append(Replayed(stream, order, moment(stream, run, first), closed, final, ended(stream, run)))
-    for stream, run, order, first, frame in merger.joined:
-        closed = moment(stream, run, frame + 1) + CLOSE_LATENCY
-        entries.append(Replayed(stream, order, moment(stream, run, first), closed, closed, ended(stream, run), joined=True))
-
-    # Exactly full behind the held divider
-    held = replay(entries)
-    peak = busiest([span[1:] for span in held.spans], ties_open=True)
-    require(peak <= dm.ENTRIES, f"{case.name}: up to {peak} entries in use across both streams")
-    require(held.discarded, f"{case.name}: no entry of the restarted stream is left in the pool at the restart")
-    levels = [(in_use(held.spans, opened), opened) for _, opened, _ in held.spans if opened >= restart]
-    full = min((opened for level, opened in levels if level == dm.ENTRIES), default=None)
-    require(full is not None, f"{case.name}: the pool never fills after the restart, "
-                              f"at most {max(levels, default=(0, 0))[0]} entries in use")
-    taken = [take - restart for take in held.takes if restart <= take <= full]
-    require(not taken, f"{case.name}: the divider takes an entry {taken[0] if taken else 0:.2f} us after the restart, "
-                       f"before the pool fills")
-
-    # Old entries by number
+    spans = pool_spans(entries + ending)
+    require(busiest([span[1:] for span in spans], ties_open=True) <= dm.ENTRIES,
+            f"{case.name}: more entries in use across both streams than the pool has")
     margins = (-NUMBER_MARGIN, 0.0, NUMBER_MARGIN)
-    numbered = [entry_numbers(held.spans, free_shift, rx1_shift) for free_shift in margins for rx1_shift in margins]
-    require(all(len(numbers) == len(held.spans) for numbers in numbered),
-            f"{case.name}: an entry finds no free number in the replay")
-    numbers = entry_numbers(held.spans, 0.0, 0.0)
-    require(all(other[entry] == numbers[entry] for other in numbered for entry in held.discarded),
+    numbered = [entry_numbers(spans, free_shift, rx1_shift) for free_shift in margins for rx1_shift in margins]
+    numbers = entry_numbers(spans, 0.0, 0.0)
+    require(all(entry in other and other[entry] == numbers[entry] for other in numbered for entry in discarded),
             f"{case.name}: the numbers of the discarded entries change when the frees or rx1 move by {NUMBER_MARGIN} us")
-    old = sorted(numbers[entry] for entry in held.discarded)
-    for number in case.held_restart:
-        kept = [entry for entry in held.discarded if numbers[entry] == number]
-        require(kept, f"{case.name}: entry {number} holds no entry of the restarted stream at the restart "
-                      f"(entries {old} do)")
-        level = in_use(replay(entries, kept).spans, full)
-        require(level > dm.ENTRIES,
-                f"{case.name}: with entry {number} kept at the restart, {level} entries are in use when the pool fills")
+    present = sorted(numbers[entry] for entry in discarded)
+    missing = sorted(set(case.restart_discards) - set(present))
+    require(not missing, f"{case.name}: entries {missing} hold no rx{restarted} entry at the re-enable "
+                         f"(entries {present} do)")
+
+
+# The bench disables the stream that ends first some 200 clk cycles after its last sample, while
+# the other runs on, and reads its record pointers up to 1000 cycles after the CTRL write. More
+# records of the other stream than the pool has entries must wait for their slots from the first
+# close of the disabled stream's entries until that last read.
+DISABLE_READS = 1.5         # us from the stream's last sample
+
+
+def check_disable_in_traffic(case, model, start, result):
+    ends = [frames * FRAME_US[stream] for stream, frames in enumerate(result.frames)]
+    stream = ends.index(min(ends))
+    require(result.records[stream], f"{case.name}: rx{stream} has no record to write after its disable")
+    merger = model.merger
+
+    def moment(other, frame):
+        return (frame - start[other]) * FRAME_US[other]
+
+    closes = [moment(stream, close + 1) for _, close, _ in merger.lifetimes[stream]]
+    waiting = [(moment(1 - stream, close + 1), moment(1 - stream, written + 1))
+               for _, close, written in merger.lifetimes[1 - stream] if written > close]
+    window = (min(closes), ends[stream] + DISABLE_READS)
+    points = sorted([point for span in waiting for point in span if window[0] <= point <= window[1]] + list(window))
+    fewest = min(sum(1 for begin, end in waiting if begin <= point < end) for point in points)
+    require(fewest > dm.ENTRIES, f"{case.name}: only {fewest} rx{1 - stream} records wait for their slots at some "
+                                 f"point while rx{stream}'s records are due")
 
 
 # WRITING THE FILES
@@ -1633,9 +1728,9 @@ def main():
     cases = [build() for build in CASES]
 
     # A restart discard lost on any one entry must fail some case
-    missing = sorted(set(range(dm.ENTRIES)).difference(*(case.held_restart for case in cases)))
+    missing = sorted(set(range(dm.ENTRIES)).difference(*(case.restart_discards for case in cases)))
     if missing:
-        print(f"held restarts: no case catches a kept entry {', '.join(map(str, missing))}")
+        print(f"restart discards: no case catches a kept entry {', '.join(map(str, missing))}")
         failed = True
 
     for case in cases:

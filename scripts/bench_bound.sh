@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Bench runs on the RTL with the bound checks of tb/dfs_bound_checks.sv (+bound).
 # --broken runs them on a copy of the RTL with three faults that no port shows, and each must be reported,
-# the CONTEXT read wait on a second copy, and a record written before its slot is final on a third.
+# the CONTEXT read wait on a second copy, and a fault of the record moves on each of a third and a fourth.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -44,15 +44,18 @@ build_bench() {
 build_bench "$out" "${rtl[@]}"
 
 # context_wait loads the CONTEXT read wait check, ring_join compares its joins with written slots,
-# long_pulses fills the record buffers and buffer_join joins two pulses ahead of buffered records.
+# long_pulses writes records before their slots are final, buffer_join joins two pulses below 20
+# written records, and record_moves moves records in batches of several gaps while the matcher and
+# RECORD reads use the ring, and once joins in the cycle that would write the record at the top.
 # The faults of the other copies are run below.
 tests=(tick_wrap crowd workload)
-if (( ! broken )); then tests+=(context_wait ring_join long_pulses buffer_join); fi
+if (( ! broken )); then tests+=(context_wait ring_join long_pulses buffer_join record_moves); fi
 
 status=0
 for test in "${tests[@]}"; do
   "$out/obj/bench" +test=$test +bound +period_ns=0.941 > "$out/$test.log" 2>&1 || true
-  grep -E '^(CHECK .*(bound checks|tick counters)|CHECK merger (joins (that|behind)|cycles)|MISMATCH|ERROR|BENCH)' "$out/$test.log" | head -10 || true
+  grep -E '^(CHECK .*(bound checks|tick counters)|CHECK merger (joins below|records written|cycles)|CHECK matcher (records|most)|MISMATCH|ERROR|BENCH)' \
+    "$out/$test.log" | head -12 || true
   if (( broken )); then
     case $test in
       tick_wrap) pattern='MISMATCH tick_wrap phase A event' ;;
@@ -66,14 +69,24 @@ for test in "${tests[@]}"; do
       status=1
     fi
 
-    # long_pulses and buffer_join must also reach the merger state that they were built for
+    # long_pulses, buffer_join and record_moves must also reach the state that they were built for
     case $test in
-      long_pulses) count='cycles with a finished record held for a free buffer' ;;
-      buffer_join) count='joins that moved a buffered record' ;;
-      *)           count= ;;
+      long_pulses)  counts=('merger records written before their slot was final') ;;
+      buffer_join)  counts=('matcher records moved') ;;
+      record_moves) counts=('matcher records moved' 'merger cycles a finished record waited for a move'
+                            'merger cycles a finished record waited for a join of its stream'
+                            'matcher reads of one stream while the other.s records move'
+                            'matcher RECORD reads of a stream while its records move') ;;
+      *)            counts=() ;;
     esac
-    if [[ -n $count ]] && ! grep -q "^CHECK merger $count in the whole run: [1-9]" "$out/$test.log"; then
-      echo "FAIL  $test: no merger $count"
+    for count in "${counts[@]}"; do
+      if ! grep -q "^CHECK $count in the whole run: [1-9]" "$out/$test.log"; then
+        echo "FAIL  $test: no $count"
+        status=1
+      fi
+    done
+    if [[ $test == record_moves ]] && ! grep -q '^CHECK matcher most gaps waiting .*, most gaps in one batch: [2-9]' "$out/$test.log"; then
+      echo "FAIL  $test: no batch of moves with two gaps"
       status=1
     fi
   fi
@@ -96,24 +109,41 @@ if (( broken )); then
   grep -q 'u_context_wait_check: CONTEXT read not answered 58 core cycles' "$wait_out/registers.log" \
     || { echo "FAIL  registers: the CONTEXT read wait was not reported"; status=1; }
 
-  # The third copy counts every record buffer final whatever older entries are still open, so a
-  # record is written while a join can still move it. The join check must see the join, and the
-  # bench the records out of order.
-  slot_out=$out/slots
-  rm -rf "$slot_out/rtl"
-  mkdir -p "$slot_out/rtl"
-  cp "${sources[@]}" "$slot_out/rtl/"
-  sed -i 's/= buffer_valid\[b\] \& ~drain\[b\] \& (lowest_set(ahead) == ahead);/= buffer_valid[b] \& ~drain[b];/' \
-    "$slot_out/rtl/dfs_merger.sv"
-  grep -q '= buffer_valid\[b\] & ~drain\[b\];' "$slot_out/rtl/dfs_merger.sv"
+  # In the third copy the merger writes a finished record in the cycle of a join of its stream, and
+  # the move request leaves that record out, which the join check must see. The fourth copy
+  # writes each moved record back into the slot that it was read from, so a move leaves the gap in
+  # place, and the ring check must see the first move write. The bench must see records out of
+  # order in both.
+  run_moves_fault() {
+    local folder=$1 report=$2 what=$3
+    build_bench "$folder" "${sources[@]/#rtl\//$folder/rtl/}"
+    "$folder/obj/bench" +test=record_moves +bound +period_ns=0.941 > "$folder/record_moves.log" 2>&1 || true
+    grep -E '^MISMATCH' "$folder/record_moves.log" | head -3 || true
+    grep -E '^(CHECK record_moves phase A records|ERROR|BENCH)' "$folder/record_moves.log" || true
+    grep -q "$report" "$folder/record_moves.log" \
+      || { echo "FAIL  record_moves: $what was not reported"; status=1; }
+    grep -q '^CHECK record_moves phase A records rx1: .*, [1-9][0-9]* wrong' "$folder/record_moves.log" \
+      || { echo "FAIL  record_moves: no record out of order with $what"; status=1; }
+  }
 
-  build_bench "$slot_out" "${sources[@]/#rtl\//$slot_out/rtl/}"
+  top_out=$out/top
+  rm -rf "$top_out/rtl"
+  mkdir -p "$top_out/rtl"
+  cp "${sources[@]}" "$top_out/rtl/"
+  sed -i 's/^\(  assign finished_go\[[01]\] = finished_valid\[[01]\] & ~moving\[[01]\]\) & ~joining\[[01]\]/\1/' \
+    "$top_out/rtl/dfs_merger.sv"
+  grep -q 'assign finished_go\[0\] = finished_valid\[0\] & ~moving\[0\] & ~restart_stream\[0\];' "$top_out/rtl/dfs_merger.sv"
+  grep -q 'assign finished_go\[1\] = finished_valid\[1\] & ~moving\[1\] & ~restart_stream\[1\] &' "$top_out/rtl/dfs_merger.sv"
+  run_moves_fault "$top_out" 'u_join_check: rx1 record written to slot [0-9]* in the cycle of a join' \
+    'a record written in the cycle of a join'
 
-  "$slot_out/obj/bench" +test=buffer_join +bound +period_ns=0.941 > "$slot_out/buffer_join.log" 2>&1 || true
-  grep -E '^(CHECK merger (joins (that|behind)|cycles)|MISMATCH|ERROR|BENCH)' "$slot_out/buffer_join.log" | head -8 || true
-  grep -q 'u_join_check: rx1 entry at slot [0-9]* joined away after slot' "$slot_out/buffer_join.log" \
-    || { echo "FAIL  buffer_join: the record written before its slot was final was not reported"; status=1; }
-  grep -q '^MISMATCH buffer_join phase A record rx1\[' "$slot_out/buffer_join.log" \
-    || { echo "FAIL  buffer_join: no record out of order"; status=1; }
+  move_out=$out/moves
+  rm -rf "$move_out/rtl"
+  mkdir -p "$move_out/rtl"
+  cp "${sources[@]}" "$move_out/rtl/"
+  sed -i 's/: move_write\[s\] ? move_source - 8.d1$/: move_write[s] ? move_source/' "$move_out/rtl/dfs_matcher.sv"
+  grep -q ': move_write\[s\] ? move_source$' "$move_out/rtl/dfs_matcher.sv"
+  run_moves_fault "$move_out" 'u_ring_check: rx1 move write to slot [0-9]*, expected slot' \
+    'a move write to the slot it read'
 fi
 exit $status

@@ -38,6 +38,7 @@ module dfs_tb;
   localparam int ACTION_FABRIC_RESET = 2;
   localparam int ACTION_DISABLE      = 3;
   localparam int ACTION_CONTINUE     = 4;
+  localparam int ACTION_DISABLE_IN_TRAFFIC = 5;   // one phase, its shorter stream disabled as it ends
 
   localparam int FEED_FULL_RATE = 0;
   localparam int FEED_OVERLOAD  = 1;
@@ -82,9 +83,18 @@ module dfs_tb;
   localparam int LONG_PULSES_WAIT = 60_000;    // clk cycles from the end of the feed to the reads
   localparam int PRINT_LIMIT      = 200;
   localparam int PROBE_INTERVAL   = 500;
+  localparam int MOVE_PROBE_INTERVAL = 10;
   localparam int BURST_SAMPLES    = 8;
   localparam int REENABLE_LEAD    = 16;
   localparam int MATCHER_RESTART_WAIT = 20;  // clk cycles from the disable to the enable's request, round 0
+
+  // DISABLE IN TRAFFIC
+  localparam int LAST_FRAME_CYCLES     = 200;   // the last sample's frame through to the merger
+  localparam int DISABLE_WRITE_CYCLES  = 400;   // every record of the disabled stream written by then
+  localparam int DISABLE_LATE_CYCLES   = 1000;
+
+  // RING AFTER A RE-ENABLE
+  localparam int KEPT_SLOTS = 16;   // slots read from the write pointer on, one for each entry
 
   // CONTEXT READ WAIT
   localparam int CONTEXT_WAIT_CYCLES    = 58;       // the interface's bound on a CONTEXT read's wait, clk cycles
@@ -275,6 +285,7 @@ module dfs_tb;
   longint      context_macro_reads = 0;
   int          gated_clocks = 0;
   longint      gated_clock_rises = 0;
+  bit          ring_check_present = 1'b0;
 
   // MESSAGES
   function automatic string phase_name(input int phase);
@@ -492,10 +503,10 @@ module dfs_tb;
     action        = int'(counts[WORD_ACTION]);
     feed_pattern  = int'(counts[WORD_FEED]);
     ready_pattern = int'(counts[WORD_READY]);
-    if (action > ACTION_CONTINUE) stop_run($sformatf("unknown action %0d between the phases", action));
+    if (action > ACTION_DISABLE_IN_TRAFFIC) stop_run($sformatf("unknown action %0d between the phases", action));
     if (feed_pattern > FEED_BURSTS) stop_run($sformatf("unknown feed pattern %0d", feed_pattern));
     if (ready_pattern > READY_HELD) stop_run($sformatf("unknown evt_ready pattern %0d", ready_pattern));
-    phases = (action == ACTION_NONE) ? 1 : 2;
+    phases = (action == ACTION_NONE || action == ACTION_DISABLE_IN_TRAFFIC) ? 1 : 2;
 
     for (int phase = 0; phase < phases; phase++) begin
       suffix = (phase == 0) ? "_a.memh" : "_b.memh";
@@ -555,6 +566,11 @@ module dfs_tb;
     end
   endtask
 
+  // Cases whose records wait for long pulses to end
+  function automatic bit long_wait();
+    return test_name == "long_pulses" || test_name == "waiting_records" || test_name == "short_pulses";
+  endfunction
+
   // Cycle budget from the case size
   function automatic longint run_budget();
     longint total;
@@ -572,7 +588,7 @@ module dfs_tb;
     end
     if (test_name == "registers") total += 150_000;
     if (test_name == "enable_restart") total += 40_000;
-    if (test_name == "long_pulses") total += LONG_PULSES_WAIT;
+    if (long_wait()) total += LONG_PULSES_WAIT;
     if (test_name == "context_wait") total += 2 * CONTEXT_TIMEOUT_CYCLES;
     if (counts[WORD_REENABLE_REPEATS] != 0) begin
       feed = longint'(counts[WORD_REENABLE_RUN]) + longint'(counts[WORD_REENABLE_TAIL]);
@@ -990,7 +1006,7 @@ module dfs_tb;
   task automatic drain(input int phase);
     while (feed_active) @(posedge clk);
     repeat (DRAIN_CYCLES) @(posedge clk);
-    if (test_name == "long_pulses") repeat (LONG_PULSES_WAIT) @(posedge clk);
+    if (long_wait()) repeat (LONG_PULSES_WAIT) @(posedge clk);
     settle_pointers($sformatf("phase %s", phase_name(phase)));
   endtask
 
@@ -1308,13 +1324,31 @@ module dfs_tb;
   endtask
 
   // READBACK PROBES
-  // A slot below the write pointer is current, and the slot at the pointer may still hold its old record.
+  // A slot below the write pointer is current. The slot at the pointer may still hold its old
+  // record, or the copy of a record that a move left behind when it went down a slot.
   bit  probes_on = 1'b0;
   int  probes_current = 0;
   int  probes_reserved = 0;
   int  probes_old = 0;
   int  probes_new = 0;
+  int  probes_moved = 0;
   int  probes_unknown = 0;
+
+  // record_moves probes only rx1, whose records move, and often enough to meet its moves
+  function automatic bit probes_wanted();
+    return test_name == "readback" || test_name == "record_moves";
+  endfunction
+
+  function automatic bit [1:0] probe_streams();
+    return (test_name == "record_moves") ? 2'b10 : 2'b11;
+  endfunction
+
+  function automatic bit moved_copy(input int phase, input int stream, input int index, input logic [63:0] value);
+    logic [63:0] earlier;
+    for (int below = index - 16; below < index; below++)
+      if (expected_record(phase, stream, below, earlier) && value === earlier) return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic bit expected_record(input int phase, input int stream, input int index, output logic [63:0] value);
     int local_index;
@@ -1385,6 +1419,7 @@ module dfs_tb;
     probes_reserved++;
     if (have_fresh && value === fresh) probes_new++;
     else if (have_old && value === old) probes_old++;
+    else if (moved_copy(phase, stream, index, value)) probes_moved++;
     else if (have_fresh && have_old)
       report($sformatf("phase %s readback of reserved rx%0d slot %0d: expected old 0x%016h or new 0x%016h, got 0x%016h",
                        phase_name(phase), stream, slot, old, fresh, value));
@@ -1401,16 +1436,17 @@ module dfs_tb;
     int round;
     round = 0;
     while (probes_on) begin
-      for (int waited = 0; waited < PROBE_INTERVAL && probes_on; waited++) @(posedge clk);
+      for (int waited = 0; waited < (test_name == "record_moves" ? MOVE_PROBE_INTERVAL : PROBE_INTERVAL) && probes_on; waited++)
+        @(posedge clk);
       if (!probes_on) break;
       for (int stream = 0; stream < 2; stream++)
-        if (feed_length[stream] > 0 && config_shadow[0][stream]) probe_slot(phase, stream, round[0]);
+        if (probe_streams()[stream] && feed_length[stream] > 0 && config_shadow[0][stream]) probe_slot(phase, stream, round[0]);
       round++;
     end
   endtask
 
   task automatic feed_until_done(input int phase);
-    if (test_name == "readback") begin
+    if (probes_wanted()) begin
       probes_on = 1'b1;
       fork
         run_probes(phase);
@@ -1424,7 +1460,7 @@ module dfs_tb;
   endtask
 
   task automatic feed_until_half(input int phase);
-    if (test_name == "readback") begin
+    if (probes_wanted()) begin
       probes_on = 1'b1;
       fork
         run_probes(phase);
@@ -1990,8 +2026,90 @@ module dfs_tb;
     if (gated_clocks == 0) report("+bound without the gated clock check");
     if (!context_macro_present) report("+bound without the context read count");
     if (!tick_move_present) report("+bound without the tick mover");
+    if (!ring_check_present) report("+bound without the record ring check");
     $display("CHECK %s bound checks: %0d clock gates, %0d gated rising edges, %0d context macro reads",
              test_name, gated_clocks, gated_clock_rises, context_macro_reads);
+  endtask
+
+  // DISABLE IN TRAFFIC
+  // The stream whose samples end first is disabled once its last frame has reached the merger, and
+  // the other one runs on. Every record of the disabled stream must be written within
+  // DISABLE_WRITE_CYCLES of the CTRL write, whatever the other stream's records wait for.
+  task automatic disable_in_traffic();
+    int          stream;
+    int          expected;
+    int          checks [2];
+    longint      mark;
+    logic [31:0] pointers;
+    stream = (2 * feed_length[0] < feed_length[1]) ? 0 : 1;
+    expected = record_base[stream] + int'(phase_count(0, FIELD_RECORDS + stream));
+    checks = '{DISABLE_WRITE_CYCLES, DISABLE_LATE_CYCLES};
+    while (feed_index[stream] < feed_length[stream]) @(posedge clk);
+    repeat (LAST_FRAME_CYCLES) @(posedge clk);
+
+    mark = clk_cycle;
+    write_expect(CTRL_ADDRESS, config_shadow[0] & ~(32'(1) << stream), 4'hF, OKAY, "CTRL disable in traffic");
+    foreach (checks[index]) begin
+      while (clk_cycle < mark + checks[index]) @(posedge clk);
+      read_okay(POINTERS_ADDRESS + 16'(4 * stream), pointers, $sformatf("RECORD_POINTERS%0d", stream));
+      if (pointers[8:0] != 9'(expected))
+        report($sformatf("RECORD_POINTERS%0d %0d clk cycles after the CTRL disable: expected write pointer %0d, got %0d",
+                         stream, checks[index], expected % 512, pointers[8:0]));
+      $display("CHECK %s RECORD_POINTERS%0d %0d clk cycles after the CTRL disable: write pointer %0d, expected %0d",
+               test_name, stream, checks[index], pointers[8:0], expected % 512);
+    end
+  endtask
+
+  // RING AFTER A RE-ENABLE
+  // A config that disables a stream and enables it again discards the stream's open and waiting
+  // pulses, and none of their records may reach the ring. The slots from the write pointer on are
+  // read before the config and again once the divider has had time for all 16 entries, and no
+  // sample reaches the stream in between, so each slot must still hold what it held before.
+  function automatic logic [1:0] reenabled_streams(input int phase);
+    logic [31:0] enables;
+    logic [1:0]  disabled;
+    logic [1:0]  found;
+    logic [15:0] address;
+    logic [31:0] data;
+    enables = config_shadow[0];
+    disabled = '0;
+    found = '0;
+    for (int index = 0; index < int'(phase_count(phase, FIELD_WRITES)); index++) begin
+      {address, data} = config_writes[phase][index];
+      if (address != CTRL_ADDRESS) continue;
+      found |= disabled & data[1:0];
+      disabled |= enables[1:0] & ~data[1:0];
+      enables = data;
+    end
+    return found;
+  endfunction
+
+  task automatic read_ring(input int stream, output int first, output logic [63:0] words [KEPT_SLOTS]);
+    logic [31:0] pointers;
+    bit          okay;
+    read_okay(POINTERS_ADDRESS + 16'(4 * stream), pointers, $sformatf("RECORD_POINTERS%0d", stream));
+    first = int'(pointers[7:0]);
+    for (int offset = 0; offset < KEPT_SLOTS; offset++)
+      read_record(stream, (first + offset) % 256, words[offset], okay);
+  endtask
+
+  task automatic check_ring_kept(input int stream, input int first, input logic [63:0] earlier [KEPT_SLOTS]);
+    logic [63:0] value;
+    bit          okay;
+    int          slot;
+    int          changed;
+    changed = 0;
+    for (int offset = 0; offset < KEPT_SLOTS; offset++) begin
+      slot = (first + offset) % 256;
+      read_record(stream, slot, value, okay);
+      if (okay && value !== earlier[offset]) begin
+        changed++;
+        report($sformatf("rx%0d slot %0d after the re-enable: held 0x%016h before the config, now 0x%016h",
+                         stream, slot, earlier[offset], value));
+      end
+    end
+    $display("CHECK %s rx%0d slots %0d to %0d after the re-enable: %0d of %0d changed",
+             test_name, stream, first, (first + KEPT_SLOTS - 1) % 256, changed, KEPT_SLOTS);
   endtask
 
   // RESTART STATE
@@ -2339,7 +2457,13 @@ module dfs_tb;
         check_results(0);
       end
       default: begin
-        feed_until_done(0);
+        if (action == ACTION_DISABLE_IN_TRAFFIC)
+          fork
+            feed_until_done(0);
+            disable_in_traffic();
+          join
+        else
+          feed_until_done(0);
         drain(0);
         if (tick_move_armed) check_tick_move();
         if (feed_pattern == FEED_OVERLOAD) check_overload(0);
@@ -2354,8 +2478,19 @@ module dfs_tb;
   endtask
 
   task automatic run_phase_b();
+    logic [1:0]  reenabled;
+    int          first [2];
+    logic [63:0] earlier [2][KEPT_SLOTS];
     event_phase = 1;
+    reenabled = reenabled_streams(1);
+    for (int stream = 0; stream < 2; stream++)
+      if (reenabled[stream]) read_ring(stream, first[stream], earlier[stream]);
     apply_config(1);
+    if (reenabled != '0) begin
+      repeat (DRAIN_CYCLES) @(posedge clk);
+      for (int stream = 0; stream < 2; stream++)
+        if (reenabled[stream]) check_ring_kept(stream, first[stream], earlier[stream]);
+    end
     if (test_name == "enable_restart") check_restart_state("the response to the CTRL enable");
     for (int stream = 0; stream < 2; stream++) record_base[stream] = records_since_restart[stream];
     start_feed(1);
@@ -2379,9 +2514,9 @@ module dfs_tb;
     if (ready_pattern == READY_HELD) check_event_drops();
     if (test_name == "overload") check_status_clearing();
     if (test_name == "readback") check_high_latches();
-    if (test_name == "readback")
-      $display("CHECK %s readback probes: %0d current, %0d reserved (%0d old record, %0d new record, %0d unknown old contents)",
-               test_name, probes_current, probes_reserved, probes_old, probes_new, probes_unknown);
+    if (probes_wanted())
+      $display("CHECK %s readback probes: %0d current, %0d reserved (%0d old record, %0d new record, %0d moved copy, %0d unknown old contents)",
+               test_name, probes_current, probes_reserved, probes_old, probes_new, probes_moved, probes_unknown);
     compare_events();
   endtask
 
@@ -2536,6 +2671,7 @@ module dfs_tb;
     probes_reserved = 0;
     probes_old = 0;
     probes_new = 0;
+    probes_moved = 0;
     probes_unknown = 0;
     context_path_cycles = 0;
   endtask
