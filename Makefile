@@ -456,7 +456,8 @@ xcheck:
 # joins and record slots, the record ring and its moves, and tick counters moved past 2^30 and the
 # 32-bit wrap. The second target must see three faults in a copy of the RTL reported, a CONTEXT
 # read that is never answered in a second copy, a record written in the cycle of a join in a
-# third, and moves that leave the gap in place in a fourth.
+# third, moves that leave the gap in place in a fourth, and move requests written over a waiting
+# gap in a fifth.
 .PHONY: bench-bound bench-bound-broken
 bench-bound:
 	scripts/bench_bound.sh

@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core,reset_fabric",
-      "+test=level_step,buffer_join,record_moves",
+      "+test=level_step,buffer_join,record_moves,move_batches",
       "+test=subchannel_order,long_pulses,held_discard,held_discard_low,waiting_records",
       "+test=disable,enable_restart,restart_discard,disable_waiting",
       "+test=matcher,short_pulses",

@@ -70,11 +70,11 @@ class Scene:
             if number not in skip:
                 self.pulse(start + number * pri, width, offsets, amplitude, chirp, streams=streams)
 
-    def tone(self, start, width, subchannel, amplitude, stream, phase=0.0):
+    def tone(self, start, width, subchannel, amplitude, stream, phase=0.0, ramp=TONE_RAMP):
         """A tone at the centre of one subchannel of one stream."""
         offsets = [0.0, 0.0]
         offsets[stream] = (subchannel - 8) * RATES_MHZ[stream] / dm.SUBCHANNELS
-        self.pulse(start, width, tuple(offsets), amplitude, ramp=TONE_RAMP, phase=phase, streams=(stream,))
+        self.pulse(start, width, tuple(offsets), amplitude, ramp=ramp, phase=phase, streams=(stream,))
 
     def noise_step(self, stream, start, rms):
         self.noise[stream].append((start, rms))
@@ -193,6 +193,8 @@ class Phase:
     many_waiting: bool = False      # more records wait for their slots at once than the pool has entries
     whole_pulses: bool = False      # the merger's own records must be the per-pulse ones, with no drop
     joins_waiting: tuple = ()       # streams that must see a join move a closed record still waiting for its slot
+    gap_positions: tuple = ()       # streams whose move batches must leave a waiting gap in every FIFO position
+    closes_in_batch: tuple = ()     # streams that must see a pulse close in the frame of a batch of joins
     every_pulse: bool = False       # each gated tone leaves a record of its own and no record lies outside them, with no drop
 
     def samples(self, stream):
@@ -841,6 +843,58 @@ def record_moves():
     )
 
 
+# A batch of n gaps that starts at FIFO position t leaves t + 1 to t + n - 2 waiting at its last
+# request, and these sizes reach all 16 positions. The bridges of a chain rise faster than other
+# tones. Their start within the frame was chosen with the model, in the middle of the range where
+# the detector passes all of them in the same frame for most noise seeds.
+BATCH_GAPS = (4, 4, 5, 5, 4, 4, 5)
+BRIDGE_RAMP = 0.05                  # us
+BRIDGE_OFFSET = (0.0375, 0.007)     # us into the frame, for each stream
+LATE_WIDTH = (0.4, 0.495)           # us, for each stream, so the late short closes in the bridges' frame
+
+
+def move_batches():
+    # Both streams build a chain of long tones two subchannels apart in each round, with a short
+    # tone after each link from the third on, so the short's record is written between two links'
+    # slots. Tones on the odd subchannels between the links then start together and join the whole
+    # chain in one frame, a link every other decision, and each join sends a move request while the
+    # first gap of the batch still moves. The second link opens first and the others from the top
+    # down, so the gaps that wait behind the first are a record apart. A late short closes in the
+    # frame of the bridges, and its finished record waits for the moves.
+    delay = [dm.BRANCHES * dm.TAPS / 2 / rate for rate in RATES_MHZ]
+    placed = []
+
+    def chain(stream, start, gaps):
+        """Tones (stream, start, width, subchannel, ramp) of one round, and the start of the next."""
+        links = [2 * link for link in range(gaps + 1)]
+        order = [links[1], links[0]] + links[:1:-1]
+        opens = [start + 0.3 * number for number in range(len(order))]
+        shorts = [begin + 0.15 for begin in opens[2:]]
+        bridge = shorts[-1] + 0.6
+        for begin, subchannel in zip(opens, order):
+            placed.append((stream, begin, bridge + 0.6 - begin, subchannel, TONE_RAMP))
+        for number, begin in enumerate(shorts):
+            placed.append((stream, begin, 0.25, (13, 15)[number % 2], TONE_RAMP))
+        for subchannel in links[:-1]:
+            placed.append((stream, bridge + BRIDGE_OFFSET[stream], 0.4, subchannel + 1, BRIDGE_RAMP))
+        placed.append((stream, bridge - 0.5, LATE_WIDTH[stream], (13, 15)[len(shorts) % 2], TONE_RAMP))
+        return bridge + 1.6
+
+    at = [7.0, 7.2]
+    for gaps in BATCH_GAPS:
+        for stream in range(dm.STREAMS):
+            at[stream] = chain(stream, at[stream], gaps)
+    scene = Scene(max(at) + 1.0, noise=12, seed=234)
+    for stream, begin, width, subchannel, ramp in placed:
+        scene.tone(begin - delay[stream], width, subchannel, 100, stream, phase=0.4 * subchannel * subchannel, ramp=ramp)
+    config = detector() + template(0, (0, 4095), (0, 0xFFFFF), 1, span=(0, 31)) + commit(0x01) + enable()
+    return Case(
+        "move_batches",
+        Phase(scene, config, events_expected=(0, 1), bridges_expected=(0, 1), joins_waiting=(0, 1), gap_positions=(0, 1),
+              closes_in_batch=(0, 1)),
+    )
+
+
 def held_discard():
     # Eight long rx1 tones open first, in entries 0 to 7. Eight short rx0 tones then take entries 8
     # to 15 and close, and eight long rx0 tones open in the same entries, so the pool is full when
@@ -972,7 +1026,7 @@ CASES = [
     matcher, readback, packing, overload, registers, crowd, tick_wrap,
     enable_restart, pulse_merge, context_wait, slot_order, matcher_restart, restart_discard, ring_join,
     long_pulses, buffer_join, held_discard, held_discard_low, waiting_records, short_pulses, disable_waiting,
-    record_moves,
+    record_moves, move_batches,
 ]
 
 
@@ -1388,12 +1442,49 @@ def check_hazards(case, phase, model, start, label):
     for stream in phase.joins_waiting:
         require(any(waiting for _, _, waiting in merger.bridges[stream]),
                 f"{case.name} phase {label}: no rx{stream} join moves a record waiting for its slot")
+    for stream in phase.gap_positions:
+        batches = batch_sizes(merger.bridges[stream])
+        held = waiting_positions(batches)
+        require(len(held) == MOVE_FIFO,
+                f"{case.name} phase {label}: rx{stream} batches {batches} leave no gap waiting in FIFO positions "
+                + ", ".join(str(position) for position in sorted(set(range(MOVE_FIFO)) - held)))
+    for stream in phase.closes_in_batch:
+        batches = {frame for frame, _, waiting in merger.bridges[stream] if waiting}
+        require(any(close in batches for _, close, _ in merger.lifetimes[stream]),
+                f"{case.name} phase {label}: no rx{stream} pulse closes in the frame of a batch of joins")
     for stream in phase.ring_full_joins:
         where = f"{case.name} phase {label}: rx{stream}"
         pending = sum(1 for entries in merger.full_drops[stream] if entries & merger.joined)
         require(merger.full_joins[stream], f"{where} has no join while its record ring is full")
         require(pending, f"{where} drops no decision at the ring-full limit while a join is pending")
         require(len(merger.full_drops[stream]) > pending, f"{where} drops no decision at the ring-full limit with no join pending")
+
+
+# GAP FIFO
+# A join below a written record pushes a move request into its stream's FIFO, and the first gap
+# of a batch starts at once. The gaps behind it wait, so a batch of n leaves n - 2 of them waiting
+# as later requests are pushed. The joins of one frame come a few cycles apart and are taken as one
+# batch. The bound checks' run counts the positions in the RTL, with a record between each waiting
+# gap's slot and the later one.
+MOVE_FIFO = 16
+
+
+def batch_sizes(bridges):
+    """Joins that move a waiting record, counted by frame."""
+    sizes = {}
+    for frame, _, waiting in bridges:
+        if waiting:
+            sizes[frame] = sizes.get(frame, 0) + 1
+    return [sizes[frame] for frame in sorted(sizes)]
+
+
+def waiting_positions(batches):
+    held = set()
+    tail = 0
+    for size in batches:
+        held.update((tail + offset) % MOVE_FIFO for offset in range(1, size - 1))
+        tail += size
+    return held
 
 
 # SHARED POOL

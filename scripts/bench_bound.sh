@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Bench runs on the RTL with the bound checks of tb/dfs_bound_checks.sv (+bound).
 # --broken runs them on a copy of the RTL with three faults that no port shows, and each must be reported,
-# the CONTEXT read wait on a second copy, and a fault of the record moves on each of a third and a fourth.
+# the CONTEXT read wait on a second copy, and a fault of the record moves on each of three more.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -47,15 +47,17 @@ build_bench "$out" "${rtl[@]}"
 # long_pulses writes records before their slots are final, buffer_join joins two pulses below 20
 # written records, and record_moves moves records in batches of several gaps while the matcher and
 # RECORD reads use the ring, and once joins in the cycle that would write the record at the top.
+# move_batches moves the records of both streams in batches of four and five gaps, which leave a
+# gap waiting in every position of each stream's FIFO as the next request is pushed.
 # The faults of the other copies are run below.
 tests=(tick_wrap crowd workload)
-if (( ! broken )); then tests+=(context_wait ring_join long_pulses buffer_join record_moves); fi
+if (( ! broken )); then tests+=(context_wait ring_join long_pulses buffer_join record_moves move_batches); fi
 
 status=0
 for test in "${tests[@]}"; do
   "$out/obj/bench" +test=$test +bound +period_ns=0.941 > "$out/$test.log" 2>&1 || true
-  grep -E '^(CHECK .*(bound checks|tick counters)|CHECK merger (joins below|records written|cycles)|CHECK matcher (records|most)|MISMATCH|ERROR|BENCH)' \
-    "$out/$test.log" | head -12 || true
+  grep -E '^(CHECK .*(bound checks|tick counters)|CHECK merger (joins below|records written|cycles)|CHECK matcher (records|most|rx. FIFO)|MISMATCH|ERROR|BENCH)' \
+    "$out/$test.log" | head -14 || true
   if (( broken )); then
     case $test in
       tick_wrap) pattern='MISMATCH tick_wrap phase A event' ;;
@@ -69,13 +71,16 @@ for test in "${tests[@]}"; do
       status=1
     fi
 
-    # long_pulses, buffer_join and record_moves must also reach the state that they were built for
+    # long_pulses, buffer_join, record_moves and move_batches must also reach the state that they
+    # were built for
     case $test in
       long_pulses)  counts=('merger records written before their slot was final') ;;
       buffer_join)  counts=('matcher records moved') ;;
       record_moves) counts=('matcher records moved' 'merger cycles a finished record waited for a move'
                             'merger cycles a finished record waited for a join of its stream'
                             'matcher reads of one stream while the other.s records move'
+                            'matcher RECORD reads of a stream while its records move') ;;
+      move_batches) counts=('matcher records moved' 'matcher move reads that waited for the port'
                             'matcher RECORD reads of a stream while its records move') ;;
       *)            counts=() ;;
     esac
@@ -88,6 +93,20 @@ for test in "${tests[@]}"; do
     if [[ $test == record_moves ]] && ! grep -q '^CHECK matcher most gaps waiting .*, most gaps in one batch: [2-9]' "$out/$test.log"; then
       echo "FAIL  $test: no batch of moves with two gaps"
       status=1
+    fi
+    if [[ $test == move_batches ]]; then
+      if ! grep -q '^CHECK merger cycles a finished record waited for a move in the whole run: [0-9]*, rx0 [1-9][0-9]*, rx1 [1-9]' \
+           "$out/$test.log"; then
+        echo "FAIL  $test: a stream whose finished records never waited for a move"
+        status=1
+      fi
+      for stream in 0 1; do
+        held="rx$stream FIFO positions holding a waiting gap at a later push, with a record between their slots"
+        if ! grep -q "^CHECK matcher $held, in the whole run: 16 of 16" "$out/$test.log"; then
+          echo "FAIL  $test: not all 16 $held"
+          status=1
+        fi
+      done
     fi
   fi
 done
@@ -112,18 +131,20 @@ if (( broken )); then
   # In the third copy the merger writes a finished record in the cycle of a join of its stream, and
   # the move request leaves that record out, which the join check must see. The fourth copy
   # writes each moved record back into the slot that it was read from, so a move leaves the gap in
-  # place, and the ring check must see the first move write. The bench must see records out of
-  # order in both.
+  # place, and the ring check must see the first move write. In the fifth, every rx0 move request
+  # also writes position 5 of the stream's gap FIFO, so a gap waiting there starts from the slot
+  # of a later one, which the ring check must see. The bench must see records out of order in all
+  # three.
   run_moves_fault() {
-    local folder=$1 report=$2 what=$3
+    local folder=$1 test=$2 stream=$3 report=$4 what=$5
     build_bench "$folder" "${sources[@]/#rtl\//$folder/rtl/}"
-    "$folder/obj/bench" +test=record_moves +bound +period_ns=0.941 > "$folder/record_moves.log" 2>&1 || true
-    grep -E '^MISMATCH' "$folder/record_moves.log" | head -3 || true
-    grep -E '^(CHECK record_moves phase A records|ERROR|BENCH)' "$folder/record_moves.log" || true
-    grep -q "$report" "$folder/record_moves.log" \
-      || { echo "FAIL  record_moves: $what was not reported"; status=1; }
-    grep -q '^CHECK record_moves phase A records rx1: .*, [1-9][0-9]* wrong' "$folder/record_moves.log" \
-      || { echo "FAIL  record_moves: no record out of order with $what"; status=1; }
+    "$folder/obj/bench" +test=$test +bound +period_ns=0.941 > "$folder/$test.log" 2>&1 || true
+    grep -E '^MISMATCH' "$folder/$test.log" | head -3 || true
+    grep -E "^(CHECK $test phase A records|ERROR|BENCH)" "$folder/$test.log" || true
+    grep -q "$report" "$folder/$test.log" \
+      || { echo "FAIL  $test: $what was not reported"; status=1; }
+    grep -q "^CHECK $test phase A records rx$stream: .*, [1-9][0-9]* wrong" "$folder/$test.log" \
+      || { echo "FAIL  $test: no record out of order with $what"; status=1; }
   }
 
   top_out=$out/top
@@ -134,7 +155,7 @@ if (( broken )); then
     "$top_out/rtl/dfs_merger.sv"
   grep -q 'assign finished_go\[0\] = finished_valid\[0\] & ~moving\[0\] & ~restart_stream\[0\];' "$top_out/rtl/dfs_merger.sv"
   grep -q 'assign finished_go\[1\] = finished_valid\[1\] & ~moving\[1\] & ~restart_stream\[1\] &' "$top_out/rtl/dfs_merger.sv"
-  run_moves_fault "$top_out" 'u_join_check: rx1 record written to slot [0-9]* in the cycle of a join' \
+  run_moves_fault "$top_out" record_moves 1 'u_join_check: rx1 record written to slot [0-9]* in the cycle of a join' \
     'a record written in the cycle of a join'
 
   move_out=$out/moves
@@ -143,7 +164,17 @@ if (( broken )); then
   cp "${sources[@]}" "$move_out/rtl/"
   sed -i 's/: move_write\[s\] ? move_source - 8.d1$/: move_write[s] ? move_source/' "$move_out/rtl/dfs_matcher.sv"
   grep -q ': move_write\[s\] ? move_source$' "$move_out/rtl/dfs_matcher.sv"
-  run_moves_fault "$move_out" 'u_ring_check: rx1 move write to slot [0-9]*, expected slot' \
+  run_moves_fault "$move_out" record_moves 1 'u_ring_check: rx1 move write to slot [0-9]*, expected slot' \
     'a move write to the slot it read'
+
+  fifo_out=$out/fifo
+  rm -rf "$fifo_out/rtl"
+  mkdir -p "$fifo_out/rtl"
+  cp "${sources[@]}" "$fifo_out/rtl/"
+  sed -i "s/^\(        \.enable     (move_request & \)(gap_tail == 4'(g))),\$/\1((gap_tail == 4'(g)) | (s == 0 \&\& g == 5))),/" \
+    "$fifo_out/rtl/dfs_matcher.sv"
+  grep -q "(move_request & ((gap_tail == 4'(g)) | (s == 0 && g == 5)))," "$fifo_out/rtl/dfs_matcher.sv"
+  run_moves_fault "$fifo_out" move_batches 0 'u_ring_check: rx0 gap starts at slot [0-9]* with move end [0-9]*, requested slot' \
+    'a request written over a waiting gap'
 fi
 exit $status

@@ -100,7 +100,7 @@ module dfs_join_check (
   longint          early_writes = 0;
   longint          divider_moves = 0;
   longint          finished_moves = 0;
-  longint          waiting_cycles = 0;
+  longint          waiting_cycles [2] = '{0, 0};
 
   string           here;                  // instance path for reports
 
@@ -205,7 +205,7 @@ module dfs_join_check (
 
       if (dfs_tb.monitors_on)
         for (int s = 0; s < 2; s++)
-          if (finished_valid[s] && moving[s]) waiting_cycles++;
+          if (finished_valid[s] && moving[s]) waiting_cycles[s]++;
 
       // A restart clears the ring and the pointer
       for (int s = 0; s < 2; s++)
@@ -224,7 +224,8 @@ module dfs_join_check (
     $display("CHECK merger records written before their slot was final in the whole run: %0d", early_writes);
     $display("CHECK merger joins that moved the divided record in the whole run: %0d", divider_moves);
     $display("CHECK merger joins that moved a finished record in the whole run: %0d", finished_moves);
-    $display("CHECK merger cycles a finished record waited for a move in the whole run: %0d", waiting_cycles);
+    $display("CHECK merger cycles a finished record waited for a move in the whole run: %0d, rx0 %0d, rx1 %0d",
+             waiting_cycles[0] + waiting_cycles[1], waiting_cycles[0], waiting_cycles[1]);
   end
 
 endmodule
@@ -262,6 +263,11 @@ bind dfs_merger dfs_join_check u_join_check (
 // reach them. Every matcher read, and every RECORD read of a slot that holds a record of the run,
 // must return the shadow's record. A RECORD read never shares its cycle with a write of its
 // stream, so this holds above the write pointer as well.
+// Each request also takes its own position in the stream's gap FIFO, which must be the one that
+// its gap starts from. A position counts as tested once a gap waits in it while later requests are
+// pushed, and the shadow holds a record between the gap's slot and the slot of the last of them
+// when the gap starts. A write enable that also reached that position would start the gap from
+// the later slot, and that record would go to the wrong slot.
 module dfs_ring_check (
   input logic             clk,
   input logic             reset,
@@ -293,6 +299,7 @@ module dfs_ring_check (
   input logic [1:0][1:0]  move_state,
   input logic [1:0]       move_read,
   input logic [1:0][4:0]  gap_count,
+  input logic [1:0][3:0]  gap_head,
   input logic [1:0][7:0]  gap_slot,
   input logic [1:0][7:0]  move_source,
   input logic [1:0][7:0]  move_end,
@@ -307,6 +314,9 @@ module dfs_ring_check (
   typedef struct packed {
     logic [7:0] slot;
     logic [7:0] top;
+    logic [3:0] position;               // in the stream's gap FIFO
+    logic       pushed_behind;          // a later request was pushed while the gap waited
+    logic [7:0] behind_slot;            // slot of the last such request
   } gap_t;
 
   logic [63:0]     shadow [2][256];
@@ -315,6 +325,8 @@ module dfs_ring_check (
   bit   [1:0]      gap_active;
   gap_t [1:0]      gap;
   logic [1:0][7:0] target;                // next slot that the active gap writes
+  logic [1:0][3:0] tail;                  // FIFO position of the next request
+  bit              held_waiting [2][16];  // the position held a waiting gap with a record between it and a later push
   logic [1:0][8:0] published;             // published slots, from the read pointer
   logic [1:0][8:0] reader;
   logic [1:0][8:0] writer;
@@ -359,10 +371,28 @@ module dfs_ring_check (
     return 9'(slot - reader[stream][7:0]) < published[stream];
   endfunction
 
+  function automatic int held_positions(input int stream);
+    int count = 0;
+    foreach (held_waiting[stream][position]) count += int'(held_waiting[stream][position]);
+    return count;
+  endfunction
+
+  function automatic bit record_between(input int stream, input logic [7:0] first, input logic [7:0] second);
+    logic [7:0] low;
+    logic [7:0] high;
+    low  = first - writer[stream][7:0];
+    high = second - writer[stream][7:0];
+    if (low > high) {low, high} = {high, low};
+    for (logic [8:0] distance = 9'(low) + 9'd1; distance < 9'(high); distance++)
+      if (known[stream][8'(writer[stream][7:0] + distance)]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void clear_stream(input int stream);
     foreach (known[stream][slot]) known[stream][slot] = 1'b0;
     requested[stream].delete();
     gap_active[stream] = 1'b0;
+    tail[stream] = '0;
     batch_gaps[stream] = 0;
     if (match_stream == 1'(stream)) match_due = 1'b0;
     if (readback_stream == 1'(stream)) readback_due = 1'b0;
@@ -411,6 +441,11 @@ module dfs_ring_check (
             if (dfs_tb.monitors_on && (gap_slot[s] != gap[s].slot || move_end[s] != gap[s].top))
               dfs_tb.report($sformatf("%s: rx%0d gap starts at slot %0d with move end %0d, requested slot %0d top %0d, clk cycle %0d",
                                       here, s, gap_slot[s], move_end[s], gap[s].slot, gap[s].top, dfs_tb.clk_cycle));
+            if (dfs_tb.monitors_on && gap_head[s] != gap[s].position)
+              dfs_tb.report($sformatf("%s: rx%0d gap starts from FIFO position %0d, requested into position %0d, clk cycle %0d",
+                                      here, s, gap_head[s], gap[s].position, dfs_tb.clk_cycle));
+            if (dfs_tb.monitors_on && gap[s].pushed_behind && record_between(s, gap[s].slot, gap[s].behind_slot))
+              held_waiting[s][gap[s].position] = 1'b1;
           end
         end
 
@@ -473,7 +508,13 @@ module dfs_ring_check (
             batch_gaps[s]++;
             if (batch_gaps[s] > most_in_batch) most_in_batch = batch_gaps[s];
           end
-          requested[s].push_back('{slot: record_move_slot, top: record_move_top});
+          foreach (requested[s][index]) begin
+            requested[s][index].pushed_behind = 1'b1;
+            requested[s][index].behind_slot   = record_move_slot;
+          end
+          requested[s].push_back('{slot: record_move_slot, top: record_move_top, position: tail[s],
+                                   pushed_behind: 1'b0, behind_slot: 8'd0});
+          tail[s] += 4'd1;
         end
       end
 
@@ -525,6 +566,9 @@ module dfs_ring_check (
   final begin
     $display("CHECK matcher move requests in the whole run: %0d, in %0d batches", move_requests, batches);
     $display("CHECK matcher most gaps waiting in the whole run: %0d, most gaps in one batch: %0d", most_waiting, most_in_batch);
+    for (int s = 0; s < 2; s++)
+      $display("CHECK matcher rx%0d FIFO positions holding a waiting gap at a later push, with a record between their slots, in the whole run: %0d of 16",
+               s, held_positions(s));
     $display("CHECK matcher records moved in the whole run: %0d, in %0d slot moves", records_moved, slots_moved);
     $display("CHECK matcher move reads that waited for the port in the whole run: %0d", waited_reads);
     $display("CHECK matcher reads of one stream while the other's records move in the whole run: %0d", reads_beside_moves);
@@ -566,6 +610,7 @@ bind dfs_matcher dfs_ring_check u_ring_check (
   .move_state         ({g_records[1].move_state, g_records[0].move_state}),
   .move_read          ({g_records[1].move_read, g_records[0].move_read}),
   .gap_count          ({g_records[1].gap_count, g_records[0].gap_count}),
+  .gap_head           ({g_records[1].gap_head, g_records[0].gap_head}),
   .gap_slot           ({g_records[1].gap[g_records[1].gap_head], g_records[0].gap[g_records[0].gap_head]}),
   .move_source        ({g_records[1].move_source, g_records[0].move_source}),
   .move_end           ({g_records[1].move_end, g_records[0].move_end}),

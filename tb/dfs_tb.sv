@@ -1334,9 +1334,14 @@ module dfs_tb;
   int  probes_moved = 0;
   int  probes_unknown = 0;
 
-  // record_moves probes only rx1, whose records move, and often enough to meet its moves
+  // The move cases probe often enough to meet their moves. record_moves probes only rx1, the
+  // stream whose records move there.
+  function automatic bit probes_moves();
+    return test_name == "record_moves" || test_name == "move_batches";
+  endfunction
+
   function automatic bit probes_wanted();
-    return test_name == "readback" || test_name == "record_moves";
+    return test_name == "readback" || probes_moves();
   endfunction
 
   function automatic bit [1:0] probe_streams();
@@ -1436,7 +1441,7 @@ module dfs_tb;
     int round;
     round = 0;
     while (probes_on) begin
-      for (int waited = 0; waited < (test_name == "record_moves" ? MOVE_PROBE_INTERVAL : PROBE_INTERVAL) && probes_on; waited++)
+      for (int waited = 0; waited < (probes_moves() ? MOVE_PROBE_INTERVAL : PROBE_INTERVAL) && probes_on; waited++)
         @(posedge clk);
       if (!probes_on) break;
       for (int stream = 0; stream < 2; stream++)
