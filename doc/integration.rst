@@ -361,7 +361,7 @@ takes it. For the integrator it differs from 1.1 in these ways:
   cycles beyond the 400 before it is enabled again.
 * A ``CONTEXT`` read is answered within 58 core cycles of the core taking
   it, whatever the sample input does.
-* The layout carries 1,530 spare cells in 85 clusters for metal-only
+* The layout carries 1,494 spare cells in 83 clusters for metal-only
   changes. ``views/dfs_spares.txt`` lists each one's name, kind, drive,
   clock and place. Their inputs are tied and their outputs open, and the
   spare flip-flops sit in the scan chains.

@@ -179,7 +179,7 @@ locked limits, and changes the following:
   keeps at least 13/14 of its capacity while reads arrive back to back.
 * The LEF abstract leaves the monitor's keep-out free on M1 to M5, and the
   block's routing obstruction there reaches the die's corner.
-* 1,530 spare cells in 85 clusters (inverters, buffers, NAND, NOR, AOI,
+* 1,494 spare cells in 83 clusters (inverters, buffers, NAND, NOR, AOI,
   OAI, XOR, XNOR, AO22 and scan flip-flops), listed in
   ``views/dfs_spares.txt``.
 * Hold of at least 6.0 ps at every corner in both modes comes from the

@@ -11,13 +11,15 @@ interrupt; an AXI4-Lite port serves configuration, status and record
 readback. It is one flat level with seven SRAMs, so no timing across a
 hierarchy is needed.
 
-![routed layout](runs/r15_routed.png)
+![routed layout](runs/r16_routed.png)
 
 The design is **signed off** and released as 1.0 and 1.1. Release 2.0, a
-new layout that mends four RTL defects and the abstract's keep-out and
-adds spare cells, is **not signed off**: its layout of run r15 routes clean
-but misses setup at SS by 6.9 ps (section below). The table and the
-picture above give that layout's figures. Release 1.1 (a new `ID` and at
+new layout that mends five RTL defects and the abstract's keep-out and
+adds spare cells, is **not signed off**: its layout of run r16 routes with
+0 violations and meets setup at SS by +0.6 ps and hold at FF by +11.0 ps in
+the ECO stage's own report, but sign-off and the own timing checks have not
+run on it. The picture above is r16's; the table gives r15's sign-off
+figures where r16 has none, and names the run of each. Release 1.1 (a new `ID` and at
 least 6.0 ps of hold, taken in as an ECO on the 1.0 layout) is run r11: one
 `make signoff` from a clean checkout that rebuilt 1.0 and signed it off
 again, applied the ECO and signed off 1.1, both in `SIGNOFF PASS`;
@@ -89,7 +91,7 @@ section):
 | LEF pins by name, order, direction, use, layer and shape, and the size, against release 1.1's abstract | `make check-pins` | `make lef-pin-compare-test` (a moved pin, two pins swapped, a cut file) |
 | Setup and the 6.0 ps hold target, each mode at SS, TT and FF in a session of its own | `make timing-judge` | `make timing-judge-high` (a target above the database's hold) |
 | Keep-out in the LEF abstract: no pin or obstruction on M1 to M5 over the keep-out region, M1 to M5 obstructed elsewhere as M6 is, M6 to M9 obstructed over the square, nothing in the region on M1 to M5 in the layout | `make check-keepout` (built abstract, final database) | `make abstract-keepout-test` (release 1.1's abstract, a moved pin, a masked or cut file, a layout with metal in the square or without the keep-out; a cut copy of 1.1's abstract must pass) |
-| CONTEXT read answered within 58 core cycles of the core taking it, at most two pulse entries hit by one decision, every record written between the write pointer and the record count, no slot written twice, and no written record that a later join would have to move, bound inside the RTL | `make bench-bound` (now also runs context_wait, ring_join, long_pulses and buffer_join, and requires a finished record held for a free buffer in long_pulses and a join that moves a buffered record in buffer_join) | `make bench-bound-broken` (a copy that issues a readback only in a cycle with a power, and a copy that counts every record buffer final, which buffer_join must report) |
+| CONTEXT read answered within 58 core cycles of the core taking it, at most two pulse entries hit by one decision, every record written between the write pointer and the record count, no record written in the cycle of a join of its stream, one move request with the right slot and top for each join below a written record, at most 15 gaps waiting, and a shadow of both record rings through the merger's writes and the matcher's moves that every published slot, matcher read and current `RECORD` read must match, bound inside the RTL | `make bench-bound` (now also runs context_wait, ring_join, long_pulses, buffer_join and record_moves, and requires records written before their slots were final, records moved and a finished record that waited for a move) | `make bench-bound-broken` (a copy that issues a readback only in a cycle with a power, a copy that writes a record in the cycle of a join of its stream, and a copy whose moves write one slot too high, which record_moves must report) |
 
 ## Layout of the repository
 
@@ -341,28 +343,36 @@ against the RTL of run r14):
 | One radar pulse could give two records (17 of 24 pulses split in the test) | A decision that matches two entries joins them; slots stay consecutive and in arrival order (specification, "Merger") | bench `pulse_merge`, `slot_order` |
 | A `CONTEXT` read was never answered while the filter bank was busy in every cycle | A waiting read holds the next frame start for one cycle, and is answered within 58 core cycles (interface, "Requests that meet") | bench `context_wait` |
 | The LEF abstract obstructed the monitor's keep-out on M1 to M5 | The views stage cuts the keep-out out of the obstructions, and the routing obstruction reaches the die's corner (integration notes, "Pins and layers") | `make check-keepout`, `make abstract-keepout-test` |
-| While two long pulses of a stream were open, every pulse of that stream that closed behind them kept its merger entry, so the pool filled and both streams lost decisions (44 and 44 dropped in the test, 8 of 14 and 16 of 24 records written) | Every entry takes its record slot when it opens, and a join moves the younger entries and records down one slot. A closed entry goes to the divider at once, and its record waits in one of 16 record buffers until its slot is final (specification, "Merger") | bench `long_pulses`, `buffer_join`, `held_discard`, `held_discard_low` |
+| While two long pulses of a stream were open, every pulse of that stream that closed behind them kept its merger entry, so the pool filled and both streams lost decisions (44 and 44 dropped in the test, 8 of 14 and 16 of 24 records written) | Every entry takes its record slot when it opens, and a closed entry goes to the divider at once. Its record is written into its slot at once, and when a later join frees a slot below written records, the matcher moves them down one slot (specification, "Merger") | bench `long_pulses`, `buffer_join`, `record_moves`, `held_discard`, `held_discard_low`, and `waiting_records`, `short_pulses` and `disable_waiting`, which also fail on the RTL of run r15 |
 
-The bench holds 23 tests in 12 runs (`+test=` takes a comma list). The
+The bench holds 28 tests in 12 runs (`+test=` takes a comma list). The
 `ring_join` test fills each stream's record ring while bridged pulses are
 joined, so that decisions are dropped at the ring-full limit both with a
 join pending and without one. A record count that misses the join's
 decrement on rx1 alone passed every other test. `long_pulses` is the case
-of the fifth defect, and it fills all 16 record buffers. In `buffer_join`
-a bridge joins two long pulses while 20 records wait behind them, so the
-records in the buffers and in the divider move down one slot. In
-`held_discard` and `held_discard_low`, rx0 is re-enabled while rx1's
-records fill every record buffer and 14 rx0 entries wait behind the held
-divider, and the new run then fills the pool exactly. The discarded entries
-of the two tests cover all 16 entry numbers, so a merger that keeps any
-single entry at the re-enable drops a decision of the new run.
+of the fifth defect. In `waiting_records` (27 rx1 records wait at once
+behind two long pulses) and `short_pulses` (32 rx1 pulses and 20 rx0 bursts,
+more than 16 records waiting for their slots), no decision is dropped and
+every pulse has its record. In `disable_waiting`, rx0 is disabled while rx1's
+records wait, and both rx0 records must be written within 400 core cycles
+of the `CTRL` write. In `buffer_join` a bridge joins two long pulses while
+20 records wait behind them, and the matcher moves the 20 written records
+down one slot. `record_moves` makes the matcher move 76 records for 9 joins
+in 6 batches, up to three gaps in one batch, while the matcher reads rx0
+and `RECORD` reads probe rx1. In `move_batches` both streams join chains of
+four or five long pulses in one frame, 31 joins each, so that every
+position of each stream's gap queue holds a waiting gap when a later
+request arrives. In `held_discard` and `held_discard_low`, rx0
+is re-enabled while eight of its entries wait behind older rx1 entries for
+the divider, and the ring above rx0's write pointer must be unchanged 400
+cycles later. Their discarded entries cover all 16 entry numbers, so a
+merger that keeps any single entry at the re-enable writes its record into
+the new run's ring and fails one of them.
 
 On the default draw, `signoff run --only lock,design,bench,coverage,mutants`
-passes with 28 of 30 and 18 of 20 mutants caught, 99.8% of lines and 99.0%
-of branches covered, and on `--seed 2` with 29 of 30 and 19 of 20 (run
-r15). Before `held_discard` took its present form, the restart discard of
-one entry stuck at 0 survived both draws. These survive on the default
-draw:
+passes with 28 of 30 and 18 of 20 mutants caught, 99.8% of lines and 99.1%
+of branches covered, and on `--seed 2` with 29 of 30 and 19 of 20, on the
+RTL of run r16. These survive on the default draw:
 
 - `u_matcher.rec_tick[30]` stuck at 0 needs 2^30 ticks, as in 1.0.
 - `u_detector.readback_forwarded` inverted: in the netlist the flag also
@@ -388,12 +398,12 @@ And on `--seed 2`:
 
 The other changes of 2.0:
 
-- Spare cells (specification, "Spare cells"): 85 clusters of 16 RVT gates
-  and two scan flip-flops, 1,530 spares with a tie cell each, placed where
-  each clock's registers are (every register within 19.0 um of a cluster
+- Spare cells (specification, "Spare cells"): 83 clusters of 16 RVT gates
+  and two scan flip-flops, 1,494 spares with a tie cell each, placed where
+  each clock's registers are (every register within 19.4 um of a cluster
   of its clock), locked, the flip-flops on their clock's tree and in the
-  scan chains. Utilization after global placement is 62.9% without them
-  and 64.0% with them (run r15). `views/dfs_spares.txt`, the spare view,
+  scan chains. Utilization after global placement is 60.4% without them
+  and 61.6% with them (run r16). `views/dfs_spares.txt`, the spare view,
   is written by `make spare-view`.
 - Repeatable flow: the detailed placer's mirroring step, whose result
   followed the nets' addresses in memory, is replaced by the project's own
@@ -416,32 +426,32 @@ The other changes of 2.0:
 
 Open, each for the reason given:
 
-- Setup at SS is missed by 6.9 ps on the layout of run r15 (11 endpoints,
-  35.7 ps in all): the matcher's event data registers, fed from
-  `evt_ready` and from `p1_tracker_count` behind the matcher's stage gate,
-  and the merger's record count. The ECO stage's sizing reached +0.2 ps in
-  its own estimate, which did not hold after the route. 2.0 is not signed
-  off until a layout meets it.
+- Run r16 meets setup at SS in the ECO stage's report only (+0.6 ps);
+  `signoff run --record`, `make timing-judge` and the final-database checks
+  have not run on it, and the committed views are r15's. 2.0 is not
+  signed off.
 - The release run of 2.0 (a clean clone and one `make signoff`, then
-  `--release`) has not run. Run r15 took about six hours from synthesis on
-  an Intel Xeon of family 6, model 106 (global route 95 minutes, detailed
-  route 105). `make eco-route-test` and the records have not run on a 2.0
-  database.
-- Starting utilization is 57.68% on the floorplan database, against the
-  requirements' 52% (the floorplan check's tolerance is 2 points). The
-  outline stays as fixed at RTL freeze (the locked die area), and the
-  release 2.0 RTL changes (the merger's join, slots and record buffers,
-  the context read's hold) added cells. The floorplan check reports it as
-  this listed miss up to 57.7% and fails above.
-- While all 16 record buffers hold records whose slots are not final, the
-  divider waits, so the long pulses of one stream delay the records of
-  both streams, and a stream disabled then needs longer than 400 core
-  cycles before it is enabled again (specification, "Merger").
-- `held_discard` and `held_discard_low` reach an exactly full pool by the
-  case generator's frame-level timing. Mutant copies that keep one entry
-  at the re-enable fail them for every entry number, but no check in the
-  bench asserts that the pool is full. The sign-off bench compares records
-  only, so that a join moves a buffered record is required by `make
+  `--release`) has not run. Run r16 took about four hours from synthesis to the ECO
+  on an Intel Xeon of family 6, model 106 (global route 61 minutes,
+  detailed route 80). `make eco-route-test` and the records have
+  not run on a 2.0 database.
+- Starting utilization is 56.13% on the floorplan database, against the
+  requirements' 52% (the floorplan check's tolerance is 2 points) and the
+  54.21% of the 2.0 RTL before the record buffers. The outline stays as
+  fixed at RTL freeze (the locked die area). The 2.0 RTL changes (the
+  merger's join and slots, the context read's hold) and the record moves
+  (the matcher's gap queues, about 260 um2, and the merger's finished
+  records and move requests, about 200 um2) added cells. The floorplan
+  check reports it as this listed miss up to 56.2% and fails above.
+- Joins that leave written records to move delay the stream's own records
+  by three core cycles a record, and a stream disabled right after them
+  needs those cycles beyond the 400 before it is enabled again
+  (specification, "Merger"). While they move, the stream's closed entries
+  wait in the pool, and the case generator's pool model leaves that time
+  out. The most gaps in one batch in the bench are 5 of the 15 the
+  specification allows.
+- The sign-off bench compares records only, so that records are written
+  before their slots are final and then moved is required by `make
   bench-bound` alone.
 - `make eco-route-test` has not run on a 2.0 routed database.
 - A `CONTEXT` read interrupted by a fabric reset makes the next read wait
