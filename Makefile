@@ -65,6 +65,11 @@ clean-synth:
 STAGE_TIMES := $(BUILD_DIR)/stage_times.txt
 STAGE_TIME  := python3 scripts/stage_time.py $(STAGE_TIMES)
 
+# A bad-input target shows the lines of the refusal that it requires marked as such, and ends
+# with its own pass line, so that make's output does not read as a miss of the real check.
+BAD_INPUT_LINES = sed -e 's/^/  bad input, refused as required: /'
+bad_input_passed = @echo '$@: pass, the check refused the bad input'
+
 # PHYSICAL STAGES
 # Each stage is one OpenROAD session that reads the previous stage's database.
 OPENROAD_VERSION := openroad $(shell openroad -version)
@@ -172,7 +177,8 @@ check-floorplan-rotated: $(PLACE_ODB)
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(PLACE_DIR)/check_rotated_macro.log 2>&1
 	grep -q '^FAIL  macro fakeregfile_64x64 .* R180 ' $(PLACE_DIR)/check_rotated_macro.log
 	grep -q '^FAIL  history orientations ' $(PLACE_DIR)/check_rotated_macro.log
-	grep -E '^(FAIL|check_floorplan)' $(PLACE_DIR)/check_rotated_macro.log
+	grep -E '^(FAIL|check_floorplan)' $(PLACE_DIR)/check_rotated_macro.log | $(BAD_INPUT_LINES)
+	$(bad_input_passed)
 
 # CLOCK TREE
 # Trees for clk and aclk with the SRAMs on register leaves, then setup and hold repair at SS and FF.
@@ -475,7 +481,8 @@ check-supplies-unconnected: $(PLACE_ODB)
 	! PLACE_ODB=$(PLACE_DIR)/unconnected_supply.odb \
 	  openroad -exit -no_init scripts/check_supplies.tcl > $(PLACE_DIR)/check_unconnected_supply.log 2>&1
 	grep -q '^FAIL  supply pin supply_check_buffer/VDD not on VDD' $(PLACE_DIR)/check_unconnected_supply.log
-	grep -E '^(FAIL|supply pins|check_supplies)' $(PLACE_DIR)/check_unconnected_supply.log
+	grep -E '^(FAIL|supply pins|check_supplies)' $(PLACE_DIR)/check_unconnected_supply.log | $(BAD_INPUT_LINES)
+	$(bad_input_passed)
 
 # THRESHOLD VOLTAGE MIX OF THE FINAL DATABASE
 # The second target must see the check refuse a copy with every cell in SLVT.
@@ -493,7 +500,8 @@ check-vt-slvt: $(FINISH_ODB)
 	  VT_MIN_RVT=$(RECOVER_MIN_RVT) VT_MAX_SLVT=$(RECOVER_MAX_SLVT) \
 	  openroad -exit -no_init scripts/vt_report.tcl > $(FINISH_DIR)/vt_all_slvt.log 2>&1
 	grep -q '^FAIL RVT share 0.0%' $(FINISH_DIR)/vt_all_slvt.rpt
-	grep -E '^(pass|FAIL)' $(FINISH_DIR)/vt_all_slvt.rpt
+	grep -E '^(pass|FAIL)' $(FINISH_DIR)/vt_all_slvt.rpt | $(BAD_INPUT_LINES)
+	$(bad_input_passed)
 
 # CLOCK TREES AND UTILIZATION
 # The second target must see the check fail on a copy of the final database without the aclk
@@ -513,7 +521,8 @@ check-clock-trees-unpadded: $(FINISH_ODB)
 	  REPORT=$(FINISH_DIR)/clock_trees_unpadded.rpt \
 	  openroad -exit -no_init scripts/check_clock_trees.tcl > $(FINISH_DIR)/check_unpadded.log 2>&1
 	grep -q '^FAIL  insertion match at slow ' $(FINISH_DIR)/check_unpadded.log
-	grep -E '^(pass|FAIL|CLOCK)' $(FINISH_DIR)/check_unpadded.log
+	grep -E '^(pass|FAIL|CLOCK)' $(FINISH_DIR)/check_unpadded.log | $(BAD_INPUT_LINES)
+	$(bad_input_passed)
 
 # LIBERTY MODEL AT THE BOUNDARY
 # A top holding the SS and FF models is timed against the final database with the SPEF of the
@@ -544,7 +553,8 @@ check-boundary-driver: $(VIEWS_LEF)
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_boundary.tcl > $(BOUNDARY_BAD)/check.log 2>&1
 	grep -q '^FAIL  slow  output_max ' $(BOUNDARY_BAD)/check.log
 	grep -q '^FAIL  slow  setup ' $(BOUNDARY_BAD)/check.log
-	grep -E '^(pass|FAIL|BOUNDARY)' $(BOUNDARY_BAD)/check.log
+	grep -E '^(pass|FAIL|BOUNDARY)' $(BOUNDARY_BAD)/check.log | $(BAD_INPUT_LINES)
+	$(bad_input_passed)
 
 # CLOCK TREE STUDY
 # Insertion spread by unit, gate and level, leaf nets, clock layers and the aclk padding. It reads
@@ -588,7 +598,8 @@ scan-shift-broken: $(PLACE_ODB)
 	! PLACE_ODB=$(PLACE_ODB) FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --break $(SCAN_BROKEN_CHAIN) > /dev/null
 	grep -q '^chain  $(SCAN_BROKEN_CHAIN) .* FAIL ' $(SCAN_BROKEN_LOG)
 	grep -q '^SCAN FAIL: 1 of 16 chains' $(SCAN_BROKEN_LOG)
-	grep -E '^(chain .* FAIL|SCAN)' $(SCAN_BROKEN_LOG)
+	grep -E '^(chain .* FAIL|SCAN)' $(SCAN_BROKEN_LOG) | $(BAD_INPUT_LINES)
+	$(bad_input_passed)
 
 # PATH, PORT AND UNIT RECORDS
 # Worst paths, port slacks and a placement picture by unit of the final database. Each mode and
@@ -703,17 +714,19 @@ define timing_judge
 	    tail -n +2 $${name}.rpt >> $(3)/judge.rpt; \
 	  done; \
 	done
-	cat $(3)/judge.rpt
 endef
 
 .PHONY: timing-judge timing-judge-high
 timing-judge: $(FINISH_ODB)
 	$(call timing_judge,$(FINISH_ODB),$(ECO_SPEF),$(JUDGE_DIR),$(HOLD_TARGET_PS))
+	cat $(JUDGE_DIR)/judge.rpt
 	! grep -q '^FAIL' $(JUDGE_DIR)/judge.rpt
 
 timing-judge-high: $(FINISH_ODB)
 	$(call timing_judge,$(FINISH_ODB),$(ECO_SPEF),$(JUDGE_DIR)_high,100.0)
 	grep -q '^FAIL  *func SS hold at least' $(JUDGE_DIR)_high/judge.rpt
+	$(BAD_INPUT_LINES) $(JUDGE_DIR)_high/judge.rpt
+	$(bad_input_passed)
 
 # SPARE CELLS
 # The view lists every spare with its kind, drive, clock and place. The check holds the spares to
@@ -756,7 +769,8 @@ check-spares-broken: $(PLACE_ODB)
 	grep -q '^FAIL  gate inputs .* on .* driven by ' $(PLACE_DIR)/check_spares_broken.log
 	grep -q '^FAIL  gate outputs .* with 1 other pin' $(PLACE_DIR)/check_spares_broken.log
 	grep -q '^FAIL  view locations .* at .*, view ' $(PLACE_DIR)/check_spares_broken.log
-	grep -E '^(FAIL|check_spares)' $(PLACE_DIR)/check_spares_broken.log
+	grep -E '^(FAIL|check_spares)' $(PLACE_DIR)/check_spares_broken.log | $(BAD_INPUT_LINES)
+	$(bad_input_passed)
 
 # PINS
 # The LEF abstract's pins, by name, order, direction, use, layer and shape, and the macro's size

@@ -332,7 +332,8 @@ project's own timing sessions, one mode and corner each, on the 1.1
 extraction. The hold margin of 6.8 ps covers the 4 to 6 ps by which flat
 chip timing usually reads a block's hold worse.
 
-A rebuild from a clean checkout (``make signoff``, both releases) took
+A rebuild from a clean checkout of release 1.1's commit (``make signoff``, both
+releases) took
 4 h 35 min in run r11 on 15 cores, with a peak of 31.5 GB in the
 detailed route;
 the record of run r11 gives each stage's time and memory beside r09's.

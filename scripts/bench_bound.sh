@@ -11,6 +11,11 @@ broken=0
 if [[ ${1:-} == --broken ]]; then broken=1; fi
 cd "$root"
 
+# On the broken copies the bench's own miss lines are the required refusal, and are marked so.
+shown() {
+  if (( broken )); then sed -e 's/^/  bad input, refused as required: /'; else cat; fi
+}
+
 mapfile -t rtl < <(sed -e 's/#.*//' -e '/^\s*$/d' rtl/files.txt)
 sources=("${rtl[@]}")
 
@@ -57,7 +62,7 @@ status=0
 for test in "${tests[@]}"; do
   "$out/obj/bench" +test=$test +bound +period_ns=0.941 > "$out/$test.log" 2>&1 || true
   grep -E '^(CHECK .*(bound checks|tick counters)|CHECK merger (joins below|records written|cycles)|CHECK matcher (records|most|rx. FIFO)|MISMATCH|ERROR|BENCH)' \
-    "$out/$test.log" | head -14 || true
+    "$out/$test.log" | head -14 | shown || true
   if (( broken )); then
     case $test in
       tick_wrap) pattern='MISMATCH tick_wrap phase A event' ;;
@@ -124,7 +129,7 @@ if (( broken )); then
   build_bench "$wait_out" "${sources[@]/#rtl\//$wait_out/rtl/}"
 
   "$wait_out/obj/bench" +test=registers +bound +period_ns=0.941 > "$wait_out/registers.log" 2>&1 || true
-  grep -E '^(MISMATCH|ERROR|BENCH)' "$wait_out/registers.log" | head -8 || true
+  grep -E '^(MISMATCH|ERROR|BENCH)' "$wait_out/registers.log" | head -8 | shown || true
   grep -q 'u_context_wait_check: CONTEXT read not answered 58 core cycles' "$wait_out/registers.log" \
     || { echo "FAIL  registers: the CONTEXT read wait was not reported"; status=1; }
 
@@ -139,8 +144,8 @@ if (( broken )); then
     local folder=$1 test=$2 stream=$3 report=$4 what=$5
     build_bench "$folder" "${sources[@]/#rtl\//$folder/rtl/}"
     "$folder/obj/bench" +test=$test +bound +period_ns=0.941 > "$folder/$test.log" 2>&1 || true
-    grep -E '^MISMATCH' "$folder/$test.log" | head -3 || true
-    grep -E "^(CHECK $test phase A records|ERROR|BENCH)" "$folder/$test.log" || true
+    grep -E '^MISMATCH' "$folder/$test.log" | head -3 | shown || true
+    grep -E "^(CHECK $test phase A records|ERROR|BENCH)" "$folder/$test.log" | shown || true
     grep -q "$report" "$folder/$test.log" \
       || { echo "FAIL  $test: $what was not reported"; status=1; }
     grep -q "^CHECK $test phase A records rx$stream: .*, [1-9][0-9]* wrong" "$folder/$test.log" \
@@ -176,5 +181,8 @@ if (( broken )); then
   grep -q "(move_request & ((gap_tail == 4'(g)) | (s == 0 && g == 5)))," "$fifo_out/rtl/dfs_matcher.sv"
   run_moves_fault "$fifo_out" move_batches 0 'u_ring_check: rx0 gap starts at slot [0-9]* with move end [0-9]*, requested slot' \
     'a request written over a waiting gap'
+fi
+if (( broken && status == 0 )); then
+  echo "bench-bound-broken: pass, every fault of the broken copies was reported"
 fi
 exit $status

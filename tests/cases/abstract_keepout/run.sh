@@ -73,7 +73,11 @@ expect() {
   local got
   got=$(cat "$work/$name.rc")
   echo "--- $name (exit $got)"
-  grep -E '^(FAIL|check_abstract_keepout)' "$work/$name.log" || tail -n 5 "$work/$name.log"
+  # The lines of a copy that must be refused are marked as the required refusal.
+  local prefix=
+  if [ "$rc" != 0 ]; then prefix='  bad input, refused as required: '; fi
+  { grep -E '^(FAIL|check_abstract_keepout)' "$work/$name.log" || tail -n 5 "$work/$name.log"; } \
+    | sed -e "s/^/$prefix/"
   if [ "$got" != "$rc" ]; then
     echo "abstract-keepout-test: $name exits $got, expected $rc"
     failures=$((failures + 1))

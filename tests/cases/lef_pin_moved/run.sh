@@ -8,6 +8,10 @@ root=$(cd "$here/../../.." && pwd)
 reference=$root/views/1.1/dfs.lef
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
+# The report of a copy that must be refused is marked as the required refusal.
+refused() {
+  sed -e 's/^/  bad input, refused as required: /' "$work/out.txt"
+}
 compare() {
   python3 "$root/scripts/lef_pin_compare.py" "$reference" "$1" > "$work/out.txt" 2>&1
 }
@@ -19,7 +23,7 @@ cat "$work/out.txt"
 # MOVED
 sed -e '/^  PIN clk$/,/^  END clk$/s/RECT  94.512 0 94.536 0.24/RECT  94.656 0 94.680 0.24/' "$reference" > "$work/moved.lef"
 ! compare "$work/moved.lef"
-cat "$work/out.txt"
+refused
 grep -q '^FAIL  pin clk shapes ' "$work/out.txt"
 
 # REORDERED
@@ -32,12 +36,12 @@ swapped = text[:first.start()] + second.group(0) + first.group(0) + text[second.
 open(sys.argv[2], "w").write(swapped)
 PY
 ! compare "$work/swapped.lef"
-cat "$work/out.txt"
+refused
 grep -q '^FAIL  pin order differs from position 0 ' "$work/out.txt"
 
 # TRUNCATED
 head -n 30 "$reference" > "$work/cut.lef"
 ! compare "$work/cut.lef"
-cat "$work/out.txt"
+refused
 grep -q 'is not closed' "$work/out.txt"
 echo "lef-pin-compare-test: pass"

@@ -58,6 +58,10 @@ SRAMs' timing views are typical only (derated 10% in the flow).
 Sign-off is the installed `signoff` command. These scripts cover what it
 does not measure, and each has a target that shows it failing on a bad
 input.
+A bad-input target passes when the check refuses its input; it prints
+the refusal's lines behind `bad input, refused as required:` and ends with
+a pass line of its own, so that in the output of `make signoff` a line
+that starts with `FAIL` is always a miss of the real design.
 
 | Check | Target | Bad input (must fail) | Result, runs r09 and r11 (equal) |
 |---|---|---|---|
@@ -91,7 +95,7 @@ section):
 | LEF pins by name, order, direction, use, layer and shape, and the size, against release 1.1's abstract | `make check-pins` | `make lef-pin-compare-test` (a moved pin, two pins swapped, a cut file) |
 | Setup and the 6.0 ps hold target, each mode at SS, TT and FF in a session of its own | `make timing-judge` | `make timing-judge-high` (a target above the database's hold) |
 | Keep-out in the LEF abstract: no pin or obstruction on M1 to M5 over the keep-out region, M1 to M5 obstructed elsewhere as M6 is, M6 to M9 obstructed over the square, nothing in the region on M1 to M5 in the layout | `make check-keepout` (built abstract, final database) | `make abstract-keepout-test` (release 1.1's abstract, a moved pin, a masked or cut file, a layout with metal in the square or without the keep-out; a cut copy of 1.1's abstract must pass) |
-| CONTEXT read answered within 58 core cycles of the core taking it, at most two pulse entries hit by one decision, every record written between the write pointer and the record count, no record written in the cycle of a join of its stream, one move request with the right slot and top for each join below a written record, at most 15 gaps waiting, and a shadow of both record rings through the merger's writes and the matcher's moves that every published slot, matcher read and current `RECORD` read must match, bound inside the RTL | `make bench-bound` (now also runs context_wait, ring_join, long_pulses, buffer_join and record_moves, and requires records written before their slots were final, records moved and a finished record that waited for a move) | `make bench-bound-broken` (a copy that issues a readback only in a cycle with a power, a copy that writes a record in the cycle of a join of its stream, and a copy whose moves write one slot too high, which record_moves must report) |
+| CONTEXT read answered within 58 core cycles of the core taking it, at most two pulse entries hit by one decision, every record written between the write pointer and the record count, no record written in the cycle of a join of its stream, one move request with the right slot and top for each join below a written record, at most 15 gaps waiting, and a shadow of both record rings through the merger's writes and the matcher's moves that every published slot, matcher read and current `RECORD` read must match, bound inside the RTL | `make bench-bound` (now also runs context_wait, ring_join, long_pulses, buffer_join and record_moves, and requires records written before their slots were final, records moved and a finished record that waited for a move) | `make bench-bound-broken` (a copy that issues a readback only in a cycle with a power, a copy that writes a record in the cycle of a join of its stream, and a copy whose moves write one slot too high, which record_moves must report, and a copy whose rx0 move requests also write position 5 of the gap queue, which move_batches must report) |
 
 ## Layout of the repository
 
@@ -106,8 +110,8 @@ section):
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the KLayout stream and picture scripts |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
-| `runs/` | table of runs, their records and `signoff.csv` |
-| `views/` | the hand-off LEF and Liberty, written by `flow/views.tcl` |
+| `runs/` | table of runs, their records and `signoff.csv` (rows `dfs` from the latest `signoff run --record` of release 2.0, rows `dfs_eco1` from release 1.1's run r10) |
+| `views/` | the hand-off LEF and Liberty, written by `flow/views.tcl`, and the spare view `dfs_spares.txt`, written by `scripts/spare_view.tcl`; `views/1.1/` holds release 1.1's LEF, the pin reference |
 
 ## Tools
 
@@ -250,11 +254,15 @@ function changed by simulating both netlists (`scripts/eco_cones.py`),
 copies their cones into the 1.0 database reusing its equal nets, repairs
 hold, legalizes with every other cell locked and routes the changed nets;
 the clock nets that the router does not move leave the route with their
-1.0 wires and rule. `signoff/dfs_eco1.toml` signs it off with the locked
-limits, a `[frozen]` table on the 1.0 final database and its own goals.
-`make signoff` signs off 1.0 and then 1.1; 1.0's checks and sign-off run
-beside the 1.1 chain, one sign-off run at a time. Runs r10 (the ECO) and
-r11 (the release run) hold the details.
+1.0 wires and rule. At those commits `signoff/dfs_eco1.toml` (kept in
+`eco/1.1/`) signs it off with the locked limits, a `[frozen]` table on the
+1.0 final database and its own goals, and `make signoff` signs off 1.0 and
+then 1.1, 1.0's checks and sign-off running beside the 1.1 chain, one
+sign-off run at a time. At this commit `make signoff` builds and signs off
+2.0 alone (level `dfs`). The `dfs_eco1` rows of `runs/signoff.csv` are
+1.1's figures, written by `signoff run --record` in run r10; no target of
+this commit writes them. Runs r10 (the ECO) and r11 (the release run) hold
+the details.
 
 | Target | Specification | 1.0 (r11, as r09) | 1.1 (r11) |
 |---|---|---|---|
