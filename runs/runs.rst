@@ -174,3 +174,13 @@ review or a failing test, named in its commit.
      - 0
      - 17,630 um2 (global route)
      - ``r15_record_buffers.rst``
+   * - r16
+     - f8887fd
+     - 2.0 laid out again from synthesis with the record moves: tree, global and detailed route, recovery, ECO (views, sign-off and the final checks not run)
+     - +0.6 (SS), +210.0 (FF), ECO stage's report
+     - 0
+     - +30.7 (SS), +11.0 (FF), ECO stage's report
+     - 0
+     - 0
+     - 16,884 um2 (global route)
+     - ``r16_record_moves.rst``
