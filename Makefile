@@ -724,7 +724,7 @@ timing-judge: $(FINISH_ODB)
 
 timing-judge-high: $(FINISH_ODB)
 	$(call timing_judge,$(FINISH_ODB),$(ECO_SPEF),$(JUDGE_DIR)_high,100.0)
-	grep -q '^FAIL  *func SS hold at least' $(JUDGE_DIR)_high/judge.rpt
+	grep -q '^FAIL  *func  *SS  *hold at least' $(JUDGE_DIR)_high/judge.rpt
 	$(BAD_INPUT_LINES) $(JUDGE_DIR)_high/judge.rpt
 	$(bad_input_passed)
 

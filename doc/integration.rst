@@ -343,8 +343,10 @@ monitor's keep-out included. Release 2.0 mends that.
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of the block and is not signed off yet. It
-reads 0xDF5A0200 from ``ID``. Its pins keep 1.1's names, order, layers and
+Release 2.0 is a new layout of the block and is not signed off yet: the
+layout of run r17, whose views are under ``views/``, misses the clock slew
+limit at TT on 46 register clock pins (84.5 ps against 60 ps), and those
+views change when that is mended. It reads 0xDF5A0200 from ``ID``. Its pins keep 1.1's names, order, layers and
 shapes, and the outline is unchanged, so a top floorplan made for 1.1
 takes it. For the integrator it differs from 1.1 in these ways:
 

@@ -184,3 +184,13 @@ review or a failing test, named in its commit.
      - 0
      - 16,884 um2 (global route)
      - ``r16_record_moves.rst``
+   * - r17
+     - 27b24c3
+     - r16 rebuilt from a clean cache on an AMD EPYC of family 25, model 17, with equal figures at every stage; views, own checks, sign-off (SIGNOFF FAIL on the clock slew at TT alone)
+     - +0.6 (SS), +208.9 (FF)
+     - 0
+     - +30.7 (SS), +11.0 (FF)
+     - 0
+     - 0
+     - 16,792 um2
+     - ``r17_views_signoff.rst``

@@ -10,6 +10,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$twin eq "NULL"} {
     error "no SLVT twin of $name"
   }
+  # The spare cells are dont_touch, which swapMaster refuses; on this copy they are swapped too.
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
   $inst swapMaster $twin
   incr swapped
 }

@@ -15,11 +15,14 @@ hierarchy is needed.
 
 The design is **signed off** and released as 1.0 and 1.1. Release 2.0, a
 new layout that mends five RTL defects and the abstract's keep-out and
-adds spare cells, is **not signed off**: its layout of run r16 routes with
-0 violations and meets setup at SS by +0.6 ps and hold at FF by +11.0 ps in
-the ECO stage's own report, but sign-off and the own timing checks have not
-run on it. The picture above is r16's; the table gives r15's sign-off
-figures where r16 has none, and names the run of each. Release 1.1 (a new `ID` and at
+adds spare cells, is **not signed off**: its layout (run r16, rebuilt with
+equal figures in run r17 from a clean cache on another machine kind)
+routes with 0 violations, meets setup at SS by +0.6 ps and hold at FF by
++11.0 ps, and passes every own check, but `signoff run` ends in `SIGNOFF
+FAIL` on one check: the clock slew at TT reaches 84.5 ps against the
+limit of 60 ps on 46 of 14,878 register clock pins. The picture above is
+r16's routed layout; the table gives r17's figures and names the run of
+each. Release 1.1 (a new `ID` and at
 least 6.0 ps of hold, taken in as an ECO on the 1.0 layout) is run r11: one
 `make signoff` from a clean checkout that rebuilt 1.0 and signed it off
 again, applied the ECO and signed off 1.1, both in `SIGNOFF PASS`;
@@ -30,24 +33,24 @@ The figures of 1.0 are in the release notes and in the record of run r09.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, setup at SS (0.63 V, 100 C) | 941 ps, 28 ps uncertainty, 5% OCV | **missed**: -6.9 ps (func; -4.9 ps and TNS -21.6 ps in the ECO stage's report); +429.0 ps in scan shift | r15 `make timing-judge` |
-| Fabric clock `aclk` | 1882 ps, edge-aligned with `clk` | met; the worst setup of both clocks is the -6.9 ps above, from the event port's `evt_ready`, and sign-off's slack check fails on 11 of 32,135 endpoints (35.7 ps in all) | r15 |
-| Hold, every mode and corner | met | +38.0 ps SS, +24.0 ps TT, +12.0 ps FF (func and shift), no endpoint under the 6.0 ps target | r15 `make timing-judge` |
-| Sample-stream, event and AXI4-Lite port budgets | 376, 424 and 940 ps | met: sign-off's slack check passed every item but setup in func at SS, whose worst path starts at `evt_ready`; port hold +68.1 ps at SS, +24.6 ps at FF | r15 sign-off |
-| Sustained throughput, both streams | at least 480 MS/s, none dropped | 480.1 MS/s, 0 dropped | r15 (bench) |
-| Placed cells | about 50,000 (an estimate) | 109,185 on the final database without taps and fill (89,715 at synthesis); r01 explains the difference for 1.0 | r15 |
-| Outline | aspect 1.4:1 at 52% | core 186.192 x 133.920 um (1.39); **missed**: 57.68% at the start (a listed miss), 71% at global route; die 190.512 x 138.240 um (26,336 um2, the locked goal) | r15 |
-| Keep-out, northeast | 20 x 20 um, no cells, no M1 to M5 | no cells, M1 to M5 obstructed and free of grid (placed database) | r15 floorplan check |
-| Keep-out in the LEF abstract | M1 to M5 free for the monitor's wiring | met: no pin or obstruction on M1 to M5 over the keep-out, M6 to M9 obstructed over it, and the layout clear there on M1 to M5 | r15 `make check-keepout` (bad input: 1.1's abstract, `make abstract-keepout-test`) |
-| Pins | samples west, events east, AXI4-Lite south | as specified | r15 floorplan check |
-| Layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 | r15 floorplan check |
-| `clk` and `aclk` mean insertion delay | within 20 ps at SS and FF | -4.7 ps at SS, +1.7 ps at FF | r15 clock check |
-| Clock slew | 60 ps | met (sign-off's electrical check, 13 items) | r15 sign-off |
-| Vt mix after leakage recovery | RVT at least 35%, SLVT at most 25% | RVT 86.5%, LVT 5.6%, SLVT 7.8% (before: 81.7%, 5.3%, 13.0%) | r15 |
-| TT leakage, standard cells | reported | 86.8 uW after recovery, 133.3 uW before; SRAMs 902.3 uW | r15 |
-| Static IR drop at the workload's power | within 2% per rail | 0.92% VDD, 0.88% VSS (sign-off's static IR check) | r15 sign-off |
-| Routing, DRC, LVS, antennas | clean | 0 router violations after detailed route and after the ECO stage; DRC (56 of 280 windows) and LVS pass in sign-off; ASAP7 has no antenna rules | r15 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.0%; 28 of 30, 18 of 20 (29 of 30, 19 of 20 with `--seed 2`) | r15 (`signoff run --only`) |
+| Core clock `clk`, setup at SS (0.63 V, 100 C) | 941 ps, 28 ps uncertainty, 5% OCV | met: +0.6 ps (func); +436.9 ps in scan shift | r17 `make timing-judge` and sign-off |
+| Fabric clock `aclk` | 1882 ps, edge-aligned with `clk` | met; sign-off's slack check passed all 36 items | r17 sign-off |
+| Hold, every mode and corner | met | +30.7 ps SS, +18.3 ps TT, +11.0 ps FF (func and shift), no endpoint under the 6.0 ps target | r17 `make timing-judge` and sign-off |
+| Sample-stream, event and AXI4-Lite port budgets | 376, 424 and 940 ps | met: sign-off's slack check passed every item; port hold +64.3 ps at SS, +23.4 ps at FF | r17 sign-off, `make timing-judge` |
+| Sustained throughput, both streams | at least 480 MS/s, none dropped | 480.1 MS/s, 0 dropped | r17 (bench) |
+| Placed cells | about 50,000 (an estimate) | 104,988 on the final database without taps and fill (87,511 at synthesis); r01 explains the difference for 1.0 | r17 sign-off |
+| Outline | aspect 1.4:1 at 52% | core 186.192 x 133.920 um (1.39); **missed**: 56.13% at the start (a listed miss), 68% at global route, 67.3% final; die 190.512 x 138.240 um (26,336 um2, the locked goal) | r17 |
+| Keep-out, northeast | 20 x 20 um, no cells, no M1 to M5 | no cells, M1 to M5 obstructed and free of grid (placed database) | r17 floorplan check |
+| Keep-out in the LEF abstract | M1 to M5 free for the monitor's wiring | met: no pin or obstruction on M1 to M5 over the keep-out, M6 to M9 obstructed over it, and the layout clear there on M1 to M5 | r17 `make check-keepout` (bad input: 1.1's abstract, `make abstract-keepout-test`) |
+| Pins | samples west, events east, AXI4-Lite south | as specified; 276 pins and the size equal to release 1.1's | r17 floorplan check, `make check-pins` |
+| Layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 | r17 floorplan check |
+| `clk` and `aclk` mean insertion delay | within 20 ps at SS and FF | -8.3 ps at SS, -0.9 ps at FF | r17 clock check |
+| Clock slew at the registers' clock pins, TT | 60 ps | **missed**: 84.5 ps, 46 of 14,878 pins over (leaves of the merger's finished-record clock gates and of the matcher's tracker counts); every other clock item and the electrical check passed | r17 sign-off |
+| Vt mix after leakage recovery | RVT at least 35%, SLVT at most 25% | RVT 87.0%, LVT 6.7%, SLVT 6.3% (before: 78.7%, 6.0%, 15.2%) | r17 |
+| TT leakage, standard cells | reported | 71.4 uW after recovery, 145.5 uW before; SRAMs 902.3 uW | r17 |
+| Static IR drop at the workload's power | within 2% per rail | 0.91% VDD, 0.88% VSS at 80.5 mW (sign-off's static IR check) | r17 sign-off |
+| Routing, DRC, LVS, antennas | clean | 0 router violations after detailed route and after the ECO stage; DRC (56 of 280 windows) and LVS pass in sign-off; ASAP7 has no antenna rules | r17 |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.1%; 28 of 30, 18 of 20 (29 of 30, 19 of 20 with `--seed 2`, r16) | r17 sign-off |
 
 Figures name the run that gave them; `runs/runs.rst` has the table of runs
 and a record of each. Paths that touch an SRAM are estimates, since the
@@ -330,16 +333,18 @@ every time, and hold of at least 6.0 ps from the flow's own repair.
 `make signoff` builds and signs off 2.0 alone.
 
 The closure run r14 signed off the layout of commit dc7bc55, before the
-mend of the held entries (the last row below) changed the merger. Release
-2.0 was therefore laid out again in run r15, from synthesis, with the
-gated clock branches balanced in the tree stage, 14 router threads and an
-ECO stage that repairs setup by sizing alone. It routes with 0 violations
-and meets hold, but misses setup at SS by 6.9 ps (`make timing-judge`,
--4.9 ps in the ECO stage's own report), on four event data registers of
-the matcher and the merger's record count, so it is **not signed off**.
-The views under `views/` (the LEF is unchanged from r14's) and
-`runs/signoff.csv` are r15's. The picture at the top is r15's routed
-layout.
+mend of the held entries and the record moves (the last row below)
+changed the merger. Release 2.0 was laid out again in run r15 with record
+buffers, which missed setup, and in run r16 with the record moves, from
+synthesis, with the gated clock branches balanced in the tree stage, 14
+router threads and an ECO stage that repairs setup by sizing alone. Run
+r17 rebuilt r16 from a clean cache on an AMD EPYC of family 25, model 17,
+with every stage's figures equal to r16's (Intel Xeon of family 6, model
+106). It routes with 0 violations and meets setup (+0.6 ps at SS) and hold
+(+11.0 ps at FF), and every own check passes, but `signoff run --record`
+fails the clock slew at TT (84.5 ps against 60 ps on 46 register clock
+pins), so it is **not signed off**. The views under `views/` and the `dfs`
+rows of `runs/signoff.csv` are r17's; the LEF equals r14's byte for byte.
 
 Defects mended, each with the test that fails on the RTL or abstract it
 mends and passes on 2.0 (the first four against release 1.1, the last
@@ -434,15 +439,27 @@ The other changes of 2.0:
 
 Open, each for the reason given:
 
-- Run r16 meets setup at SS in the ECO stage's report only (+0.6 ps);
-  `signoff run --record`, `make timing-judge` and the final-database checks
-  have not run on it, and the committed views are r15's. 2.0 is not
-  signed off.
-- The release run of 2.0 (a clean clone and one `make signoff`, then
-  `--release`) has not run. Run r16 took about four hours from synthesis to the ECO
-  on an Intel Xeon of family 6, model 106 (global route 61 minutes,
-  detailed route 80). `make eco-route-test` and the records have
-  not run on a 2.0 database.
+- Clock slew at TT (sign-off's `clocks` check, limit 60 ps at the
+  registers' clock pins): 84.5 ps at
+  `u_merger.g_finished[0].word_n[50]`, 46 of 14,878 pins over, on leaf
+  nets of the merger's two finished-record clock gates (23 pins) and of
+  the matcher's stage clock at its tracker counts (23 pins). The leaves
+  read from the final database are one BUFx12 each, driving 7 to 16
+  registers spread over up to 25 x 20 um,
+  so the slew is mostly wire (90 ps at SS, 84 ps at FF). No stage of the
+  flow holds clock pins to 60 ps: the tree builder clusters the leaves by
+  its own diameter, and `repair_design` and the ECO stage leave clock nets alone.
+  Mending it needs a slew target for the leaves in the tree stage (a new
+  layout from the tree on, about four hours on this machine kind) or an
+  ECO that splits the long leaves with a buffer; neither was made. 2.0 is
+  not signed off.
+- `make signoff` has not run as one command on the r17 databases: its
+  stages, own checks and `signoff run --record` ran as separate commands
+  of run r17 (its record lists them), and `make corner-report path-report
+  port-report unit-picture` did not run. The release run of 2.0 (a clean
+  clone and one `make signoff`, then `--release`) has not run; from a
+  clean cache the stages took 4 h 14 min in r17 on an AMD EPYC of family
+  25, model 17 (global route 95 minutes, detailed route 85, ECO 20).
 - Starting utilization is 56.13% on the floorplan database, against the
   requirements' 52% (the floorplan check's tolerance is 2 points) and the
   54.21% of the 2.0 RTL before the record buffers. The outline stays as
