@@ -155,6 +155,7 @@ Not done in this run
 - The clock slew at TT is not mended, so 2.0 is not signed off. A slew
   target for the leaves in the tree stage means a new layout from the tree
   on; an ECO that splits the long leaves with a buffer keeps the rest.
-- ``make signoff`` did not run as one command, and the records (``make
-  corner-report path-report port-report unit-picture``) and ``make
-  eco-route-test`` did not run.
+- ``make signoff`` did not run as one command. The records (``make
+  corner-report path-report port-report unit-picture``) ran after the
+  sign-off run and ended without error; their figures are not quoted here.
+  ``make eco-route-test`` did not run.

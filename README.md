@@ -454,9 +454,10 @@ Open, each for the reason given:
   ECO that splits the long leaves with a buffer; neither was made. 2.0 is
   not signed off.
 - `make signoff` has not run as one command on the r17 databases: its
-  stages, own checks and `signoff run --record` ran as separate commands
-  of run r17 (its record lists them), and `make corner-report path-report
-  port-report unit-picture` did not run. The release run of 2.0 (a clean
+  stages, own checks, records (`make corner-report path-report
+  port-report unit-picture`, which ended without error; their figures are
+  not quoted in the documents) and `signoff run --record` ran as separate
+  commands of run r17, as its record lists them. The release run of 2.0 (a clean
   clone and one `make signoff`, then `--release`) has not run; from a
   clean cache the stages took 4 h 14 min in r17 on an AMD EPYC of family
   25, model 17 (global route 95 minutes, detailed route 85, ECO 20).
