@@ -459,11 +459,11 @@ xcheck:
 
 # Bench runs with tb/dfs_bound_checks.sv, which the sign-off bench may not use since it reaches
 # inside the design: gated clock edges, context macro reads, the CONTEXT read wait, the merger's
-# joins and record slots, the record ring and its moves, and tick counters moved past 2^30 and the
-# 32-bit wrap. The second target must see three faults in a copy of the RTL reported, a CONTEXT
+# joins and record slots, the record ring and its slot maps, and tick counters moved past 2^30 and
+# the 32-bit wrap. The second target must see three faults in a copy of the RTL reported, a CONTEXT
 # read that is never answered in a second copy, a record written in the cycle of a join in a
-# third, moves that leave the gap in place in a fourth, and move requests written over a waiting
-# gap in a fifth.
+# third, a slot map that gives the top slot of a join the row above it in a fourth, and join
+# requests whose top is the record count in a fifth.
 .PHONY: bench-bound bench-bound-broken
 bench-bound:
 	scripts/bench_bound.sh

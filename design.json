@@ -7,6 +7,7 @@
     "rtl/dfs_history_ram.sv",
     "rtl/dfs_context_ram.sv",
     "rtl/dfs_record_ram.sv",
+    "rtl/dfs_slot_map.sv",
     "rtl/dfs_input.sv",
     "rtl/dfs_history.sv",
     "rtl/dfs_mac_lane.sv",
@@ -58,9 +59,9 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core,reset_fabric",
-      "+test=level_step,buffer_join,record_moves,move_batches",
+      "+test=level_step,buffer_join,record_moves,move_batches,pool_joins",
       "+test=subchannel_order,long_pulses,held_discard,held_discard_low,waiting_records",
-      "+test=disable,enable_restart,restart_discard,disable_waiting",
+      "+test=disable,enable_restart,restart_discard,disable_waiting,disable_backlog,disable_join",
       "+test=matcher,short_pulses",
       "+test=readback,context_wait",
       "+test=packing",

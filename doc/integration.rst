@@ -358,10 +358,11 @@ takes it. For the integrator it differs from 1.1 in these ways:
   a template that relied on the extra record counts fewer pulses.
 * Long pulses that stay open no longer hold the merger entries of the
   pulses that close behind them, and their records are written into the
-  ring at once. A join that frees a slot below written records moves them
-  down one slot, three core cycles a record, and the stream's write pointer
-  waits meanwhile. A stream disabled right after such joins needs those
-  cycles beyond the 400 before it is enabled again.
+  ring at once. A join that frees a slot below written records gives them
+  the slot below through the stream's slot map, so nothing waits for it,
+  and a disabled stream's records are all current within the 400 core
+  cycles before a re-enable. A slot at or above the write pointer can read
+  an old record of another slot (interface document, Core registers).
 * A ``CONTEXT`` read is answered within 58 core cycles of the core taking
   it, whatever the sample input does.
 * The layout carries 1,494 spare cells in 83 clusters for metal-only

@@ -319,10 +319,10 @@ Counters and status clear at the core reset. Counters wrap at 2^32. The
 kind, whatever their offset, and are served in the fabric domain. A record or
 context read sees the memory as it is when the core serves it. A record read
 and a merger write of the same slot in one cycle are ordered write first.
-A slot at or above the write pointer is not current. It can return old
-contents, a record that a join will still move down, or a copy of a record
-that has already moved, and the record pointers tell which slots are
-current.
+A slot at or above the write pointer is not current. It can return a
+record of the run or whatever its row of the records macro held before,
+which after a join can be an old record of another slot, and the record
+pointers tell which slots are current.
 
 Requests that meet
 ------------------
@@ -343,8 +343,9 @@ Requests that meet
      - The write goes first; the read returns the new record.
    * - ``RECORD`` read and the matcher's read
      - The matcher goes first; the AXI read waits at most 16 core cycles.
-   * - ``RECORD`` read and a record move of the same stream
-     - A move's write goes first and its read last.
+   * - ``RECORD`` read and a join of the same stream
+     - The join takes the stream's slot map first; the read waits one core
+       cycle.
    * - ``CONTEXT`` read and a power arriving at the detector
      - The detector goes first; the AXI read waits at most 58 core cycles.
    * - ``CONTEXT`` read and a detector write of the same context

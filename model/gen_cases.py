@@ -192,10 +192,11 @@ class Phase:
     ring_full_joins: tuple = ()     # streams whose full record ring must meet a join, and drops with and without one pending
     many_waiting: bool = False      # more records wait for their slots at once than the pool has entries
     whole_pulses: bool = False      # the merger's own records must be the per-pulse ones, with no drop
-    joins_waiting: tuple = ()       # streams that must see a join move a closed record still waiting for its slot
-    gap_positions: tuple = ()       # streams whose move batches must leave a waiting gap in every FIFO position
+    joins_waiting: tuple = ()       # streams that must see a join lower a closed record still waiting for its slot
     closes_in_batch: tuple = ()     # streams that must see a pulse close in the frame of a batch of joins
     every_pulse: bool = False       # each gated tone leaves a record of its own and no record lies outside them, with no drop
+    record_counts: tuple = ()       # records of each stream that the model must make, with no decision dropped
+    backlog: int = 0                # records of the disabled stream above its write pointer at the disable
 
     def samples(self, stream):
         return self.scene.samples(stream) if self.scene else []
@@ -776,7 +777,7 @@ def long_pulses():
 def buffer_join():
     # Two long rx1 tones at 2 and 4 stay open while 20 short tones close behind them, so more
     # records wait for their slots at once than the pool has entries. A tone at 3 then bridges the
-    # two long ones, and the join must move the written records down one slot, along with the
+    # two long ones, and the join must lower the written records by one slot, along with the
     # record in the divider.
     delay = [dm.BRANCHES * dm.TAPS / 2 / rate for rate in RATES_MHZ]
     placed = [(1, 4.0, 12.0, 2), (1, 4.1, 11.9, 4)]
@@ -795,14 +796,14 @@ def buffer_join():
 def record_moves():
     # rx1 opens pairs of long tones, and short tones then close behind them. Their records are
     # written at once, above the slots that the pairs hold. A tone between the two tones of a pair
-    # bridges them, and the join frees the younger one's slot below the written records, which the
-    # matcher then moves down one slot each. Bridges that start together leave several gaps for one
-    # batch of moves. Short rx0 tones end as the bridges start, so the matcher reads rx0 records
-    # while rx1 moves, and in the second round an rx1 short tone closes meanwhile and waits.
+    # bridges them, and the join frees the younger one's slot below the written records, which then
+    # take the slot below. Bridges that start together join several pairs a few cycles apart. Short
+    # rx0 tones end as the bridges start, so the matcher reads rx0 records while rx1 joins, and in
+    # the second round an rx1 short tone closes meanwhile.
     delay = [dm.BRANCHES * dm.TAPS / 2 / rate for rate in RATES_MHZ]
     placed = []
 
-    def round_of_moves(start, pairs, shorts, bridge_step, late_short=False):
+    def round_of_joins(start, pairs, shorts, bridge_step, late_short=False):
         """Tones of one round, and the start of the next."""
         for number, low in enumerate(pairs):
             placed.append((1, start + 0.2 * number, 7.0, low))
@@ -818,14 +819,14 @@ def record_moves():
             placed.append((1, bridge - 0.27, 0.3, singles[0]))
         return start + 8.5
 
-    at = round_of_moves(7.0, (1, 7), shorts=10, bridge_step=0.0)
-    at = round_of_moves(at, (1,), shorts=12, bridge_step=0.0, late_short=True)
-    at = round_of_moves(at, (1, 7), shorts=8, bridge_step=0.3)
-    at = round_of_moves(at, (0, 5, 10), shorts=8, bridge_step=0.0)
+    at = round_of_joins(7.0, (1, 7), shorts=10, bridge_step=0.0)
+    at = round_of_joins(at, (1,), shorts=12, bridge_step=0.0, late_short=True)
+    at = round_of_joins(at, (1, 7), shorts=8, bridge_step=0.3)
+    at = round_of_joins(at, (0, 5, 10), shorts=8, bridge_step=0.0)
 
     # In the last round the shorts at 10 and 14 close a frame apart, and the record of the second,
-    # the highest slot, is ready to be written in the very cycle of the join at 1 below it. It must
-    # wait for the join and then for the move. The round starts where the clk and sample clocks line
+    # the highest slot, is ready to be written in the very cycle of the join at 1 below it, and must
+    # wait out the join. The round starts where the clk and sample clocks line
     # up, every 0.4 us, and its tone times were found by simulation of this scene. A change to the
     # scene can lose that cycle, and the bound checks' run then fails for want of such a wait.
     at = 0.4 * math.ceil(at / 0.4)
@@ -843,8 +844,7 @@ def record_moves():
     )
 
 
-# A batch of n gaps that starts at FIFO position t leaves t + 1 to t + n - 2 waiting at its last
-# request, and these sizes reach all 16 positions. The bridges of a chain rise faster than other
+# Chains of n joins in one frame, in sizes that add up to 31 joins a stream. The bridges of a chain rise faster than other
 # tones. Their start within the frame was chosen with the model, in the middle of the range where
 # the detector passes all of them in the same frame for most noise seeds.
 BATCH_GAPS = (4, 4, 5, 5, 4, 4, 5)
@@ -857,10 +857,9 @@ def move_batches():
     # Both streams build a chain of long tones two subchannels apart in each round, with a short
     # tone after each link from the third on, so the short's record is written between two links'
     # slots. Tones on the odd subchannels between the links then start together and join the whole
-    # chain in one frame, a link every other decision, and each join sends a move request while the
-    # first gap of the batch still moves. The second link opens first and the others from the top
-    # down, so the gaps that wait behind the first are a record apart. A late short closes in the
-    # frame of the bridges, and its finished record waits for the moves.
+    # chain in one frame, a link every other decision, so the join requests come two cycles apart.
+    # The second link opens first and the others from the top down, so the freed slots are a
+    # record apart. A late short closes in the frame of the bridges.
     delay = [dm.BRANCHES * dm.TAPS / 2 / rate for rate in RATES_MHZ]
     placed = []
 
@@ -890,7 +889,7 @@ def move_batches():
     config = detector() + template(0, (0, 4095), (0, 0xFFFFF), 1, span=(0, 31)) + commit(0x01) + enable()
     return Case(
         "move_batches",
-        Phase(scene, config, events_expected=(0, 1), bridges_expected=(0, 1), joins_waiting=(0, 1), gap_positions=(0, 1),
+        Phase(scene, config, events_expected=(0, 1), bridges_expected=(0, 1), joins_waiting=(0, 1),
               closes_in_batch=(0, 1)),
     )
 
@@ -956,12 +955,12 @@ def waiting_pulses(frames, seed, length, bursts):
     return scene
 
 
-def waiting_config():
+def waiting_config(streams=0b11):
     return (
         detector(factor=0xFF, smooth=0, floor=2, learn=40, max_active=0, max_width=0)
         + template(0, (0, 4095), (0, 0xFFFFF), 1, span=(0, 31))
         + commit(0x01)
-        + enable()
+        + enable(streams)
     )
 
 
@@ -1006,6 +1005,78 @@ def disable_waiting():
     )
 
 
+# Subchannels of the long tones of pool_joins and of the burst that bridges them
+JOINED_TONES = (1, 4, 7, 10)
+JOINED_BRIDGE = (2, 3, 5, 6, 8, 9)
+JOINS_SEED = 3              # noise of pool_joins, which disable_backlog and disable_join repeat
+
+
+def joined_tones(scene, stream, last, series, bridge):
+    """Four tones from frame 60 to `last`, two-frame bursts at 14 every 5 frames from each (first, count) of
+    `series`, and a three-frame burst across the tones at frame `bridge`."""
+    for number, subchannel in enumerate(JOINED_TONES):
+        first = 60 + 3 * number
+        scene.gate(stream, 8 * first, 8 * (last + 1 - first), subchannel, 40, phase=1.1 * number)
+    starts = [first + 5 * step for first, count in series for step in range(count)]
+    for number, frame in enumerate(starts):
+        scene.gate(stream, 8 * frame, 16, 14, 45, phase=0.3 * number)
+    for subchannel in JOINED_BRIDGE:
+        scene.gate(stream, 8 * bridge, 24, subchannel, 45, phase=0.9 * subchannel)
+
+
+def pool_joins():
+    # Each stream's four long tones are joined into one pulse by the bridge, three joins below
+    # some 200 written records, while bursts on subchannel 14 keep closing on both streams. At
+    # most five pulses of a stream are open at once, so a merger that kept closed entries in its
+    # pool until the joined stream's records had taken their new slots would drop decisions of
+    # either stream. The bridges come at the
+    # same moment on both streams, frame 1082 of rx0 and 2164 of rx1.
+    scene = GatedScene((1173, 2315), noise=3, seed=JOINS_SEED)
+    joined_tones(scene, 0, 1147, ((80, 200), (1084, 13)), 1082)
+    joined_tones(scene, 1, 2289, ((1162, 200), (2166, 25)), 2164)
+    return Case(
+        "pool_joins",
+        Phase(scene, waiting_config(), events_expected=(0, 1), bridges_expected=(0, 1), joins_waiting=(0, 1),
+              record_counts=(214, 226)),
+    )
+
+
+def disable_backlog():
+    # rx1 alone. A tone on subchannel 2 stays open until the stop, so the records of the 200
+    # bursts behind it are written but not current when the stream is disabled. Every record
+    # of the run must be current 400 clk cycles after the CTRL write.
+    scene = GatedScene((0, 2097), noise=3, seed=JOINS_SEED, streams=(1,))
+    scene.gate(1, 8 * 60, 8 * (2097 - 60), 2, 40)
+    for number in range(200):
+        scene.gate(1, 8 * (80 + 10 * number), 24, 12, 45)
+    return Case(
+        "disable_backlog",
+        Phase(scene, waiting_config(0b10), contexts=0b10, events_expected=(1,), record_counts=(0, 201), backlog=200),
+        action=DISABLE_IN_TRAFFIC,
+    )
+
+
+def disable_join():
+    # rx1 alone. Two tones on subchannels 2 and 6 stay open until the stop, with 120 bursts
+    # closing behind them, and a burst on 3 to 5 bridges the two tones 11 frames before the stop.
+    # The join frees slot 1 below the written records just before the stream is disabled, and
+    # every record must be current 400 clk cycles after the CTRL write.
+    # At this seed the noise leaves one more record, a single frame on subchannel 4 at frame 1176.
+    scene = GatedScene((0, 1297), noise=3, seed=JOINS_SEED, streams=(1,))
+    scene.gate(1, 8 * 60, 8 * (1297 - 60), 2, 40)
+    scene.gate(1, 8 * 63, 8 * (1297 - 63), 6, 40)
+    for number in range(120):
+        scene.gate(1, 8 * (80 + 10 * number), 24, 12, 45)
+    for subchannel in (3, 4, 5):
+        scene.gate(1, 8 * 1285, 24, subchannel, 45, phase=0.9 * subchannel)
+    return Case(
+        "disable_join",
+        Phase(scene, waiting_config(0b10), contexts=0b10, events_expected=(1,), bridges_expected=(1,),
+              joins_waiting=(1,), record_counts=(0, 122), backlog=120),
+        action=DISABLE_IN_TRAFFIC,
+    )
+
+
 def context_wait():
     # Samples for the bench to repeat at any rate it sets. Only rx0's contexts are compared with the
     # model, frame by frame, for the reads that the bench takes while rx0 runs from its enable
@@ -1026,7 +1097,7 @@ CASES = [
     matcher, readback, packing, overload, registers, crowd, tick_wrap,
     enable_restart, pulse_merge, context_wait, slot_order, matcher_restart, restart_discard, ring_join,
     long_pulses, buffer_join, held_discard, held_discard_low, waiting_records, short_pulses, disable_waiting,
-    record_moves, move_batches,
+    record_moves, move_batches, pool_joins, disable_backlog, disable_join,
 ]
 
 
@@ -1058,12 +1129,16 @@ def run_phase(model, phase, fraction=1.0):
 
 
 def run_phase_disabling(case, model, phase):
-    """The phase with the stream whose samples end first disabled at that moment, while the other runs on."""
+    """The phase with the stream whose samples end first disabled at that moment, while the other runs on if it has samples."""
     samples = [phase.samples(stream) for stream in range(dm.STREAMS)]
-    ends = [len(samples[stream]) // 8 * FRAME_US[stream] for stream in range(dm.STREAMS)]
+    ends = [len(samples[stream]) // 8 * FRAME_US[stream] if samples[stream] else math.inf for stream in range(dm.STREAMS)]
     stream = ends.index(min(ends))
-    require(ends[stream] < ends[1 - stream], f"{case.name}: both streams' samples end at {ends[stream]} us")
+    require(ends[stream] < ends[1 - stream] or not samples[1 - stream],
+            f"{case.name}: both streams' samples end at {ends[stream]} us")
     model.feed(stream, samples[stream])
+    backlog = len(model.merger.written[stream]) + sum(entry.word is not None for entry in model.merger.pools[stream])
+    require(backlog >= phase.backlog,
+            f"{case.name}: {backlog} rx{stream} records above the write pointer at the disable, short of {phase.backlog}")
     model.write(dm.CTRL, model.config.enables & ~(1 << stream))
     model.feed(1 - stream, samples[1 - stream])
     return samples
@@ -1441,13 +1516,7 @@ def check_hazards(case, phase, model, start, label):
         require(merger.bridges[stream], f"{case.name} phase {label}: no rx{stream} decision reaches two entries")
     for stream in phase.joins_waiting:
         require(any(waiting for _, _, waiting in merger.bridges[stream]),
-                f"{case.name} phase {label}: no rx{stream} join moves a record waiting for its slot")
-    for stream in phase.gap_positions:
-        batches = batch_sizes(merger.bridges[stream])
-        held = waiting_positions(batches)
-        require(len(held) == MOVE_FIFO,
-                f"{case.name} phase {label}: rx{stream} batches {batches} leave no gap waiting in FIFO positions "
-                + ", ".join(str(position) for position in sorted(set(range(MOVE_FIFO)) - held)))
+                f"{case.name} phase {label}: no rx{stream} join lowers a record waiting for its slot")
     for stream in phase.closes_in_batch:
         batches = {frame for frame, _, waiting in merger.bridges[stream] if waiting}
         require(any(close in batches for _, close, _ in merger.lifetimes[stream]),
@@ -1460,33 +1529,6 @@ def check_hazards(case, phase, model, start, label):
         require(len(merger.full_drops[stream]) > pending, f"{where} drops no decision at the ring-full limit with no join pending")
 
 
-# GAP FIFO
-# A join below a written record pushes a move request into its stream's FIFO, and the first gap
-# of a batch starts at once. The gaps behind it wait, so a batch of n leaves n - 2 of them waiting
-# as later requests are pushed. The joins of one frame come a few cycles apart and are taken as one
-# batch. The bound checks' run counts the positions in the RTL, with a record between each waiting
-# gap's slot and the later one.
-MOVE_FIFO = 16
-
-
-def batch_sizes(bridges):
-    """Joins that move a waiting record, counted by frame."""
-    sizes = {}
-    for frame, _, waiting in bridges:
-        if waiting:
-            sizes[frame] = sizes.get(frame, 0) + 1
-    return [sizes[frame] for frame in sorted(sizes)]
-
-
-def waiting_positions(batches):
-    held = set()
-    tail = 0
-    for size in batches:
-        held.update((tail + offset) % MOVE_FIFO for offset in range(1, size - 1))
-        tail += size
-    return held
-
-
 # SHARED POOL
 # The RTL keeps one pool of entries for both streams, and a closed entry stays in use until the
 # divider takes it, while the model keeps a pool for each stream. A phase is refused when the two
@@ -1494,8 +1536,6 @@ def waiting_positions(batches):
 # goes to the one opened first, and within a stream that order is the slot order, so the other
 # stream only matters to a bridge through the room it leaves. A record leaves the divider for its
 # slot at once, whether or not the slot is final, so records waiting for their slots take no entry.
-# The check leaves out the record moves after a join, which hold the stream's closed entries back
-# by three clk cycles a record.
 CLOSE_LATENCY = 0.1         # us from the last sample of a frame to its entries closing
 DIVIDER_TURN = 0.02         # us per record through the divider
 
@@ -1653,17 +1693,19 @@ def check_restart_discards(case, model, start):
                          f"(entries {present} do)")
 
 
-# The bench disables the stream that ends first some 200 clk cycles after its last sample, while
-# the other runs on, and reads its record pointers up to 1000 cycles after the CTRL write. More
-# records of the other stream than the pool has entries must wait for their slots from the first
-# close of the disabled stream's entries until that last read.
+# The bench disables the stream that ends first some 100 clk cycles after its last sample, while
+# the other runs on, and reads its record pointers up to 1000 cycles after the CTRL write. When the
+# other stream is fed, more of its records than the pool has entries must wait for their slots from
+# the first close of the disabled stream's entries until that last read.
 DISABLE_READS = 1.5         # us from the stream's last sample
 
 
 def check_disable_in_traffic(case, model, start, result):
-    ends = [frames * FRAME_US[stream] for stream, frames in enumerate(result.frames)]
+    ends = [frames * FRAME_US[stream] if frames else math.inf for stream, frames in enumerate(result.frames)]
     stream = ends.index(min(ends))
     require(result.records[stream], f"{case.name}: rx{stream} has no record to write after its disable")
+    if not result.frames[1 - stream]:
+        return
     merger = model.merger
 
     def moment(other, frame):
@@ -1783,6 +1825,12 @@ def check_results(case, model, results):
             require(len(result.records[stream]) <= dm.RING_SLOTS, f"{case.name}: more records than ring slots")
             if stream in phase.events_expected:
                 require(result.events[stream], f"{case.name}: rx{stream} produced no events")
+        if phase.record_counts:
+            made = tuple(len(records) for records in result.records)
+            require(made == phase.record_counts and model.pulses_dropped == [0, 0],
+                    f"{case.name}: the model makes {made[0]}/{made[1]} records and drops "
+                    + "/".join(str(n) for n in model.pulses_dropped)
+                    + f" decisions, not {phase.record_counts[0]}/{phase.record_counts[1]} and none")
     for stream in range(2):
         require(model.pulses_dropped[stream] >= case.pulses_dropped_over[stream],
                 f"{case.name}: rx{stream} dropped {model.pulses_dropped[stream]} pulses, short of {case.pulses_dropped_over[stream]}")

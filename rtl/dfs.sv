@@ -307,11 +307,10 @@ module dfs #(
   logic        record_write_stream;
   logic [7:0]  record_write_slot;
   logic [63:0] record_write_data;
-  logic        record_move_valid;
-  logic        record_move_stream;
-  logic [7:0]  record_move_slot;
-  logic [7:0]  record_move_top;
-  logic [1:0]  record_move_busy;
+  logic        record_join_valid;
+  logic        record_join_stream;
+  logic [7:0]  record_join_slot;
+  logic [7:0]  record_join_top;
   logic [8:0]  ready_pointer0;
   logic [8:0]  ready_pointer1;
   logic [8:0]  read_pointer0;
@@ -339,11 +338,10 @@ module dfs #(
     .record_write_stream(record_write_stream),
     .record_write_slot  (record_write_slot),
     .record_write_data  (record_write_data),
-    .record_move_valid  (record_move_valid),
-    .record_move_stream (record_move_stream),
-    .record_move_slot   (record_move_slot),
-    .record_move_top    (record_move_top),
-    .record_move_busy   (record_move_busy),
+    .record_join_valid  (record_join_valid),
+    .record_join_stream (record_join_stream),
+    .record_join_slot   (record_join_slot),
+    .record_join_top    (record_join_top),
     .ready_pointer0     (ready_pointer0),
     .ready_pointer1     (ready_pointer1),
     .stream_restart     (stream_restart),
@@ -369,11 +367,10 @@ module dfs #(
     .record_write_stream(record_write_stream),
     .record_write_slot  (record_write_slot),
     .record_write_data  (record_write_data),
-    .record_move_valid  (record_move_valid),
-    .record_move_stream (record_move_stream),
-    .record_move_slot   (record_move_slot),
-    .record_move_top    (record_move_top),
-    .record_move_busy   (record_move_busy),
+    .record_join_valid  (record_join_valid),
+    .record_join_stream (record_join_stream),
+    .record_join_slot   (record_join_slot),
+    .record_join_top    (record_join_top),
     .ready_pointer0     (ready_pointer0),
     .ready_pointer1     (ready_pointer1),
     .stream_restart     (stream_restart),

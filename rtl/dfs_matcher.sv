@@ -7,11 +7,10 @@ module dfs_matcher (
   input  logic             record_write_stream,
   input  logic [7:0]       record_write_slot,
   input  logic [63:0]      record_write_data,
-  input  logic             record_move_valid,
-  input  logic             record_move_stream,
-  input  logic [7:0]       record_move_slot,
-  input  logic [7:0]       record_move_top,
-  output logic [1:0]       record_move_busy,
+  input  logic             record_join_valid,
+  input  logic             record_join_stream,
+  input  logic [7:0]       record_join_slot,
+  input  logic [7:0]       record_join_top,
   input  logic [8:0]       ready_pointer0,
   input  logic [8:0]       ready_pointer1,
   input  logic [1:0]       stream_restart,
@@ -72,7 +71,7 @@ module dfs_matcher (
   logic               last_stream;         // stream of the record matched last
   logic               pick_stream;
   logic [1:0]         ram_write;
-  logic [1:0]         move_write;          // a moved record is written back in this cycle
+  logic [1:0]         joined;              // the slot map of the stream takes a join
   logic               pick_blocked;
   logic               start_apply;
   logic               issue;
@@ -86,7 +85,8 @@ module dfs_matcher (
 
   assign pick_stream   = (ready[0] & ready[1]) ? ~last_stream : ready[1];
   assign ram_write     = {record_write_valid & record_write_stream, record_write_valid & ~record_write_stream};
-  assign pick_blocked  = ram_write[pick_stream] | move_write[pick_stream] | stream_restart[pick_stream];
+  assign joined        = {record_join_valid & record_join_stream, record_join_valid & ~record_join_stream};
+  assign pick_blocked  = ram_write[pick_stream] | joined[pick_stream] | stream_restart[pick_stream];
   assign start_apply   = (state == IDLE) & |tpl_commit_pending;
   assign issue         = (state == IDLE) & ~|tpl_commit_pending & |ready & ~pick_blocked;
   assign record_busy   = (state == FETCH) | (state == LAND) | (state == EXTEND) | (state == MATCH) | (state == DRAIN);
@@ -164,123 +164,57 @@ module dfs_matcher (
   assign read_pointer1 = read_pointer[1];
 
   // RECORD MEMORIES
-  // Port priority: merger write, move write, the matcher's read, the readback, move read.
+  // Port priority: merger write, the matcher's read, the readback. A join takes the stream's slot
+  // map in the cycle after it, and nothing else uses that stream's port then. The merger writes no
+  // record in the cycle of a join of its stream, so its write never meets the map's update.
   typedef enum logic [1:0] {
     READBACK_IDLE,
     READBACK_LAND,
     READBACK_ACK
   } readback_state_t;
 
-  typedef enum logic [1:0] {
-    MOVE_IDLE,
-    MOVE_READ,
-    MOVE_LAND,
-    MOVE_WRITE
-  } move_state_t;
-
   readback_state_t  readback_state;
   logic             readback_stream;
   logic             readback_issue;
   logic [1:0]       match_read;
   logic [1:0]       ram_enable;
-  logic [1:0][7:0]  ram_address;
+  logic [1:0][7:0]  ram_slot;
+  logic [1:0][7:0]  ram_row;
   logic [1:0][63:0] ram_data;
 
   assign match_read     = issue ? {pick_stream, ~pick_stream} : 2'b00;
   assign readback_issue = (readback_state == READBACK_IDLE) & record_read_request
-                        & ~ram_write[record_read_stream] & ~move_write[record_read_stream]
+                        & ~ram_write[record_read_stream] & ~joined[record_read_stream]
                         & ~match_read[record_read_stream];
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_records
-    logic            readback_read;
-    logic            move_read;
-    logic            move_request;
-    move_state_t     move_state;
-    logic [7:0]      gap [16];          // slots of joined entries, oldest first
-    logic [3:0]      gap_head;
-    logic [3:0]      gap_tail;
-    logic [4:0]      gap_count;
-    logic [7:0]      move_source;
-    logic [7:0]      move_end;          // one past the highest written slot
-    logic [63:0]     write_data;
+    logic readback_read;
 
-    // Moves
-    // Each gap moves the written records above it down one slot, in a read and a write. The
-    // first gap of a batch brings the top of the written slots, and each gap lowers it by one.
-    assign move_request  = record_move_valid & (record_move_stream == 1'(s)) & ~stream_restart[s];
     assign readback_read = readback_issue & (record_read_stream == 1'(s));
-    assign move_write[s] = move_state == MOVE_WRITE;
-    assign move_read     = (move_state == MOVE_READ) & ~ram_write[s] & ~match_read[s] & ~readback_read;
+    assign ram_enable[s] = ram_write[s] | match_read[s] | readback_read;
+    assign ram_slot[s]   = ram_write[s]  ? record_write_slot
+                         : joined[s]     ? record_join_slot
+                         : match_read[s] ? read_pointer[s][7:0]
+                         :                 record_read_slot;
 
-    always_ff @(posedge clk) begin
-      if (reset || stream_restart[s]) begin
-        move_state <= MOVE_IDLE;
-        gap_head   <= '0;
-        gap_tail   <= '0;
-        gap_count  <= '0;
-      end else begin
-        if (move_request) begin
-          gap_tail <= gap_tail + 4'd1;
-          if (gap_count == '0 && move_state == MOVE_IDLE) move_end <= record_move_top;
-        end
-        gap_count <= gap_count + 5'(move_request) - 5'(move_state == MOVE_WRITE && move_source + 8'd1 == move_end);
-        case (move_state)
-          MOVE_IDLE: begin
-            if (gap_count != '0) begin
-              move_source <= gap[gap_head] + 8'd1;
-              move_state  <= MOVE_READ;
-            end
-          end
-          MOVE_READ:  if (move_read) move_state <= MOVE_LAND;
-          MOVE_LAND:  move_state <= MOVE_WRITE;
-          default: begin
-            move_source <= move_source + 8'd1;
-            if (move_source + 8'd1 == move_end) begin
-              move_end   <= move_end - 8'd1;
-              gap_head   <= gap_head + 4'd1;
-              move_state <= MOVE_IDLE;
-            end else begin
-              move_state <= MOVE_READ;
-            end
-          end
-        endcase
-      end
-    end
-
-    for (genvar g = 0; g < 16; g++) begin : g_gap
-      logic       gap_clk;
-      logic [7:0] slot;
-
-      dfs_clock_gate u_gap_gate (
-        .clk        (clk),
-        .enable     (move_request & (gap_tail == 4'(g))),
-        .test_enable(test_enable),
-        .gated_clk  (gap_clk)
-      );
-
-      always_ff @(posedge gap_clk)
-        slot <= record_move_slot;
-
-      assign gap[g] = slot;
-    end
-
-    assign record_move_busy[s] = (gap_count != '0) | (move_state != MOVE_IDLE);
+    dfs_slot_map u_slot_map (
+      .clk        (clk),
+      .reset      (reset),
+      .test_enable(test_enable),
+      .join_valid (joined[s]),
+      .join_slot  (record_join_slot),
+      .join_top   (record_join_top),
+      .slot       (ram_slot[s]),
+      .row        (ram_row[s])
+    );
 
     // A record read lands in the wrapper's output two cycles after the read.
-    assign write_data     = ram_write[s] ? record_write_data : ram_data[s];
-    assign ram_enable[s]  = ram_write[s] | move_write[s] | match_read[s] | readback_read | move_read;
-    assign ram_address[s] = ram_write[s]  ? record_write_slot
-                          : move_write[s] ? move_source - 8'd1
-                          : match_read[s] ? read_pointer[s][7:0]
-                          : readback_read ? record_read_slot
-                          :                 move_source;
-
     dfs_record_ram u_records (
       .clk         (clk),
       .enable      (ram_enable[s]),
-      .write_enable(ram_write[s] | move_write[s]),
-      .address     (ram_address[s]),
-      .write_data  (write_data),
+      .write_enable(ram_write[s]),
+      .address     (ram_row[s]),
+      .write_data  (record_write_data),
       .read_data   (ram_data[s])
     );
   end

@@ -17,11 +17,10 @@ module dfs_merger (
   output logic        record_write_stream,
   output logic [7:0]  record_write_slot,
   output logic [63:0] record_write_data,
-  output logic        record_move_valid,
-  output logic        record_move_stream,
-  output logic [7:0]  record_move_slot,
-  output logic [7:0]  record_move_top,
-  input  logic [1:0]  record_move_busy,
+  output logic        record_join_valid,
+  output logic        record_join_stream,
+  output logic [7:0]  record_join_slot,
+  output logic [7:0]  record_join_top,
   output logic [8:0]  ready_pointer0,
   output logic [8:0]  ready_pointer1,
   output logic [1:0]  stream_restart,
@@ -696,21 +695,21 @@ module dfs_merger (
   end
 
   // READY POINTERS
-  // A slot at the write pointer is checked in one cycle and passed in the next, one slot every two
-  // cycles. Every slot below the record count is written, or held by an entry, the divider or a
-  // finished record. A stream's pointer also waits while its written records move down.
+  // Every slot below the record count is written, or held by an entry, the divider or a finished
+  // record. The slots within eight of the write pointer are checked in one cycle, and the pointer
+  // passes the free run of them in the next.
   logic [1:0][8:0]    write_pointer;
-  logic [1:0]         slot_ready;
+  logic [1:0][3:0]    pointer_step;
+  logic [1:0][7:0]    near_held;        // slots 0 to 7 above the write pointer that are held
+  logic [1:0][3:0]    free_run;
+  logic [1:0][8:0]    unwritten;
   logic [ENTRIES-1:0] holding;
-  logic [ENTRIES-1:0] at_write_pointer;
-  logic [1:0]         held;
   logic               div_holding;
   logic               div_live;         // the divided entry's run has not restarted
   logic               div_stream;
   logic [7:0]         div_slot;
   logic [1:0]         finished_valid;
   logic [1:0][7:0]    finished_slot;
-  logic [1:0]         moving;           // written records of the stream move, or are about to
 
   assign holding = entry_open | entry_waiting;
 
@@ -718,32 +717,44 @@ module dfs_merger (
     assign slot_shift[e] = upd_join & holding[e] & (entry_stream[e] == upd_stream) & |(older[e] & upd_absorbed);
   end
 
-  // A move request sent in this cycle reaches the matcher's busy flag in the next.
-  assign moving[0] = record_move_busy[0] | (record_move_valid & ~record_move_stream);
-  assign moving[1] = record_move_busy[1] | (record_move_valid & record_move_stream);
+  function automatic logic [7:0] near_slot(input logic [7:0] slot, input logic [7:0] pointer);
+    logic [7:0] distance;
+    distance = slot - pointer;
+    return (distance < 8'd8) ? 8'd1 << distance[2:0] : 8'd0;
+  endfunction
 
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++)
-      at_write_pointer[e] = entry_slot[e] == (entry_stream[e] ? write_pointer[1][7:0] : write_pointer[0][7:0]);
-    held[0] = |(holding & at_write_pointer & ~entry_stream)
-            | (div_holding & ~div_stream & (div_slot == write_pointer[0][7:0]))
-            | (finished_valid[0] & (finished_slot[0] == write_pointer[0][7:0]))
-            | moving[0];
-    held[1] = |(holding & at_write_pointer & entry_stream)
-            | (div_holding & div_stream & (div_slot == write_pointer[1][7:0]))
-            | (finished_valid[1] & (finished_slot[1] == write_pointer[1][7:0]))
-            | moving[1];
+    near_held = '0;
+    for (int s = 0; s < 2; s++) begin
+      for (int e = 0; e < ENTRIES; e++)
+        if (holding[e] && entry_stream[e] == 1'(s))
+          near_held[s] |= near_slot(entry_slot[e], write_pointer[s][7:0]);
+      if (div_holding && div_stream == 1'(s))
+        near_held[s] |= near_slot(div_slot, write_pointer[s][7:0]);
+      if (finished_valid[s])
+        near_held[s] |= near_slot(finished_slot[s], write_pointer[s][7:0]);
+      free_run[s] = 4'd8;
+      for (int k = 7; k >= 0; k--)
+        if (near_held[s][k]) free_run[s] = 4'(k);
+      unwritten[s] = committed[s] - write_pointer[s];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
-      slot_ready    <= '0;
+      pointer_step  <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        slot_ready[s] <= (write_pointer[s] != committed[s]) & ~held[s] & ~slot_ready[s] & ~restart_stream[s];
-        if (restart_stream[s])  write_pointer[s] <= '0;
-        else if (slot_ready[s]) write_pointer[s] <= write_pointer[s] + 9'd1;
+        if (restart_stream[s]) begin
+          write_pointer[s] <= '0;
+          pointer_step[s]  <= '0;
+        end else begin
+          write_pointer[s] <= write_pointer[s] + 9'(pointer_step[s]);
+          if (pointer_step[s] != '0)        pointer_step[s] <= '0;
+          else if (unwritten[s] < 9'(free_run[s])) pointer_step[s] <= unwritten[s][3:0];
+          else                              pointer_step[s] <= free_run[s];
+        end
       end
     end
   end
@@ -789,8 +800,8 @@ module dfs_merger (
 
   // Take order
   // Closed entries are taken oldest first, of the streams whose finished record is empty or leaves
-  // in this cycle. The divider then always has room for its record, and a stream whose records
-  // move holds back none of the other's. The divider and the finished records keep the older open
+  // in this cycle. The divider then always has room for its record, and neither stream holds back
+  // the other's. The divider and the finished records keep the older open
   // entries of their stream as a mask, clear each one that closes and move the record down one
   // slot for each one joined.
   logic [ENTRIES-1:0][ENTRIES-1:0] open_ahead;   // open_ahead[e][j]: entry j, of e's stream, older and open
@@ -905,11 +916,10 @@ module dfs_merger (
   assign take_sum_pk = {take_sum_pk_high + (SUM_PK_BITS - SUM_PK_LOW)'(take_carry_pk), take_sum_pk_low};
   assign take_zero   = take_peak == '0;   // sum_p is zero exactly when every power was
 
-  // Entries keep the low 13 bits of the arrival. An open pulse spans at most 4094 ticks. A closed
-  // entry then waits for the divider while its stream's finished record waits for a move, at most
-  // 15 joins of 255 records each at about six cycles a record (870 ticks), and behind at most 16
-  // records of 18 cycles, so the stream's tick at the take is less than 8192 ticks past the
-  // arrival. The upper bits are the tick's, less one where the low bits wrapped.
+  // Entries keep the low 13 bits of the arrival. An open pulse spans at most 4094 ticks, and a
+  // closed entry then waits behind at most 16 records of 18 cycles for the divider, so the stream's
+  // tick at the take is less than 8192 ticks past the arrival. The upper bits are the tick's, less
+  // one where the low bits wrapped.
   assign take_tick         = take_stream ? tick[1][ARRIVAL_BITS-1:0] : tick[0][ARRIVAL_BITS-1:0];
   assign take_wrapped      = take_arrival > take_tick[WINDOW_BITS-1:0];
   assign take_full_arrival = {take_tick[ARRIVAL_BITS-1:WINDOW_BITS] - (ARRIVAL_BITS - WINDOW_BITS)'(take_wrapped),
@@ -1004,8 +1014,8 @@ module dfs_merger (
   end
 
   // FINISHED RECORDS
-  // Each stream has room for one finished record, which leaves for its slot in the next cycle
-  // unless the stream's written records are moving. A record of a run that has restarted is dropped.
+  // Each stream has room for one finished record, which leaves for its slot in the next cycle. A
+  // record of a run that has restarted is dropped.
   logic [LAST_BITS-1:0] width_span;
   logic [12:0] width_ticks;
   logic [11:0] record_width;
@@ -1024,13 +1034,13 @@ module dfs_merger (
   assign record_word   = {div_closed, div_truncated, div_stream, record_span, record_centre, div_peak,
                           record_width, div_arrival};
 
-  // A record waits out a join of its stream one cycle ago, so that the join is judged against the
-  // written slots alone.
+  // A record waits out a join of its stream one cycle ago, since the slot map takes that join in the
+  // cycle in which the record would be written.
   assign joining[0] = upd_join & ~upd_stream;
   assign joining[1] = upd_join & upd_stream;
 
-  assign finished_go[0] = finished_valid[0] & ~moving[0] & ~joining[0] & ~restart_stream[0];
-  assign finished_go[1] = finished_valid[1] & ~moving[1] & ~joining[1] & ~restart_stream[1] & ~finished_go[0];
+  assign finished_go[0] = finished_valid[0] & ~joining[0] & ~restart_stream[0];
+  assign finished_go[1] = finished_valid[1] & ~joining[1] & ~restart_stream[1] & ~finished_go[0];
 
   for (genvar s = 0; s < 2; s++) begin : g_finished
     logic               word_clk;
@@ -1114,15 +1124,12 @@ module dfs_merger (
     else       record_write_valid <= write_go;
   end
 
-  // RECORD MOVES
+  // JOINS
   // A record is written before its slot is final, so a later join of an older entry leaves a gap
-  // below it. The matcher then moves every written record above the joined entry's slot down one
-  // slot, up to the highest written slot of the stream. While it does, the stream writes no record
-  // and its pointer waits, so the joins of one batch are at most 15, the older entries that were
-  // open when it began.
-  logic [1:0][8:0] written_top;         // one past the highest written slot of the run
-  logic [1:0]      move_needed;
-  logic [7:0]      join_slot;           // slot of the entry joined one cycle ago
+  // below it. The matcher's slot map then gives each slot above the gap the row of the slot above,
+  // up to the highest slot in use, which takes the freed row. No record moves.
+  logic [7:0] join_slot;                // slot of the entry joined one cycle ago
+  logic [7:0] join_top;
 
   always_comb begin
     join_slot = '0;
@@ -1130,36 +1137,17 @@ module dfs_merger (
       if (upd_absorbed[e]) join_slot |= entry_slot[e];
   end
 
-  for (genvar s = 0; s < 2; s++) begin : g_move
-    logic [8:0] top_distance;
-    logic [8:0] write_distance;
-    logic [8:0] join_distance;
-    logic [8:0] write_top;
-    logic       raises_top;
+  assign join_top = committed[upd_stream][7:0] - 8'd1;
 
-    assign top_distance   = written_top[s] - write_pointer[s];
-    assign write_distance = {1'b0, finished_slot[s] - write_pointer[s][7:0]};
-    assign write_top      = write_pointer[s] + write_distance + 9'd1;
-    assign raises_top     = write_distance >= top_distance;
-    assign join_distance  = {1'b0, join_slot - write_pointer[s][7:0]};
-    assign move_needed[s] = joining[s] & ~restart_stream[s] & (join_distance < top_distance);
-
-    always_ff @(posedge clk) begin
-      if (reset || restart_stream[s])      written_top[s] <= '0;
-      else if (finished_go[s] && raises_top) written_top[s] <= write_top;
-      else if (move_needed[s])             written_top[s] <= written_top[s] - 9'd1;
-    end
+  always_ff @(posedge clk) begin
+    if (reset) record_join_valid <= 1'b0;
+    else       record_join_valid <= |(joining & ~restart_stream);
   end
 
   always_ff @(posedge clk) begin
-    if (reset) record_move_valid <= 1'b0;
-    else       record_move_valid <= |move_needed;
-  end
-
-  always_ff @(posedge clk) begin
-    record_move_stream <= upd_stream;
-    record_move_slot   <= join_slot;
-    record_move_top    <= upd_stream ? written_top[1][7:0] : written_top[0][7:0];
+    record_join_stream <= upd_stream;
+    record_join_slot   <= join_slot;
+    record_join_top    <= join_top;
   end
 
 endmodule

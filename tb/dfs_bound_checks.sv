@@ -50,10 +50,12 @@ bind dfs_merger dfs_tick_mover u_tick_mover (.clk(clk), .tick0(tick0), .tick1(ti
 // MERGER JOINS AND RECORD SLOTS
 // A decision reaches at most two open entries, since the merger joins just one into the other.
 // Records are written as soon as they are divided, so the check keeps its own map of the written
-// slots of each stream, from the write pointer up. No record is written in the cycle of a join of
-// its stream. A join whose freed slot lies below a written slot must send one move request, with
-// the freed slot and one past the highest written slot, and the map then closes the gap. The write
-// pointer may pass only written slots. Slots count from the write pointer, modulo 256.
+// slots of each stream, from the write pointer up, and every join closes the gap at its freed slot
+// in that map. No record is written in the cycle of a join of its stream. Every join must send one
+// join request in the next cycle, with the freed slot and the top, which is the record count before
+// the join less one, unless its stream restarts in the cycle of the join. The check counts records
+// itself from the opens and joins. The write pointer may pass only written slots, several in one
+// step. Slots count from the write pointer, modulo 256.
 module dfs_join_check (
   input logic             clk,
   input logic             reset,
@@ -62,6 +64,8 @@ module dfs_join_check (
   input logic [15:0]      upd_absorbed,
   input logic             upd_stream,
   input logic [15:0][7:0] entry_slot,
+  input logic             can_open,
+  input logic             dec_stream,
   input logic [1:0]       restart_stream,
   input logic [1:0][8:0]  committed,
   input logic [8:0]       ready_pointer0,
@@ -70,39 +74,41 @@ module dfs_join_check (
   input logic             write_stream,
   input logic [7:0]       write_slot,
   input logic [1:0]       finished_valid,
-  input logic [1:0]       moving,
-  input logic             record_move_valid,
-  input logic             record_move_stream,
-  input logic [7:0]       record_move_slot,
-  input logic [7:0]       record_move_top,
+  input logic             record_join_valid,
+  input logic             record_join_stream,
+  input logic [7:0]       record_join_slot,
+  input logic [7:0]       record_join_top,
   input logic             div_holding,
   input logic             div_shift
 );
 
-  bit              written [2][256];      // written and not yet passed by the write pointer
-  logic [1:0][8:0] passed;                // write pointer as last seen
-  logic [1:0][8:0] pointer;
-  logic [1:0][15:0] finished_ahead;      // older open entries of each finished record
-  logic [7:0]      joined_slot;
-  logic [7:0]      pointer_slot;
-  logic [7:0]      joined_distance;
-  logic [7:0]      write_distance;
-  logic [8:0]      write_span;
-  int              top_distance;          // one past the highest written slot, from the write pointer
-  bit              request_due;           // a move request must follow in the next cycle
-  logic            request_stream;
-  logic [7:0]      request_slot;
-  logic [7:0]      request_top;
-  longint          joins = 0;
-  longint          joins_below_written = 0;
-  longint          join_held_cycles = 0;
-  longint          move_requests = 0;
-  longint          early_writes = 0;
-  longint          divider_moves = 0;
-  longint          finished_moves = 0;
-  longint          waiting_cycles [2] = '{0, 0};
+  bit               written [2][256];     // written and not yet passed by the write pointer
+  logic [1:0][8:0]  passed;               // write pointer as last seen
+  logic [1:0][8:0]  pointer;
+  logic [1:0][8:0]  count;                // records of the run, opened less joined
+  logic [1:0][15:0] finished_ahead;       // older open entries of each finished record
+  logic [7:0]       joined_slot;
+  logic [7:0]       pointer_slot;
+  logic [7:0]       joined_distance;
+  logic [7:0]       write_distance;
+  logic [8:0]       write_span;
+  int               step;
+  bit               written_above;
+  bit               request_due;          // a join request must follow in the next cycle
+  logic             request_stream;
+  logic [7:0]       request_slot;
+  logic [7:0]       request_top;
+  longint           joins = 0;
+  longint           join_requests = 0;
+  longint           joins_below_written [2] = '{0, 0};
+  longint           join_held_cycles = 0;
+  longint           early_writes = 0;
+  longint           divider_shifts = 0;
+  longint           finished_shifts = 0;
+  longint           long_steps = 0;
+  int               longest_step = 0;
 
-  string           here;                  // instance path for reports
+  string            here;                 // instance path for reports
 
   initial here = $sformatf("%m");
 
@@ -119,35 +125,41 @@ module dfs_join_check (
     if (reset) begin
       foreach (written[s, slot]) written[s][slot] = 1'b0;
       passed = '0;
+      count = '0;
       request_due = 1'b0;
     end else begin
-      // Move request of the join one cycle ago
+      // Join request of the join one cycle ago
       if (dfs_tb.monitors_on) begin
-        if (record_move_valid && !request_due)
-          dfs_tb.report($sformatf("%s: rx%0d move request for slot %0d (top %0d) with no written record above a joined slot, clk cycle %0d",
-                                  here, record_move_stream, record_move_slot, record_move_top, dfs_tb.clk_cycle));
-        else if (request_due && !record_move_valid)
-          dfs_tb.report($sformatf("%s: rx%0d join at slot %0d below written slots up to %0d sent no move request, clk cycle %0d",
-                                  here, request_stream, request_slot, request_top - 8'd1, dfs_tb.clk_cycle));
-        else if (request_due && {record_move_stream, record_move_slot, record_move_top} != {request_stream, request_slot, request_top})
-          dfs_tb.report($sformatf("%s: move request rx%0d slot %0d top %0d, expected rx%0d slot %0d top %0d, clk cycle %0d",
-                                  here, record_move_stream, record_move_slot, record_move_top,
+        if (record_join_valid && !request_due)
+          dfs_tb.report($sformatf("%s: rx%0d join request for slot %0d (top %0d) with no join one cycle before, clk cycle %0d",
+                                  here, record_join_stream, record_join_slot, record_join_top, dfs_tb.clk_cycle));
+        else if (request_due && !record_join_valid)
+          dfs_tb.report($sformatf("%s: rx%0d join at slot %0d (top %0d) sent no join request, clk cycle %0d",
+                                  here, request_stream, request_slot, request_top, dfs_tb.clk_cycle));
+        else if (request_due && {record_join_stream, record_join_slot, record_join_top} != {request_stream, request_slot, request_top})
+          dfs_tb.report($sformatf("%s: join request rx%0d slot %0d top %0d, expected rx%0d slot %0d top %0d, clk cycle %0d",
+                                  here, record_join_stream, record_join_slot, record_join_top,
                                   request_stream, request_slot, request_top, dfs_tb.clk_cycle));
+        if (record_join_valid) join_requests++;
       end
-      if (dfs_tb.monitors_on && record_move_valid) move_requests++;
       request_due = 1'b0;
 
       // Slots passed by the write pointer
       // Each must hold its record by then. Passed before the checks below, which count from the
       // pointer of this cycle.
-      for (int s = 0; s < 2; s++)
+      for (int s = 0; s < 2; s++) begin
+        step = 0;
         while (passed[s] != pointer[s]) begin
           if (dfs_tb.monitors_on && !written[s][passed[s][7:0]])
             dfs_tb.report($sformatf("%s: rx%0d write pointer passed slot %0d before its record was written, clk cycle %0d",
                                     here, s, passed[s][7:0], dfs_tb.clk_cycle));
           written[s][passed[s][7:0]] = 1'b0;
           passed[s] += 9'd1;
+          step++;
         end
+        if (dfs_tb.monitors_on && step > 1) long_steps++;
+        if (dfs_tb.monitors_on && step > longest_step) longest_step = step;
+      end
 
       // Decisions
       if (dfs_tb.monitors_on) begin
@@ -173,59 +185,61 @@ module dfs_join_check (
       end
 
       // Join
+      // The freed slot closes, and every written slot above it comes down one.
       if (upd_absorbed != '0 && !restart_stream[upd_stream]) begin
         pointer_slot    = pointer[upd_stream][7:0];
         joined_distance = joined_slot - pointer_slot;
-        top_distance    = 0;
-        for (int distance = 0; distance < 256; distance++)
-          if (written[upd_stream][8'(pointer_slot + distance)]) top_distance = distance + 1;
+        written_above   = 1'b0;
+        for (int distance = int'(joined_distance) + 1; distance < 256; distance++)
+          if (written[upd_stream][8'(pointer_slot + distance)]) written_above = 1'b1;
         if (dfs_tb.monitors_on) begin
           if (write_go && write_stream == upd_stream)
             dfs_tb.report($sformatf("%s: rx%0d record written to slot %0d in the cycle of a join at slot %0d, clk cycle %0d",
                                     here, upd_stream, write_slot, joined_slot, dfs_tb.clk_cycle));
-          if (finished_valid[upd_stream] && !moving[upd_stream]) join_held_cycles++;
           if (written[upd_stream][joined_slot])
             dfs_tb.report($sformatf("%s: rx%0d entry joined away at slot %0d, which holds a written record, clk cycle %0d",
                                     here, upd_stream, joined_slot, dfs_tb.clk_cycle));
-          if (div_holding && div_shift) divider_moves++;
+          if (finished_valid[upd_stream]) join_held_cycles++;
+          if (written_above) joins_below_written[upd_stream]++;
+          if (div_holding && div_shift) divider_shifts++;
           for (int s = 0; s < 2; s++)
-            if (finished_valid[s] && |(finished_ahead[s] & upd_absorbed)) finished_moves++;
+            if (finished_valid[s] && |(finished_ahead[s] & upd_absorbed)) finished_shifts++;
         end
-        if (int'(joined_distance) < top_distance) begin
-          request_due    = 1'b1;
-          request_stream = upd_stream;
-          request_slot   = joined_slot;
-          request_top    = pointer_slot + 8'(top_distance);
-          if (dfs_tb.monitors_on) joins_below_written++;
-          for (int distance = int'(joined_distance); distance < top_distance - 1; distance++)
-            written[upd_stream][8'(pointer_slot + distance)] = written[upd_stream][8'(pointer_slot + distance + 1)];
-          written[upd_stream][8'(pointer_slot + top_distance - 1)] = 1'b0;
-        end
+        request_due    = 1'b1;
+        request_stream = upd_stream;
+        request_slot   = joined_slot;
+        request_top    = count[upd_stream][7:0] - 8'd1;
+        for (int distance = int'(joined_distance); distance < 255; distance++)
+          written[upd_stream][8'(pointer_slot + distance)] = written[upd_stream][8'(pointer_slot + distance + 1)];
+        written[upd_stream][8'(pointer_slot + 8'd255)] = 1'b0;
       end
 
-      if (dfs_tb.monitors_on)
-        for (int s = 0; s < 2; s++)
-          if (finished_valid[s] && moving[s]) waiting_cycles[s]++;
+      // Record count
+      for (int s = 0; s < 2; s++)
+        if (restart_stream[s])
+          count[s] = 9'(can_open && dec_stream == 1'(s));
+        else
+          count[s] += 9'(can_open && dec_stream == 1'(s)) - 9'(upd_absorbed != '0 && upd_stream == 1'(s));
 
       // A restart clears the ring and the pointer
       for (int s = 0; s < 2; s++)
         if (restart_stream[s]) begin
           foreach (written[s][slot]) written[s][slot] = 1'b0;
           passed[s] = '0;
-          if (request_stream == 1'(s)) request_due = 1'b0;
         end
     end
 
   final begin
     $display("CHECK merger joins in the whole run: %0d", joins);
-    $display("CHECK merger joins below a written record in the whole run: %0d", joins_below_written);
+    $display("CHECK merger join requests in the whole run: %0d", join_requests);
+    $display("CHECK merger joins below a written record in the whole run: %0d, rx0 %0d, rx1 %0d",
+             joins_below_written[0] + joins_below_written[1], joins_below_written[0], joins_below_written[1]);
     $display("CHECK merger cycles a finished record waited for a join of its stream in the whole run: %0d", join_held_cycles);
-    $display("CHECK merger move requests in the whole run: %0d", move_requests);
     $display("CHECK merger records written before their slot was final in the whole run: %0d", early_writes);
-    $display("CHECK merger joins that moved the divided record in the whole run: %0d", divider_moves);
-    $display("CHECK merger joins that moved a finished record in the whole run: %0d", finished_moves);
-    $display("CHECK merger cycles a finished record waited for a move in the whole run: %0d, rx0 %0d, rx1 %0d",
-             waiting_cycles[0] + waiting_cycles[1], waiting_cycles[0], waiting_cycles[1]);
+    $display("CHECK merger joins that lowered the divided record's slot in the whole run: %0d", divider_shifts);
+    $display("CHECK merger joins that lowered a finished record's slot in the whole run: %0d", finished_shifts);
+    $display("CHECK merger write pointer steps of more than one slot in the whole run: %0d, longest %0d slots",
+             long_steps, longest_step);
   end
 
 endmodule
@@ -238,6 +252,8 @@ bind dfs_merger dfs_join_check u_join_check (
   .upd_absorbed       (upd_absorbed),
   .upd_stream         (upd_stream),
   .entry_slot         (entry_slot),
+  .can_open           (can_open),
+  .dec_stream         (dec_stream),
   .restart_stream     (restart_stream),
   .committed          (committed),
   .ready_pointer0     (ready_pointer0),
@@ -246,112 +262,96 @@ bind dfs_merger dfs_join_check u_join_check (
   .write_stream       (write_stream),
   .write_slot         (write_slot),
   .finished_valid     (finished_valid),
-  .moving             (moving),
-  .record_move_valid  (record_move_valid),
-  .record_move_stream (record_move_stream),
-  .record_move_slot   (record_move_slot),
-  .record_move_top    (record_move_top),
+  .record_join_valid  (record_join_valid),
+  .record_join_stream (record_join_stream),
+  .record_join_slot   (record_join_slot),
+  .record_join_top    (record_join_top),
   .div_holding        (div_holding),
   .div_shift          (div_shift)
 );
 
-// RECORD RING AND MOVES
-// The check keeps a shadow of each stream's ring. Merger writes fill it, and each move request is
-// replayed on it one slot at a time, as the matcher's move writes go by, so every move read and
-// write is held to the slot and record that the shadow expects. A gap leaves the copy at its top
-// slot stale. Slots from the read pointer up to the write pointer are published, and no write may
-// reach them. Every matcher read, and every RECORD read of a slot that holds a record of the run,
-// must return the shadow's record. A RECORD read never shares its cycle with a write of its
-// stream, so this holds above the write pointer as well.
-// Each request also takes its own position in the stream's gap FIFO, which must be the one that
-// its gap starts from. A position counts as tested once a gap waits in it while later requests are
-// pushed, and the shadow holds a record between the gap's slot and the slot of the last of them
-// when the gap starts. A write enable that also reached that position would start the gap from
-// the later slot, and that record would go to the wrong slot.
+// RECORD RING AND SLOT MAPS
+// The check keeps a shadow of each stream's ring by slot, as the slot map shows it. Merger writes
+// fill it, and each join request turns it as the map turns: every slot from the freed slot up to
+// the top, wrapping past 255, takes the record of the slot above, and the top takes the freed
+// slot's. Every matcher read, and every RECORD read of a slot whose row was written since the
+// reset, must return the shadow's record, and a matcher read or a RECORD read of a published slot
+// must find a record of the run there. Slots from the read pointer up to the write pointer are
+// published, and a record is pending from its write until the write pointer passes it. No merger
+// write may reach the row of another published or pending slot through the map, no join may turn
+// a published slot, and a merger write never shares its cycle with a join request of its stream.
+// The map must stay a permutation of the 256 rows after every join and at the end of the run.
 module dfs_ring_check (
-  input logic             clk,
-  input logic             reset,
-  input logic [1:0]       stream_restart,
-  input logic             record_write_valid,
-  input logic             record_write_stream,
-  input logic [7:0]       record_write_slot,
-  input logic [63:0]      record_write_data,
-  input logic             record_move_valid,
-  input logic             record_move_stream,
-  input logic [7:0]       record_move_slot,
-  input logic [7:0]       record_move_top,
-  input logic [1:0]       record_move_busy,
-  input logic [8:0]       ready_pointer0,
-  input logic [8:0]       ready_pointer1,
-  input logic [8:0]       read_pointer0,
-  input logic [8:0]       read_pointer1,
-  input logic             issue,
-  input logic             pick_stream,
-  input logic             landing,
-  input logic             readback_issue,
-  input logic             record_read_stream,
-  input logic [7:0]       record_read_slot,
-  input logic             record_read_ack,
-  input logic [63:0]      record_read_data,
-  input logic [1:0]       ram_write,
-  input logic [1:0][7:0]  ram_address,
-  input logic [1:0][63:0] ram_data,
-  input logic [1:0][1:0]  move_state,
-  input logic [1:0]       move_read,
-  input logic [1:0][4:0]  gap_count,
-  input logic [1:0][3:0]  gap_head,
-  input logic [1:0][7:0]  gap_slot,
-  input logic [1:0][7:0]  move_source,
-  input logic [1:0][7:0]  move_end,
-  input logic [1:0][63:0] move_data
+  input logic                   clk,
+  input logic                   reset,
+  input logic [1:0]             stream_restart,
+  input logic                   record_write_valid,
+  input logic                   record_write_stream,
+  input logic [7:0]             record_write_slot,
+  input logic [63:0]            record_write_data,
+  input logic                   record_join_valid,
+  input logic                   record_join_stream,
+  input logic [7:0]             record_join_slot,
+  input logic [7:0]             record_join_top,
+  input logic [8:0]             ready_pointer0,
+  input logic [8:0]             ready_pointer1,
+  input logic [8:0]             read_pointer0,
+  input logic [8:0]             read_pointer1,
+  input logic                   issue,
+  input logic                   pick_stream,
+  input logic                   landing,
+  input logic                   readback_issue,
+  input logic                   record_read_stream,
+  input logic [7:0]             record_read_slot,
+  input logic                   record_read_ack,
+  input logic [63:0]            record_read_data,
+  input logic [1:0]             ram_write,
+  input logic [1:0]             joined,
+  input logic [1:0][7:0]        ram_row,
+  input logic [1:0][63:0]       ram_data,
+  input logic [1:0][255:0][7:0] map
 );
 
-  localparam logic [1:0] MOVE_IDLE  = 2'd0;
-  localparam logic [1:0] MOVE_READ  = 2'd1;
-  localparam logic [1:0] MOVE_WRITE = 2'd3;
-  localparam int         GAPS_LIMIT = 15;
-
-  typedef struct packed {
-    logic [7:0] slot;
-    logic [7:0] top;
-    logic [3:0] position;               // in the stream's gap FIFO
-    logic       pushed_behind;          // a later request was pushed while the gap waited
-    logic [7:0] behind_slot;            // slot of the last such request
-  } gap_t;
-
   logic [63:0]     shadow [2][256];
-  bit              known [2][256];        // the slot holds a record of the current run
-  gap_t            requested [2][$];      // move requests not yet started, oldest first
-  bit   [1:0]      gap_active;
-  gap_t [1:0]      gap;
-  logic [1:0][7:0] target;                // next slot that the active gap writes
-  logic [1:0][3:0] tail;                  // FIFO position of the next request
-  bit              held_waiting [2][16];  // the position held a waiting gap with a record between it and a later push
+  bit              known [2][256];        // the slot's row was written since the reset
+  bit              fresh [2][256];        // the slot holds a record of the current run
+  bit              pending [2][256];      // written, and not yet passed by the write pointer
+  bit              lowered [2][256];      // a join brought the slot's record down while it was pending
+  logic [1:0][8:0] passing;               // write pointer as last seen
+  bit              map_reset = 1'b0;      // the maps have seen a reset
   logic [1:0][8:0] published;             // published slots, from the read pointer
   logic [1:0][8:0] reader;
   logic [1:0][8:0] writer;
-  logic [7:0]      source;
+  logic [8:0]      span;
+  logic [7:0]      checked_slot;
+  logic [63:0]     freed_record;
+  bit              freed_known;
+  bit              freed_fresh;
+  bit              freed_pending;
+  int              carried;               // pending records that a join lowers
+  string           holder;
   bit              match_due;
   logic            match_stream;
   logic [7:0]      match_slot;
-  bit              match_known;
+  bit              match_fresh;
   logic [63:0]     match_record;
   bit              readback_due;
   logic            readback_stream;
   logic [7:0]      readback_slot;
+  bit              readback_fresh;
+  bit              readback_published;
   logic [63:0]     readback_record;
-  int              batch_gaps [2];
-  longint          move_requests = 0;
-  longint          batches = 0;
-  longint          records_moved = 0;
-  longint          slots_moved = 0;
-  longint          waited_reads = 0;
-  longint          reads_beside_moves = 0;
-  longint          readbacks_during_moves = 0;
+  bit   [1:0]      turned;                // the stream's map took a join at the last edge
+  longint          join_requests = 0;
+  longint          wrapped_joins = 0;
+  longint          turning_joins = 0;
+  longint          records_lowered = 0;
+  longint          lowered_reads = 0;
+  longint          writes_after_join = 0;
+  longint          map_checks = 0;
   longint          matches_compared = 0;
   longint          readbacks_compared = 0;
-  int              most_waiting = 0;
-  int              most_in_batch = 0;
+  longint          published_readbacks = 0;
 
   string           here;                  // instance path for reports
 
@@ -368,161 +368,60 @@ module dfs_ring_check (
   end
 
   function automatic bit is_published(input int stream, input logic [7:0] slot);
-    return 9'(slot - reader[stream][7:0]) < published[stream];
+    return {1'b0, 8'(slot - reader[stream][7:0])} < published[stream];
   endfunction
 
-  function automatic int held_positions(input int stream);
-    int count = 0;
-    foreach (held_waiting[stream][position]) count += int'(held_waiting[stream][position]);
-    return count;
-  endfunction
-
-  function automatic bit record_between(input int stream, input logic [7:0] first, input logic [7:0] second);
-    logic [7:0] low;
-    logic [7:0] high;
-    low  = first - writer[stream][7:0];
-    high = second - writer[stream][7:0];
-    if (low > high) {low, high} = {high, low};
-    for (logic [8:0] distance = 9'(low) + 9'd1; distance < 9'(high); distance++)
-      if (known[stream][8'(writer[stream][7:0] + distance)]) return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic void clear_stream(input int stream);
-    foreach (known[stream][slot]) known[stream][slot] = 1'b0;
-    requested[stream].delete();
-    gap_active[stream] = 1'b0;
-    tail[stream] = '0;
-    batch_gaps[stream] = 0;
-    if (match_stream == 1'(stream)) match_due = 1'b0;
-    if (readback_stream == 1'(stream)) readback_due = 1'b0;
+  // Reports the first row that two slots share, and how many rows no slot reaches
+  function automatic bit map_is_permutation(input int stream, input string when);
+    int owner [256];
+    int missing;
+    bit shared;
+    foreach (owner[row]) owner[row] = -1;
+    shared = 1'b0;
+    for (int slot = 0; slot < 256; slot++) begin
+      if (owner[map[stream][slot]] >= 0 && !shared) begin
+        shared = 1'b1;
+        dfs_tb.report($sformatf("%s: rx%0d slot map gives row %0d to slots %0d and %0d %s",
+                                here, stream, map[stream][slot], owner[map[stream][slot]], slot, when));
+      end
+      if (owner[map[stream][slot]] < 0) owner[map[stream][slot]] = slot;
+    end
+    missing = 0;
+    foreach (owner[row]) if (owner[row] < 0) missing++;
+    if (missing != 0)
+      dfs_tb.report($sformatf("%s: rx%0d slot map reaches %0d of 256 rows %s", here, stream, 256 - missing, when));
+    return !shared && missing == 0;
   endfunction
 
   always @(posedge clk)
     if (reset) begin
-      for (int s = 0; s < 2; s++) clear_stream(s);
+      for (int s = 0; s < 2; s++)
+        for (int k = 0; k < 256; k++) {known[s][k], fresh[s][k], pending[s][k], lowered[s][k]} = 4'b0000;
+      passing = '0;
+      map_reset = 1'b1;
+      turned = '0;
       match_due = 1'b0;
       readback_due = 1'b0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        // Outstanding gaps
-        if (dfs_tb.monitors_on && int'(gap_count[s]) != requested[s].size() + int'(gap_active[s]))
-          dfs_tb.report($sformatf("%s: rx%0d holds %0d gaps, %0d requested and not finished, clk cycle %0d",
-                                  here, s, gap_count[s], requested[s].size() + int'(gap_active[s]), dfs_tb.clk_cycle));
-        if (int'(gap_count[s]) > most_waiting) most_waiting = int'(gap_count[s]);
-
-        // Merger write
-        if (record_write_valid && record_write_stream == 1'(s)) begin
-          if (dfs_tb.monitors_on) begin
-            if (record_move_busy[s])
-              dfs_tb.report($sformatf("%s: rx%0d merger write to slot %0d while the stream's records move, clk cycle %0d",
-                                      here, s, record_write_slot, dfs_tb.clk_cycle));
-            if (move_state[s] == MOVE_WRITE)
-              dfs_tb.report($sformatf("%s: rx%0d merger write to slot %0d meets a move write, clk cycle %0d",
-                                      here, s, record_write_slot, dfs_tb.clk_cycle));
-            if (is_published(s, record_write_slot))
-              dfs_tb.report($sformatf("%s: rx%0d merger write to published slot %0d (read pointer %0d, write pointer %0d), clk cycle %0d",
-                                      here, s, record_write_slot, reader[s], writer[s], dfs_tb.clk_cycle));
-          end
-          shadow[s][record_write_slot] = record_write_data;
-          known[s][record_write_slot]  = 1'b1;
+      // Map after a join
+      for (int s = 0; s < 2; s++)
+        if (turned[s] && dfs_tb.monitors_on) begin
+          void'(map_is_permutation(s, $sformatf("after the join request of clk cycle %0d", dfs_tb.clk_cycle - 1)));
+          map_checks++;
         end
 
-        // Gap start
-        if (move_state[s] == MOVE_IDLE && gap_count[s] != '0) begin
-          if (requested[s].size() == 0) begin
-            if (dfs_tb.monitors_on)
-              dfs_tb.report($sformatf("%s: rx%0d gap at slot %0d started with no move request outstanding, clk cycle %0d",
-                                      here, s, gap_slot[s], dfs_tb.clk_cycle));
-          end else begin
-            gap[s] = requested[s].pop_front();
-            gap_active[s] = 1'b1;
-            target[s] = gap[s].slot;
-            if (dfs_tb.monitors_on && (gap_slot[s] != gap[s].slot || move_end[s] != gap[s].top))
-              dfs_tb.report($sformatf("%s: rx%0d gap starts at slot %0d with move end %0d, requested slot %0d top %0d, clk cycle %0d",
-                                      here, s, gap_slot[s], move_end[s], gap[s].slot, gap[s].top, dfs_tb.clk_cycle));
-            if (dfs_tb.monitors_on && gap_head[s] != gap[s].position)
-              dfs_tb.report($sformatf("%s: rx%0d gap starts from FIFO position %0d, requested into position %0d, clk cycle %0d",
-                                      here, s, gap_head[s], gap[s].position, dfs_tb.clk_cycle));
-            if (dfs_tb.monitors_on && gap[s].pushed_behind && record_between(s, gap[s].slot, gap[s].behind_slot))
-              held_waiting[s][gap[s].position] = 1'b1;
-          end
+      // Slots passed by the write pointer
+      for (int s = 0; s < 2; s++)
+        while (passing[s] != writer[s]) begin
+          pending[s][passing[s][7:0]] = 1'b0;
+          passing[s] += 9'd1;
         end
-
-        // Move read
-        if (move_state[s] == MOVE_READ) begin
-          if (move_read[s]) begin
-            if (dfs_tb.monitors_on && gap_active[s] && ram_address[s] != target[s] + 8'd1)
-              dfs_tb.report($sformatf("%s: rx%0d move read of slot %0d, expected slot %0d, clk cycle %0d",
-                                      here, s, ram_address[s], target[s] + 8'd1, dfs_tb.clk_cycle));
-          end else if (dfs_tb.monitors_on) waited_reads++;
-        end
-
-        // Move write
-        if (move_state[s] == MOVE_WRITE) begin
-          source = target[s] + 8'd1;
-          if (!gap_active[s]) begin
-            if (dfs_tb.monitors_on)
-              dfs_tb.report($sformatf("%s: rx%0d move write to slot %0d with no gap started, clk cycle %0d",
-                                      here, s, ram_address[s], dfs_tb.clk_cycle));
-          end else begin
-            if (dfs_tb.monitors_on) begin
-              if (!ram_write[s] && ram_address[s] != target[s])
-                dfs_tb.report($sformatf("%s: rx%0d move write to slot %0d, expected slot %0d (gap %0d, top %0d), clk cycle %0d",
-                                        here, s, ram_address[s], target[s], gap[s].slot, gap[s].top, dfs_tb.clk_cycle));
-              if (known[s][source] && move_data[s] !== shadow[s][source])
-                dfs_tb.report($sformatf("%s: rx%0d move into slot %0d writes 0x%016h, expected 0x%016h from slot %0d, clk cycle %0d",
-                                        here, s, target[s], move_data[s], shadow[s][source], source, dfs_tb.clk_cycle));
-              if (is_published(s, target[s]))
-                dfs_tb.report($sformatf("%s: rx%0d move write to published slot %0d (read pointer %0d, write pointer %0d), clk cycle %0d",
-                                        here, s, target[s], reader[s], writer[s], dfs_tb.clk_cycle));
-              slots_moved++;
-              if (known[s][source]) records_moved++;
-            end
-            shadow[s][target[s]] = shadow[s][source];
-            known[s][target[s]]  = known[s][source];
-            target[s] = source;
-
-            // Gap end
-            if (move_source[s] + 8'd1 == move_end[s]) begin
-              if (dfs_tb.monitors_on && target[s] != gap[s].top - 8'd1)
-                dfs_tb.report($sformatf("%s: rx%0d gap at slot %0d ends below slot %0d, requested top %0d, clk cycle %0d",
-                                        here, s, gap[s].slot, target[s], gap[s].top, dfs_tb.clk_cycle));
-              known[s][gap[s].top - 8'd1] = 1'b0;
-              gap_active[s] = 1'b0;
-            end
-          end
-        end
-
-        // Move request
-        if (record_move_valid && record_move_stream == 1'(s) && !stream_restart[s]) begin
-          if (dfs_tb.monitors_on) begin
-            if (int'(gap_count[s]) >= GAPS_LIMIT)
-              dfs_tb.report($sformatf("%s: rx%0d move request for slot %0d with %0d gaps outstanding, clk cycle %0d",
-                                      here, s, record_move_slot, gap_count[s], dfs_tb.clk_cycle));
-            move_requests++;
-            if (!record_move_busy[s]) begin
-              batches++;
-              batch_gaps[s] = 0;
-            end
-            batch_gaps[s]++;
-            if (batch_gaps[s] > most_in_batch) most_in_batch = batch_gaps[s];
-          end
-          foreach (requested[s][index]) begin
-            requested[s][index].pushed_behind = 1'b1;
-            requested[s][index].behind_slot   = record_move_slot;
-          end
-          requested[s].push_back('{slot: record_move_slot, top: record_move_top, position: tail[s],
-                                   pushed_behind: 1'b0, behind_slot: 8'd0});
-          tail[s] += 4'd1;
-        end
-      end
 
       // Matcher read
       // Compared where it lands, two cycles after the read.
       if (landing && match_due) begin
         if (dfs_tb.monitors_on) begin
-          if (!match_known)
+          if (!match_fresh)
             dfs_tb.report($sformatf("%s: rx%0d matcher read of slot %0d, which holds no record of the run, clk cycle %0d",
                                     here, match_stream, match_slot, dfs_tb.clk_cycle));
           else if (ram_data[match_stream] !== match_record)
@@ -536,45 +435,125 @@ module dfs_ring_check (
         match_due    = 1'b1;
         match_stream = pick_stream;
         match_slot   = reader[pick_stream][7:0];
-        match_known  = known[pick_stream][match_slot];
+        match_fresh  = fresh[pick_stream][match_slot];
         match_record = shadow[pick_stream][match_slot];
-        if (dfs_tb.monitors_on && record_move_busy[~pick_stream]) reads_beside_moves++;
+        if (dfs_tb.monitors_on && match_fresh && lowered[pick_stream][match_slot]) lowered_reads++;
       end
 
       // RECORD read
       if (record_read_ack && readback_due) begin
         if (dfs_tb.monitors_on) begin
-          if (record_read_data !== readback_record)
+          if (readback_published && !readback_fresh)
+            dfs_tb.report($sformatf("%s: RECORD read of published rx%0d slot %0d, which holds no record of the run, clk cycle %0d",
+                                    here, readback_stream, readback_slot, dfs_tb.clk_cycle));
+          else if (record_read_data !== readback_record)
             dfs_tb.report($sformatf("%s: RECORD read of rx%0d slot %0d returned 0x%016h, expected 0x%016h, clk cycle %0d",
                                     here, readback_stream, readback_slot, record_read_data, readback_record, dfs_tb.clk_cycle));
           readbacks_compared++;
+          if (readback_published) published_readbacks++;
         end
         readback_due = 1'b0;
       end
       if (readback_issue) begin
-        readback_stream = record_read_stream;
-        readback_slot   = record_read_slot;
-        readback_record = shadow[record_read_stream][record_read_slot];
-        readback_due    = known[record_read_stream][record_read_slot];
-        if (dfs_tb.monitors_on && record_move_busy[record_read_stream]) readbacks_during_moves++;
+        readback_stream    = record_read_stream;
+        readback_slot      = record_read_slot;
+        readback_record    = shadow[record_read_stream][record_read_slot];
+        readback_fresh     = fresh[record_read_stream][record_read_slot];
+        readback_published = is_published(record_read_stream, record_read_slot);
+        readback_due       = known[record_read_stream][record_read_slot] || readback_published;
       end
 
-      for (int s = 0; s < 2; s++)
-        if (stream_restart[s]) clear_stream(s);
+      for (int s = 0; s < 2; s++) begin
+        // Merger write
+        if (ram_write[s]) begin
+          if (dfs_tb.monitors_on) begin
+            if (joined[s])
+              dfs_tb.report($sformatf("%s: rx%0d merger write to slot %0d in the cycle of a join request for slot %0d, clk cycle %0d",
+                                      here, s, record_write_slot, record_join_slot, dfs_tb.clk_cycle));
+            for (int k = 0; k < 256; k++) begin
+              checked_slot = 8'(k);
+              if (checked_slot != record_write_slot && map[s][checked_slot] == ram_row[s]
+                  && (pending[s][checked_slot] || is_published(s, checked_slot))) begin
+                holder = pending[s][checked_slot] ? "pending" : "published";
+                dfs_tb.report($sformatf("%s: rx%0d merger write to slot %0d reaches row %0d of slot %0d, which holds a %s record (read pointer %0d, write pointer %0d), clk cycle %0d",
+                                        here, s, record_write_slot, ram_row[s], checked_slot, holder,
+                                        reader[s], writer[s], dfs_tb.clk_cycle));
+                break;
+              end
+            end
+            if (turned[s]) writes_after_join++;
+          end
+          shadow[s][record_write_slot]  = record_write_data;
+          known[s][record_write_slot]   = 1'b1;
+          fresh[s][record_write_slot]   = 1'b1;
+          pending[s][record_write_slot] = 1'b1;
+          lowered[s][record_write_slot] = 1'b0;
+        end
+
+        // Join request
+        // Every slot of the range takes the one above, and the top takes the freed slot's record.
+        turned[s] = 1'b0;
+        if (joined[s]) begin
+          span = {1'b0, 8'(record_join_top - record_join_slot)} + 9'd1;
+          if (dfs_tb.monitors_on) begin
+            join_requests++;
+            if (record_join_top < record_join_slot) wrapped_joins++;
+            for (int distance = 0; distance < int'(span); distance++)
+              if (is_published(s, record_join_slot + 8'(distance))) begin
+                dfs_tb.report($sformatf("%s: rx%0d join request for slot %0d top %0d turns published slot %0d (read pointer %0d, write pointer %0d), clk cycle %0d",
+                                        here, s, record_join_slot, record_join_top, record_join_slot + 8'(distance),
+                                        reader[s], writer[s], dfs_tb.clk_cycle));
+                break;
+              end
+          end
+          freed_record  = shadow[s][record_join_slot];
+          freed_known   = known[s][record_join_slot];
+          freed_fresh   = fresh[s][record_join_slot];
+          freed_pending = pending[s][record_join_slot];
+          carried = 0;
+          for (int distance = 0; distance < int'(span) - 1; distance++) begin
+            checked_slot = record_join_slot + 8'(distance);
+            carried += int'(pending[s][checked_slot + 8'd1]);
+            shadow[s][checked_slot]  = shadow[s][checked_slot + 8'd1];
+            known[s][checked_slot]   = known[s][checked_slot + 8'd1];
+            fresh[s][checked_slot]   = fresh[s][checked_slot + 8'd1];
+            pending[s][checked_slot] = pending[s][checked_slot + 8'd1];
+            lowered[s][checked_slot] = pending[s][checked_slot + 8'd1];
+          end
+          if (dfs_tb.monitors_on && carried > 0) begin
+            turning_joins++;
+            records_lowered += carried;
+          end
+          shadow[s][record_join_top]  = freed_record;
+          known[s][record_join_top]   = freed_known;
+          fresh[s][record_join_top]   = freed_fresh;
+          pending[s][record_join_top] = freed_pending;
+          lowered[s][record_join_top] = 1'b0;
+          turned[s] = 1'b1;
+        end
+
+        if (stream_restart[s]) begin
+          for (int k = 0; k < 256; k++) {fresh[s][k], pending[s][k], lowered[s][k]} = 3'b000;
+          passing[s] = '0;
+          if (match_stream == 1'(s)) match_due = 1'b0;
+          if (readback_stream == 1'(s)) readback_due = 1'b0;
+        end
+      end
     end
 
   final begin
-    $display("CHECK matcher move requests in the whole run: %0d, in %0d batches", move_requests, batches);
-    $display("CHECK matcher most gaps waiting in the whole run: %0d, most gaps in one batch: %0d", most_waiting, most_in_batch);
+    $display("CHECK matcher join requests in the whole run: %0d, %0d below a written record", join_requests, turning_joins);
+    $display("CHECK matcher join requests wrapping past slot 255 in the whole run: %0d", wrapped_joins);
+    $display("CHECK matcher records lowered by joins in the whole run: %0d", records_lowered);
+    $display("CHECK matcher reads of records that a join lowered in the whole run: %0d", lowered_reads);
+    $display("CHECK matcher merger writes in the cycle after a join request of their stream in the whole run: %0d",
+             writes_after_join);
+    $display("CHECK matcher slot maps checked after join requests in the whole run: %0d", map_checks);
     for (int s = 0; s < 2; s++)
-      $display("CHECK matcher rx%0d FIFO positions holding a waiting gap at a later push, with a record between their slots, in the whole run: %0d of 16",
-               s, held_positions(s));
-    $display("CHECK matcher records moved in the whole run: %0d, in %0d slot moves", records_moved, slots_moved);
-    $display("CHECK matcher move reads that waited for the port in the whole run: %0d", waited_reads);
-    $display("CHECK matcher reads of one stream while the other's records move in the whole run: %0d", reads_beside_moves);
-    $display("CHECK matcher RECORD reads of a stream while its records move in the whole run: %0d", readbacks_during_moves);
-    $display("CHECK matcher reads compared with the ring shadow in the whole run: %0d, RECORD reads: %0d",
-             matches_compared, readbacks_compared);
+      if (map_reset && map_is_permutation(s, "at the end of the run"))
+        $display("CHECK matcher rx%0d slot map at the end of the run: a permutation of the 256 rows", s);
+    $display("CHECK matcher reads compared with the ring shadow in the whole run: %0d, RECORD reads: %0d, of published slots: %0d",
+             matches_compared, readbacks_compared, published_readbacks);
   end
 
 endmodule
@@ -587,11 +566,10 @@ bind dfs_matcher dfs_ring_check u_ring_check (
   .record_write_stream(record_write_stream),
   .record_write_slot  (record_write_slot),
   .record_write_data  (record_write_data),
-  .record_move_valid  (record_move_valid),
-  .record_move_stream (record_move_stream),
-  .record_move_slot   (record_move_slot),
-  .record_move_top    (record_move_top),
-  .record_move_busy   (record_move_busy),
+  .record_join_valid  (record_join_valid),
+  .record_join_stream (record_join_stream),
+  .record_join_slot   (record_join_slot),
+  .record_join_top    (record_join_top),
   .ready_pointer0     (ready_pointer0),
   .ready_pointer1     (ready_pointer1),
   .read_pointer0      (read_pointer0),
@@ -605,16 +583,10 @@ bind dfs_matcher dfs_ring_check u_ring_check (
   .record_read_ack    (record_read_ack),
   .record_read_data   (record_read_data),
   .ram_write          (ram_write),
-  .ram_address        (ram_address),
+  .joined             (joined),
+  .ram_row            (ram_row),
   .ram_data           (ram_data),
-  .move_state         ({g_records[1].move_state, g_records[0].move_state}),
-  .move_read          ({g_records[1].move_read, g_records[0].move_read}),
-  .gap_count          ({g_records[1].gap_count, g_records[0].gap_count}),
-  .gap_head           ({g_records[1].gap_head, g_records[0].gap_head}),
-  .gap_slot           ({g_records[1].gap[g_records[1].gap_head], g_records[0].gap[g_records[0].gap_head]}),
-  .move_source        ({g_records[1].move_source, g_records[0].move_source}),
-  .move_end           ({g_records[1].move_end, g_records[0].move_end}),
-  .move_data          ({g_records[1].write_data, g_records[0].write_data})
+  .map                ({g_records[1].u_slot_map.map, g_records[0].u_slot_map.map})
 );
 
 // CONTEXT READS

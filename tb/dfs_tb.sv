@@ -81,6 +81,7 @@ module dfs_tb;
   localparam int AXI_TIMEOUT      = 2000;
   localparam int DRAIN_CYCLES     = 400;
   localparam int LONG_PULSES_WAIT = 60_000;    // clk cycles from the end of the feed to the reads
+  localparam int JOINS_WAIT       = 20_000;    // the same for pool_joins
   localparam int PRINT_LIMIT      = 200;
   localparam int PROBE_INTERVAL   = 500;
   localparam int MOVE_PROBE_INTERVAL = 10;
@@ -89,9 +90,10 @@ module dfs_tb;
   localparam int MATCHER_RESTART_WAIT = 20;  // clk cycles from the disable to the enable's request, round 0
 
   // DISABLE IN TRAFFIC
-  localparam int LAST_FRAME_CYCLES     = 200;   // the last sample's frame through to the merger
+  localparam int LAST_FRAME_CYCLES     = 100;   // the last sample's frame through to the merger (about 50)
   localparam int DISABLE_WRITE_CYCLES  = 400;   // every record of the disabled stream written by then
   localparam int DISABLE_LATE_CYCLES   = 1000;
+  localparam int DISABLE_READ_CYCLES   = 40;    // between reads of the disabled stream's pointers
 
   // RING AFTER A RE-ENABLE
   localparam int KEPT_SLOTS = 16;   // slots read from the write pointer on, one for each entry
@@ -589,6 +591,7 @@ module dfs_tb;
     if (test_name == "registers") total += 150_000;
     if (test_name == "enable_restart") total += 40_000;
     if (long_wait()) total += LONG_PULSES_WAIT;
+    if (test_name == "pool_joins") total += JOINS_WAIT;
     if (test_name == "context_wait") total += 2 * CONTEXT_TIMEOUT_CYCLES;
     if (counts[WORD_REENABLE_REPEATS] != 0) begin
       feed = longint'(counts[WORD_REENABLE_RUN]) + longint'(counts[WORD_REENABLE_TAIL]);
@@ -1007,6 +1010,7 @@ module dfs_tb;
     while (feed_active) @(posedge clk);
     repeat (DRAIN_CYCLES) @(posedge clk);
     if (long_wait()) repeat (LONG_PULSES_WAIT) @(posedge clk);
+    if (test_name == "pool_joins") repeat (JOINS_WAIT) @(posedge clk);
     settle_pointers($sformatf("phase %s", phase_name(phase)));
   endtask
 
@@ -1325,7 +1329,7 @@ module dfs_tb;
 
   // READBACK PROBES
   // A slot below the write pointer is current. The slot at the pointer may still hold its old
-  // record, or the copy of a record that a move left behind when it went down a slot.
+  // record, a record of the run below it, or after a join old contents of another slot.
   bit  probes_on = 1'b0;
   int  probes_current = 0;
   int  probes_reserved = 0;
@@ -1334,8 +1338,8 @@ module dfs_tb;
   int  probes_moved = 0;
   int  probes_unknown = 0;
 
-  // The move cases probe often enough to meet their moves. record_moves probes only rx1, the
-  // stream whose records move there.
+  // The join cases probe often enough to meet their joins. record_moves probes only rx1, the
+  // stream whose records a join lowers there.
   function automatic bit probes_moves();
     return test_name == "record_moves" || test_name == "move_batches";
   endfunction
@@ -2037,31 +2041,34 @@ module dfs_tb;
   endtask
 
   // DISABLE IN TRAFFIC
-  // The stream whose samples end first is disabled once its last frame has reached the merger, and
-  // the other one runs on. Every record of the disabled stream must be written within
-  // DISABLE_WRITE_CYCLES of the CTRL write, whatever the other stream's records wait for.
+  // The stream whose samples end first, or the only one fed, is disabled soon after its last frame
+  // has reached the merger, and the other one runs on. Its pointers are read every
+  // DISABLE_READ_CYCLES, and every read from DISABLE_WRITE_CYCLES after the CTRL write on must show
+  // all of its records, whatever records of either stream wait for.
   task automatic disable_in_traffic();
     int          stream;
     int          expected;
-    int          checks [2];
     longint      mark;
+    longint      at;
     logic [31:0] pointers;
-    stream = (2 * feed_length[0] < feed_length[1]) ? 0 : 1;
+    if (feed_length[0] == 0) stream = 1;
+    else if (feed_length[1] == 0) stream = 0;
+    else stream = (2 * feed_length[0] < feed_length[1]) ? 0 : 1;
     expected = record_base[stream] + int'(phase_count(0, FIELD_RECORDS + stream));
-    checks = '{DISABLE_WRITE_CYCLES, DISABLE_LATE_CYCLES};
     while (feed_index[stream] < feed_length[stream]) @(posedge clk);
     repeat (LAST_FRAME_CYCLES) @(posedge clk);
 
     mark = clk_cycle;
     write_expect(CTRL_ADDRESS, config_shadow[0] & ~(32'(1) << stream), 4'hF, OKAY, "CTRL disable in traffic");
-    foreach (checks[index]) begin
-      while (clk_cycle < mark + checks[index]) @(posedge clk);
+    for (int read = 1; read * DISABLE_READ_CYCLES <= DISABLE_LATE_CYCLES; read++) begin
+      while (clk_cycle < mark + read * DISABLE_READ_CYCLES) @(posedge clk);
+      at = clk_cycle - mark;
       read_okay(POINTERS_ADDRESS + 16'(4 * stream), pointers, $sformatf("RECORD_POINTERS%0d", stream));
-      if (pointers[8:0] != 9'(expected))
+      if (at >= DISABLE_WRITE_CYCLES && pointers[8:0] != 9'(expected))
         report($sformatf("RECORD_POINTERS%0d %0d clk cycles after the CTRL disable: expected write pointer %0d, got %0d",
-                         stream, checks[index], expected % 512, pointers[8:0]));
+                         stream, at, expected % 512, pointers[8:0]));
       $display("CHECK %s RECORD_POINTERS%0d %0d clk cycles after the CTRL disable: write pointer %0d, expected %0d",
-               test_name, stream, checks[index], pointers[8:0], expected % 512);
+               test_name, stream, at, pointers[8:0], expected % 512);
     end
   endtask
 

@@ -98,7 +98,7 @@ section):
 | LEF pins by name, order, direction, use, layer and shape, and the size, against release 1.1's abstract | `make check-pins` | `make lef-pin-compare-test` (a moved pin, two pins swapped, a cut file) |
 | Setup and the 6.0 ps hold target, each mode at SS, TT and FF in a session of its own | `make timing-judge` | `make timing-judge-high` (a target above the database's hold) |
 | Keep-out in the LEF abstract: no pin or obstruction on M1 to M5 over the keep-out region, M1 to M5 obstructed elsewhere as M6 is, M6 to M9 obstructed over the square, nothing in the region on M1 to M5 in the layout | `make check-keepout` (built abstract, final database) | `make abstract-keepout-test` (release 1.1's abstract, a moved pin, a masked or cut file, a layout with metal in the square or without the keep-out; a cut copy of 1.1's abstract must pass) |
-| CONTEXT read answered within 58 core cycles of the core taking it, at most two pulse entries hit by one decision, every record written between the write pointer and the record count, no record written in the cycle of a join of its stream, one move request with the right slot and top for each join below a written record, at most 15 gaps waiting, and a shadow of both record rings through the merger's writes and the matcher's moves that every published slot, matcher read and current `RECORD` read must match, bound inside the RTL | `make bench-bound` (now also runs context_wait, ring_join, long_pulses, buffer_join and record_moves, and requires records written before their slots were final, records moved and a finished record that waited for a move) | `make bench-bound-broken` (a copy that issues a readback only in a cycle with a power, a copy that writes a record in the cycle of a join of its stream, and a copy whose moves write one slot too high, which record_moves must report, and a copy whose rx0 move requests also write position 5 of the gap queue, which move_batches must report) |
+| CONTEXT read answered within 58 core cycles of the core taking it, at most two pulse entries hit by one decision, every record written between the write pointer and the record count, no record written in the cycle of a join of its stream, one join request with the right slot and top for each join, the write pointer passing written slots only, a shadow of both record rings through the merger's writes and the joins that every matcher read and `RECORD` read of a written slot must match, no merger write reaching the row of a published or pending record, and each slot map a permutation after every join, bound inside the RTL | `make bench-bound` (also runs context_wait, ring_join, long_pulses, buffer_join, record_moves, move_batches, pool_joins, disable_backlog and disable_join, and requires records written before their slots were final, joins below written records on both streams, reads of records that a join lowered, a join that wraps past slot 255 and write pointer steps of more than one slot) | `make bench-bound-broken` (a copy that issues a readback only in a cycle with a power, a copy that writes a record in the cycle of a join of its stream, a copy whose slot map gives the top slot of a join the row above it, and a copy whose join requests carry the record count as the top, each of which its test must report) |
 
 ## Layout of the repository
 
@@ -347,8 +347,8 @@ pins), so it is **not signed off**. The views under `views/` and the `dfs`
 rows of `runs/signoff.csv` are r17's; the LEF equals r14's byte for byte.
 
 Defects mended, each with the test that fails on the RTL or abstract it
-mends and passes on 2.0 (the first four against release 1.1, the last
-against the RTL of run r14):
+mends and passes on 2.0 (the first four against release 1.1, the fifth
+against the RTL of run r14, the last against the RTL of run r16):
 
 | Defect | Mend | Test |
 |---|---|---|
@@ -356,9 +356,10 @@ against the RTL of run r14):
 | One radar pulse could give two records (17 of 24 pulses split in the test) | A decision that matches two entries joins them; slots stay consecutive and in arrival order (specification, "Merger") | bench `pulse_merge`, `slot_order` |
 | A `CONTEXT` read was never answered while the filter bank was busy in every cycle | A waiting read holds the next frame start for one cycle, and is answered within 58 core cycles (interface, "Requests that meet") | bench `context_wait` |
 | The LEF abstract obstructed the monitor's keep-out on M1 to M5 | The views stage cuts the keep-out out of the obstructions, and the routing obstruction reaches the die's corner (integration notes, "Pins and layers") | `make check-keepout`, `make abstract-keepout-test` |
-| While two long pulses of a stream were open, every pulse of that stream that closed behind them kept its merger entry, so the pool filled and both streams lost decisions (44 and 44 dropped in the test, 8 of 14 and 16 of 24 records written) | Every entry takes its record slot when it opens, and a closed entry goes to the divider at once. Its record is written into its slot at once, and when a later join frees a slot below written records, the matcher moves them down one slot (specification, "Merger") | bench `long_pulses`, `buffer_join`, `record_moves`, `held_discard`, `held_discard_low`, and `waiting_records`, `short_pulses` and `disable_waiting`, which also fail on the RTL of run r15 |
+| While two long pulses of a stream were open, every pulse of that stream that closed behind them kept its merger entry, so the pool filled and both streams lost decisions (44 and 44 dropped in the test, 8 of 14 and 16 of 24 records written) | Every entry takes its record slot when it opens, and a closed entry goes to the divider at once. Its record is written into its slot at once, and when a later join frees a slot below written records, the stream's slot map gives them the slot below (specification, "Merger") | bench `long_pulses`, `buffer_join`, `record_moves`, `held_discard`, `held_discard_low`, and `waiting_records`, `short_pulses` and `disable_waiting`, which also fail on the RTL of run r15 |
+| While a join's written records moved down a slot, three core cycles a record, the stream's closed pulses kept their entries of the shared pool, so both streams dropped decisions with at most five pulses open (3 and 7 dropped in the test, 213 of 214 and 224 of 226 records); and a disabled stream's records were not all current 400 core cycles after the `CTRL` write (189 of 201 records, and 82 of 122 after a join) | No record moves: each stream's slot map gives the row of the records macro for each slot, and a join turns the map in one cycle. The write pointer passes up to 8 readable slots every two cycles (specification, "Merger", "Matcher") | bench `pool_joins`, `disable_backlog`, `disable_join` |
 
-The bench holds 28 tests in 12 runs (`+test=` takes a comma list). The
+The bench holds 31 tests in 12 runs (`+test=` takes a comma list). The
 `ring_join` test fills each stream's record ring while bridged pulses are
 joined, so that decisions are dropped at the ring-full limit both with a
 join pending and without one. A record count that misses the join's
@@ -369,13 +370,17 @@ more than 16 records waiting for their slots), no decision is dropped and
 every pulse has its record. In `disable_waiting`, rx0 is disabled while rx1's
 records wait, and both rx0 records must be written within 400 core cycles
 of the `CTRL` write. In `buffer_join` a bridge joins two long pulses while
-20 records wait behind them, and the matcher moves the 20 written records
-down one slot. `record_moves` makes the matcher move 76 records for 9 joins
-in 6 batches, up to three gaps in one batch, while the matcher reads rx0
-and `RECORD` reads probe rx1. In `move_batches` both streams join chains of
-four or five long pulses in one frame, 31 joins each, so that every
-position of each stream's gap queue holds a waiting gap when a later
-request arrives. In `held_discard` and `held_discard_low`, rx0
+20 records wait behind them, and the 20 written records take the slot
+below. `record_moves` joins 9 pairs below written rx1 records in 6 rounds,
+up to three in one frame, while the matcher reads rx0 and `RECORD` reads
+probe rx1. In `move_batches` both streams join chains of four or five long
+pulses in one frame, 31 joins each. In `pool_joins` a bridge joins four
+long tones of each stream below some 200 written records while short
+bursts keep closing on both streams, and no decision may be dropped. In
+`disable_backlog` 200 rx1 records wait behind an open tone, and in
+`disable_join` a join frees slot 1 below 120 written records just before
+the stop; in both, every record must be current in `RECORD_POINTERS1`
+from 400 core cycles after the `CTRL` write on, read every 40 cycles. In `held_discard` and `held_discard_low`, rx0
 is re-enabled while eight of its entries wait behind older rx1 entries for
 the divider, and the ring above rx0's write pointer must be unchanged 400
 cycles later. Their discarded entries cover all 16 entry numbers, so a
@@ -469,16 +474,9 @@ Open, each for the reason given:
   (the matcher's gap queues, about 260 um2, and the merger's finished
   records and move requests, about 200 um2) added cells. The floorplan
   check reports it as this listed miss up to 56.2% and fails above.
-- Joins that leave written records to move delay the stream's own records
-  by three core cycles a record, and a stream disabled right after them
-  needs those cycles beyond the 400 before it is enabled again
-  (specification, "Merger"). While they move, the stream's closed entries
-  wait in the pool, and the case generator's pool model leaves that time
-  out. The most gaps in one batch in the bench are 5 of the 15 the
-  specification allows.
 - The sign-off bench compares records only, so that records are written
-  before their slots are final and then moved is required by `make
-  bench-bound` alone.
+  before their slots are final and then lowered by a join is required by
+  `make bench-bound` alone.
 - `make eco-route-test` has not run on a 2.0 routed database.
 - A `CONTEXT` read interrupted by a fabric reset makes the next read wait
   for it first, so from the AXI request the wait can be up to about twice
