@@ -127,8 +127,10 @@ clean-pdn:
 	rm -rf $(PDN_DIR)
 
 # PLACEMENT
-# Global placement, scan insertion and stitching, design repair and detailed placement.
-PLACE_DENSITY  ?= 0.62
+# Global placement, scan insertion and stitching, design repair and detailed placement. The cells
+# fill 77% of the free core area (without macros and keep-out), so the density target lies just
+# below that and the placer raises it as it needs.
+PLACE_DENSITY  ?= 0.74
 PLACE_SDC      ?= constraints/dfs_func.sdc
 PLACE_DIR      ?= $(BUILD_DIR)/place
 # Spare cells: SPARE_CLUSTERS clusters split between the clocks by their registers, and more

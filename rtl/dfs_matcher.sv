@@ -167,6 +167,9 @@ module dfs_matcher (
   // Port priority: merger write, the matcher's read, the readback. A join takes the stream's slot
   // map in the cycle after it, and nothing else uses that stream's port then. The merger writes no
   // record in the cycle of a join of its stream, so its write never meets the map's update.
+  // The map's lookup is chosen from registered state alone, so the matcher's issue decision stays
+  // off the path to the macro's address. A waiting readback takes the lookup unless the matcher is
+  // idle with a record of that stream to read, and then the matcher cannot pick that stream.
   typedef enum logic [1:0] {
     READBACK_IDLE,
     READBACK_LAND,
@@ -176,26 +179,29 @@ module dfs_matcher (
   readback_state_t  readback_state;
   logic             readback_stream;
   logic             readback_issue;
+  logic [1:0]       readback_lookup;
   logic [1:0]       match_read;
   logic [1:0]       ram_enable;
   logic [1:0][7:0]  ram_slot;
   logic [1:0][7:0]  ram_row;
   logic [1:0][63:0] ram_data;
 
-  assign match_read     = issue ? {pick_stream, ~pick_stream} : 2'b00;
-  assign readback_issue = (readback_state == READBACK_IDLE) & record_read_request
-                        & ~ram_write[record_read_stream] & ~joined[record_read_stream]
-                        & ~match_read[record_read_stream];
+  assign match_read      = issue ? {pick_stream, ~pick_stream} : 2'b00;
+  assign readback_lookup = ((readback_state == READBACK_IDLE) & record_read_request)
+                         ? {record_read_stream, ~record_read_stream} & ~(ready & {2{state == IDLE}})
+                         : 2'b00;
+  assign readback_issue  = readback_lookup[record_read_stream] & ~ram_write[record_read_stream]
+                         & ~joined[record_read_stream];
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_records
     logic readback_read;
 
     assign readback_read = readback_issue & (record_read_stream == 1'(s));
     assign ram_enable[s] = ram_write[s] | match_read[s] | readback_read;
-    assign ram_slot[s]   = ram_write[s]  ? record_write_slot
-                         : joined[s]     ? record_join_slot
-                         : match_read[s] ? read_pointer[s][7:0]
-                         :                 record_read_slot;
+    assign ram_slot[s]   = ram_write[s]       ? record_write_slot
+                         : joined[s]          ? record_join_slot
+                         : readback_lookup[s] ? record_read_slot
+                         :                      read_pointer[s][7:0];
 
     dfs_slot_map u_slot_map (
       .clk        (clk),
