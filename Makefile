@@ -190,7 +190,7 @@ check-floorplan-rotated: $(PLACE_ODB)
 CTS_SDC          ?= $(PLACE_SDC)
 CTS_DIR          ?= $(BUILD_DIR)/cts
 CTS_GATE_BALANCE ?= 15
-CTS_INPUTS   := flow/cts.tcl flow/mirror.tcl flow/cts_gate_balance.tcl flow/corners.tcl scripts/clock_report.tcl $(CTS_SDC) $(PLACE_ODB)
+CTS_INPUTS   := flow/cts.tcl flow/cts_leaves.tcl flow/cts_clock_slew.tcl flow/mirror.tcl flow/cts_gate_balance.tcl flow/corners.tcl scripts/clock_report.tcl $(CTS_SDC) $(PLACE_ODB)
 CTS_SETTINGS := threads=$(THREADS) $(OPENROAD_VERSION) \
                 $(if $(CTS_GATE_BALANCE),gate_balance=$(CTS_GATE_BALANCE))
 CTS_ODB      := $(CTS_DIR)/$(DESIGN).odb

@@ -75,6 +75,11 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# CLOCK LEAVES
+set leaf_reach 15.0
+set leaf_slew 45.0
+source [file dirname [info script]]/cts_leaves.tcl
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a leaf buffer of its own, driven from the branch that feeds the leaf of the
 # nearest flip-flop on the same port whose clock passes no clock gate. Hung on a register leaf
@@ -233,4 +238,21 @@ if {[catch {
   report_design_area
 } message]} {
   puts "ERROR reports stopped: $message"
+}
+
+# CLOCK SLEW AT TT
+# The specification holds register clock pins to 60 ps at TT, a corner this session does not load, so a
+# session of its own reads the written database with the TT views. The limit of 48 ps leaves
+# 12 ps for routing, which added up to 11 ps to registers within 20 um of their leaf buffer and
+# up to 44 ps to those farther out (run r17, placement estimate against the routed extraction).
+# The estimate is not trusted beyond 25 um, which leaves 10 um over leaf_reach for legalization.
+set ::env(CHECK_ODB) $::env(OUTPUT_ODB)
+set ::env(CHECK_REPORT) $reports/clock_slew.rpt
+set ::env(CLOCK_SLEW_LIMIT) 48.0
+set ::env(CLOCK_REACH) 25.0
+set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] \
+  [file dirname [info script]]/cts_clock_slew.tcl 2>@1} output]
+puts $output
+if {$failed || ![string match "*clock slew check: pass*" $output]} {
+  error "CTS: clock slew check at TT failed"
 }
