@@ -72,6 +72,7 @@ module dfs_matcher (
   logic               pick_stream;
   logic [1:0]         ram_write;
   logic [1:0]         joined;              // the slot map of the stream takes a join
+  logic [1:0]         readback_lookup;     // a readback of the stream has the lookup in this cycle
   logic               pick_blocked;
   logic               start_apply;
   logic               issue;
@@ -86,7 +87,8 @@ module dfs_matcher (
   assign pick_stream   = (ready[0] & ready[1]) ? ~last_stream : ready[1];
   assign ram_write     = {record_write_valid & record_write_stream, record_write_valid & ~record_write_stream};
   assign joined        = {record_join_valid & record_join_stream, record_join_valid & ~record_join_stream};
-  assign pick_blocked  = ram_write[pick_stream] | joined[pick_stream] | stream_restart[pick_stream];
+  assign pick_blocked  = ram_write[pick_stream] | joined[pick_stream] | readback_lookup[pick_stream]
+                       | stream_restart[pick_stream];
   assign start_apply   = (state == IDLE) & |tpl_commit_pending;
   assign issue         = (state == IDLE) & ~|tpl_commit_pending & |ready & ~pick_blocked;
   assign record_busy   = (state == FETCH) | (state == LAND) | (state == EXTEND) | (state == MATCH) | (state == DRAIN);
@@ -164,12 +166,13 @@ module dfs_matcher (
   assign read_pointer1 = read_pointer[1];
 
   // RECORD MEMORIES
-  // Port priority: merger write, the matcher's read, the readback. A join takes the stream's slot
-  // map in the cycle after it, and nothing else uses that stream's port then. The merger writes no
-  // record in the cycle of a join of its stream, so its write never meets the map's update.
-  // The map's lookup is chosen from registered state alone, so the matcher's issue decision stays
-  // off the path to the macro's address. A waiting readback takes the lookup unless the matcher is
-  // idle with a record of that stream to read, and then the matcher cannot pick that stream.
+  // Port priority: merger write, the matcher's read, the readback. A join looks up the freed row in
+  // the stream's slot map in the cycle after it, and nothing else uses that stream's port then. The
+  // merger writes no record in the two cycles after a join of its stream, while the map turns.
+  // The slot to look up comes from registers alone, so that neither the matcher's issue decision
+  // nor the readback's request reaches the macro's address through the lookup. A waiting readback
+  // of a stream that the matcher cannot read in this cycle books the next cycle's lookup, and the
+  // matcher leaves that stream alone while the booking stands.
   typedef enum logic [1:0] {
     READBACK_IDLE,
     READBACK_LAND,
@@ -179,19 +182,24 @@ module dfs_matcher (
   readback_state_t  readback_state;
   logic             readback_stream;
   logic             readback_issue;
-  logic [1:0]       readback_lookup;
+  logic [1:0]       readback_wants;
   logic [1:0]       match_read;
   logic [1:0]       ram_enable;
   logic [1:0][7:0]  ram_slot;
   logic [1:0][7:0]  ram_row;
   logic [1:0][63:0] ram_data;
 
-  assign match_read      = issue ? {pick_stream, ~pick_stream} : 2'b00;
-  assign readback_lookup = ((readback_state == READBACK_IDLE) & record_read_request)
-                         ? {record_read_stream, ~record_read_stream} & ~(ready & {2{state == IDLE}})
-                         : 2'b00;
-  assign readback_issue  = readback_lookup[record_read_stream] & ~ram_write[record_read_stream]
-                         & ~joined[record_read_stream];
+  assign match_read     = issue ? {pick_stream, ~pick_stream} : 2'b00;
+  assign readback_wants = ((readback_state == READBACK_IDLE) & record_read_request)
+                        ? {record_read_stream, ~record_read_stream} & ~(ready & {2{state == IDLE}})
+                        : 2'b00;
+  assign readback_issue = readback_lookup[record_read_stream] & ~ram_write[record_read_stream]
+                        & ~joined[record_read_stream];
+
+  always_ff @(posedge clk) begin
+    if (reset) readback_lookup <= '0;
+    else       readback_lookup <= (readback_lookup | readback_wants) & ~{2{readback_issue}};
+  end
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_records
     logic readback_read;
@@ -199,7 +207,6 @@ module dfs_matcher (
     assign readback_read = readback_issue & (record_read_stream == 1'(s));
     assign ram_enable[s] = ram_write[s] | match_read[s] | readback_read;
     assign ram_slot[s]   = ram_write[s]       ? record_write_slot
-                         : joined[s]          ? record_join_slot
                          : readback_lookup[s] ? record_read_slot
                          :                      read_pointer[s][7:0];
 

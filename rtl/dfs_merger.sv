@@ -1024,6 +1024,7 @@ module dfs_merger (
   logic [62:0] record_word;
   logic [1:0]  finished_load;
   logic [1:0]  joining;
+  logic [1:0]  joined_before;          // a join of the stream one cycle ago
   logic [1:0][62:0] finished_word;
 
   assign width_span    = div_last - div_arrival[LAST_BITS-1:0];
@@ -1034,13 +1035,19 @@ module dfs_merger (
   assign record_word   = {div_closed, div_truncated, div_stream, record_span, record_centre, div_peak,
                           record_width, div_arrival};
 
-  // A record waits out a join of its stream one cycle ago, since the slot map takes that join in the
-  // cycle in which the record would be written.
+  // A record waits out a join of its stream in this cycle or the one before, since the slot map
+  // looks up the freed row and then turns in the two cycles in which the record would be written.
   assign joining[0] = upd_join & ~upd_stream;
   assign joining[1] = upd_join & upd_stream;
 
-  assign finished_go[0] = finished_valid[0] & ~joining[0] & ~restart_stream[0];
-  assign finished_go[1] = finished_valid[1] & ~joining[1] & ~restart_stream[1] & ~finished_go[0];
+  always_ff @(posedge clk) begin
+    if (reset) joined_before <= '0;
+    else       joined_before <= joining;
+  end
+
+  assign finished_go[0] = finished_valid[0] & ~joining[0] & ~joined_before[0] & ~restart_stream[0];
+  assign finished_go[1] = finished_valid[1] & ~joining[1] & ~joined_before[1] & ~restart_stream[1]
+                        & ~finished_go[0];
 
   for (genvar s = 0; s < 2; s++) begin : g_finished
     logic               word_clk;

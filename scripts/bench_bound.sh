@@ -102,7 +102,7 @@ for test in "${tests[@]}"; do
       buffer_join)   counts=('merger joins below a written record' 'matcher reads of records that a join lowered') ;;
       record_moves)  counts=('merger joins below a written record' 'matcher reads of records that a join lowered'
                              'merger cycles a finished record waited for a join of its stream'
-                             'matcher merger writes in the cycle after a join request of their stream'
+                             'matcher merger writes two cycles after a join request of their stream'
                              'merger write pointer steps of more than one slot') ;;
       move_batches)  counts=('merger records written before their slot was final' 'matcher reads of records that a join lowered') ;;
       pool_joins)    counts=('merger write pointer steps of more than one slot' 'matcher reads of records that a join lowered') ;;
@@ -157,15 +157,15 @@ if (( broken )); then
   top_out=$out/top
   copy_rtl "$top_out"
   sed -i 's/^\(  assign finished_go\[[01]\] = finished_valid\[[01]\]\) & ~joining\[[01]\]/\1/' "$top_out/rtl/dfs_merger.sv"
-  grep -q 'assign finished_go\[0\] = finished_valid\[0\] & ~restart_stream\[0\];' "$top_out/rtl/dfs_merger.sv"
-  grep -q 'assign finished_go\[1\] = finished_valid\[1\] & ~restart_stream\[1\] &' "$top_out/rtl/dfs_merger.sv"
+  grep -q 'assign finished_go\[0\] = finished_valid\[0\] & ~joined_before\[0\] &' "$top_out/rtl/dfs_merger.sv"
+  grep -q 'assign finished_go\[1\] = finished_valid\[1\] & ~joined_before\[1\] &' "$top_out/rtl/dfs_merger.sv"
   run_copy_fault "$top_out" record_moves 'u_join_check: rx1 record written to slot [0-9]* in the cycle of a join' \
     'a record written in the cycle of a join'
 
   map_out=$out/map
   copy_rtl "$map_out"
-  sed -i 's/^\(      else if (8.(s) == join_top) *map\[s\] <= \)row;$/\1map[(s + 1) % SLOTS];/' "$map_out/rtl/dfs_slot_map.sv"
-  grep -q 'else if (8.(s) == join_top) *map\[s\] <= map\[(s + 1) % SLOTS\];' "$map_out/rtl/dfs_slot_map.sv"
+  sed -i 's/^\(      else if (8.(s) == turn_top) *map\[s\] <= \)freed_row;$/\1map[(s + 1) % SLOTS];/' "$map_out/rtl/dfs_slot_map.sv"
+  grep -q 'else if (8.(s) == turn_top) *map\[s\] <= map\[(s + 1) % SLOTS\];' "$map_out/rtl/dfs_slot_map.sv"
   run_copy_fault "$map_out" buffer_join 'u_ring_check: rx1 slot map gives row [0-9]* to slots [0-9]* and [0-9]* after the join request' \
     'a top slot that takes the row above it'
 

@@ -272,14 +272,15 @@ bind dfs_merger dfs_join_check u_join_check (
 
 // RECORD RING AND SLOT MAPS
 // The check keeps a shadow of each stream's ring by slot, as the slot map shows it. Merger writes
-// fill it, and each join request turns it as the map turns: every slot from the freed slot up to
-// the top, wrapping past 255, takes the record of the slot above, and the top takes the freed
-// slot's. Every matcher read, and every RECORD read of a slot whose row was written since the
+// fill it, and each join request turns it as the map turns, at the edge after the request: every
+// slot from the freed slot up to the top, wrapping past 255, takes the record of the slot above,
+// and the top takes the freed slot's. Every matcher read, and every RECORD read of a slot whose row was written since the
 // reset, must return the shadow's record, and a matcher read or a RECORD read of a published slot
 // must find a record of the run there. Slots from the read pointer up to the write pointer are
 // published, and a record is pending from its write until the write pointer passes it. No merger
 // write may reach the row of another published or pending slot through the map, no join may turn
-// a published slot, and a merger write never shares its cycle with a join request of its stream.
+// a published slot, and a merger write never comes between a join request of its stream and the
+// turn.
 // The map must stay a permutation of the 256 rows after every join and at the end of the run.
 module dfs_ring_check (
   input logic                   clk,
@@ -341,7 +342,10 @@ module dfs_ring_check (
   bit              readback_fresh;
   bit              readback_published;
   logic [63:0]     readback_record;
-  bit   [1:0]      turned;                // the stream's map took a join at the last edge
+  bit   [1:0]      turned;                // the stream's map turned at the last edge
+  bit   [1:0]      turn_due;              // a join request in the last cycle, whose turn comes at this edge
+  logic [1:0][7:0] turn_slot;
+  logic [1:0][7:0] turn_top;
   longint          join_requests = 0;
   longint          wrapped_joins = 0;
   longint          turning_joins = 0;
@@ -400,13 +404,14 @@ module dfs_ring_check (
       passing = '0;
       map_reset = 1'b1;
       turned = '0;
+      turn_due = '0;
       match_due = 1'b0;
       readback_due = 1'b0;
     end else begin
       // Map after a join
       for (int s = 0; s < 2; s++)
         if (turned[s] && dfs_tb.monitors_on) begin
-          void'(map_is_permutation(s, $sformatf("after the join request of clk cycle %0d", dfs_tb.clk_cycle - 1)));
+          void'(map_is_permutation(s, $sformatf("after the join request of clk cycle %0d", dfs_tb.clk_cycle - 2)));
           map_checks++;
         end
 
@@ -470,6 +475,9 @@ module dfs_ring_check (
             if (joined[s])
               dfs_tb.report($sformatf("%s: rx%0d merger write to slot %0d in the cycle of a join request for slot %0d, clk cycle %0d",
                                       here, s, record_write_slot, record_join_slot, dfs_tb.clk_cycle));
+            if (turn_due[s])
+              dfs_tb.report($sformatf("%s: rx%0d merger write to slot %0d in the cycle before its map turns for slot %0d, clk cycle %0d",
+                                      here, s, record_write_slot, turn_slot[s], dfs_tb.clk_cycle));
             for (int k = 0; k < 256; k++) begin
               checked_slot = 8'(k);
               if (checked_slot != record_write_slot && map[s][checked_slot] == ram_row[s]
@@ -491,28 +499,29 @@ module dfs_ring_check (
         end
 
         // Join request
-        // Every slot of the range takes the one above, and the top takes the freed slot's record.
+        // The map turns at the edge after the request, when every slot of the range takes the one
+        // above and the top takes the freed slot's record. No merger write comes in between.
         turned[s] = 1'b0;
-        if (joined[s]) begin
-          span = {1'b0, 8'(record_join_top - record_join_slot)} + 9'd1;
+        if (turn_due[s]) begin
+          span = {1'b0, 8'(turn_top[s] - turn_slot[s])} + 9'd1;
           if (dfs_tb.monitors_on) begin
             join_requests++;
-            if (record_join_top < record_join_slot) wrapped_joins++;
+            if (turn_top[s] < turn_slot[s]) wrapped_joins++;
             for (int distance = 0; distance < int'(span); distance++)
-              if (is_published(s, record_join_slot + 8'(distance))) begin
+              if (is_published(s, turn_slot[s] + 8'(distance))) begin
                 dfs_tb.report($sformatf("%s: rx%0d join request for slot %0d top %0d turns published slot %0d (read pointer %0d, write pointer %0d), clk cycle %0d",
-                                        here, s, record_join_slot, record_join_top, record_join_slot + 8'(distance),
+                                        here, s, turn_slot[s], turn_top[s], turn_slot[s] + 8'(distance),
                                         reader[s], writer[s], dfs_tb.clk_cycle));
                 break;
               end
           end
-          freed_record  = shadow[s][record_join_slot];
-          freed_known   = known[s][record_join_slot];
-          freed_fresh   = fresh[s][record_join_slot];
-          freed_pending = pending[s][record_join_slot];
+          freed_record  = shadow[s][turn_slot[s]];
+          freed_known   = known[s][turn_slot[s]];
+          freed_fresh   = fresh[s][turn_slot[s]];
+          freed_pending = pending[s][turn_slot[s]];
           carried = 0;
           for (int distance = 0; distance < int'(span) - 1; distance++) begin
-            checked_slot = record_join_slot + 8'(distance);
+            checked_slot = turn_slot[s] + 8'(distance);
             carried += int'(pending[s][checked_slot + 8'd1]);
             shadow[s][checked_slot]  = shadow[s][checked_slot + 8'd1];
             known[s][checked_slot]   = known[s][checked_slot + 8'd1];
@@ -524,13 +533,15 @@ module dfs_ring_check (
             turning_joins++;
             records_lowered += carried;
           end
-          shadow[s][record_join_top]  = freed_record;
-          known[s][record_join_top]   = freed_known;
-          fresh[s][record_join_top]   = freed_fresh;
-          pending[s][record_join_top] = freed_pending;
-          lowered[s][record_join_top] = 1'b0;
+          shadow[s][turn_top[s]]  = freed_record;
+          known[s][turn_top[s]]   = freed_known;
+          fresh[s][turn_top[s]]   = freed_fresh;
+          pending[s][turn_top[s]] = freed_pending;
+          lowered[s][turn_top[s]] = 1'b0;
           turned[s] = 1'b1;
         end
+        turn_due[s] = joined[s];
+        if (joined[s]) {turn_slot[s], turn_top[s]} = {record_join_slot, record_join_top};
 
         if (stream_restart[s]) begin
           for (int k = 0; k < 256; k++) {fresh[s][k], pending[s][k], lowered[s][k]} = 3'b000;
@@ -546,7 +557,7 @@ module dfs_ring_check (
     $display("CHECK matcher join requests wrapping past slot 255 in the whole run: %0d", wrapped_joins);
     $display("CHECK matcher records lowered by joins in the whole run: %0d", records_lowered);
     $display("CHECK matcher reads of records that a join lowered in the whole run: %0d", lowered_reads);
-    $display("CHECK matcher merger writes in the cycle after a join request of their stream in the whole run: %0d",
+    $display("CHECK matcher merger writes two cycles after a join request of their stream in the whole run: %0d",
              writes_after_join);
     $display("CHECK matcher slot maps checked after join requests in the whole run: %0d", map_checks);
     for (int s = 0; s < 2; s++)
