@@ -700,9 +700,6 @@ module dfs_merger (
   // passes the free run of them in the next.
   logic [1:0][8:0]    write_pointer;
   logic [1:0][3:0]    pointer_step;
-  logic [1:0][7:0]    near_held;        // slots 0 to 7 above the write pointer that are held
-  logic [1:0][3:0]    free_run;
-  logic [1:0][8:0]    unwritten;
   logic [ENTRIES-1:0] holding;
   logic               div_holding;
   logic               div_live;         // the divided entry's run has not restarted
@@ -723,38 +720,36 @@ module dfs_merger (
     return (distance < 8'd8) ? 8'd1 << distance[2:0] : 8'd0;
   endfunction
 
-  always_comb begin
-    near_held = '0;
-    for (int s = 0; s < 2; s++) begin
+  for (genvar s = 0; s < 2; s++) begin : g_pointer
+    logic [7:0] held;                   // slots 0 to 7 above the write pointer that are held
+    logic [3:0] free_run;
+    logic [8:0] unwritten;
+
+    always_comb begin
+      held = '0;
       for (int e = 0; e < ENTRIES; e++)
         if (holding[e] && entry_stream[e] == 1'(s))
-          near_held[s] |= near_slot(entry_slot[e], write_pointer[s][7:0]);
+          held |= near_slot(entry_slot[e], write_pointer[s][7:0]);
       if (div_holding && div_stream == 1'(s))
-        near_held[s] |= near_slot(div_slot, write_pointer[s][7:0]);
+        held |= near_slot(div_slot, write_pointer[s][7:0]);
       if (finished_valid[s])
-        near_held[s] |= near_slot(finished_slot[s], write_pointer[s][7:0]);
-      free_run[s] = 4'd8;
+        held |= near_slot(finished_slot[s], write_pointer[s][7:0]);
+      free_run = 4'd8;
       for (int k = 7; k >= 0; k--)
-        if (near_held[s][k]) free_run[s] = 4'(k);
-      unwritten[s] = committed[s] - write_pointer[s];
+        if (held[k]) free_run = 4'(k);
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_pointer <= '0;
-      pointer_step  <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (restart_stream[s]) begin
-          write_pointer[s] <= '0;
-          pointer_step[s]  <= '0;
-        end else begin
-          write_pointer[s] <= write_pointer[s] + 9'(pointer_step[s]);
-          if (pointer_step[s] != '0)        pointer_step[s] <= '0;
-          else if (unwritten[s] < 9'(free_run[s])) pointer_step[s] <= unwritten[s][3:0];
-          else                              pointer_step[s] <= free_run[s];
-        end
+    assign unwritten = committed[s] - write_pointer[s];
+
+    always_ff @(posedge clk) begin
+      if (reset || restart_stream[s]) begin
+        write_pointer[s] <= '0;
+        pointer_step[s]  <= '0;
+      end else begin
+        write_pointer[s] <= write_pointer[s] + 9'(pointer_step[s]);
+        if (pointer_step[s] != '0)        pointer_step[s] <= '0;
+        else if (unwritten < 9'(free_run)) pointer_step[s] <= unwritten[3:0];
+        else                               pointer_step[s] <= free_run;
       end
     end
   end
@@ -1144,7 +1139,7 @@ module dfs_merger (
       if (upd_absorbed[e]) join_slot |= entry_slot[e];
   end
 
-  assign join_top = committed[upd_stream][7:0] - 8'd1;
+  assign join_top = (upd_stream ? committed[1][7:0] : committed[0][7:0]) - 8'd1;
 
   always_ff @(posedge clk) begin
     if (reset) record_join_valid <= 1'b0;

@@ -171,9 +171,9 @@ if (( broken )); then
 
   count_out=$out/count
   copy_rtl "$count_out"
-  sed -i "s/^  assign join_top = committed\[upd_stream\]\[7:0\] - 8'd1;\$/  assign join_top = committed[upd_stream][7:0];/" \
+  sed -i "s/^\(  assign join_top = (upd_stream ? committed\[1\]\[7:0\] : committed\[0\]\[7:0\])\) - 8'd1;\$/\1;/" \
     "$count_out/rtl/dfs_merger.sv"
-  grep -q '^  assign join_top = committed\[upd_stream\]\[7:0\];$' "$count_out/rtl/dfs_merger.sv"
+  grep -q '^  assign join_top = (upd_stream ? committed\[1\]\[7:0\] : committed\[0\]\[7:0\]);$' "$count_out/rtl/dfs_merger.sv"
   run_copy_fault "$count_out" buffer_join 'u_join_check: join request rx1 slot [0-9]* top [0-9]*, expected rx1 slot [0-9]* top' \
     'a join request whose top is the record count'
 fi

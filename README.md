@@ -13,16 +13,20 @@ hierarchy is needed.
 
 ![routed layout](runs/r16_routed.png)
 
-The design is **signed off** and released as 1.0 and 1.1. Release 2.0, a
-new layout that mends five RTL defects and the abstract's keep-out and
-adds spare cells, is **not signed off**: its layout (run r16, rebuilt with
-equal figures in run r17 from a clean cache on another machine kind)
-routes with 0 violations, meets setup at SS by +0.6 ps and hold at FF by
-+11.0 ps, and passes every own check, but `signoff run` ends in `SIGNOFF
-FAIL` on one check: the clock slew at TT reaches 84.5 ps against the
-limit of 60 ps on 46 of 14,878 register clock pins. The picture above is
-r16's routed layout; the table gives r17's figures and names the run of
-each. Release 1.1 (a new `ID` and at
+The design is **signed off** and released as 1.0 and 1.1. Release 2.0,
+which mends seven RTL defects and the abstract's keep-out and adds spare
+cells, is **not signed off**, and its RTL at this commit has not finished a
+layout. The last finished layout is of the RTL of commit f8887fd (run r16,
+rebuilt with equal figures in run r17): it routes with 0 violations, meets
+setup at SS by +0.6 ps and hold at FF by +11.0 ps and passes every own
+check, but `signoff run` ends in `SIGNOFF FAIL` on the clock slew at TT
+(84.5 ps against 60 ps on 46 of 14,878 register clock pins). The picture
+above is r16's routed layout, the table gives r17's figures, and the views
+under `views/` are r17's. Since then the merger's record moves have given
+way to a slot map per stream, which mends two more defects, and the tree
+stage holds every register clock pin near its leaf buffer; run r19 lays
+that RTL out and has reached the stage named in the release 2.0 section
+below. Release 1.1 (a new `ID` and at
 least 6.0 ps of hold, taken in as an ECO on the 1.0 layout) is run r11: one
 `make signoff` from a clean checkout that rebuilt 1.0 and signed it off
 again, applied the ECO and signed off 1.1, both in `SIGNOFF PASS`;
@@ -325,7 +329,7 @@ Open, each for the reason given:
 
 ## Release 2.0 (in progress)
 
-Release 2.0 is a new base layout of the block. It mends four RTL defects
+Release 2.0 is a new base layout of the block. It mends RTL defects
 and the keep-out in the hand-off abstract, reads 0xDF5A0200 from `ID`, and
 keeps the outline, floorplan, pins, constraints and locked limits. It adds
 spare cells for metal-only fixes, a flow that gives the same databases
@@ -333,18 +337,27 @@ every time, and hold of at least 6.0 ps from the flow's own repair.
 `make signoff` builds and signs off 2.0 alone.
 
 The closure run r14 signed off the layout of commit dc7bc55, before the
-mend of the held entries and the record moves (the last row below)
-changed the merger. Release 2.0 was laid out again in run r15 with record
-buffers, which missed setup, and in run r16 with the record moves, from
-synthesis, with the gated clock branches balanced in the tree stage, 14
-router threads and an ECO stage that repairs setup by sizing alone. Run
-r17 rebuilt r16 from a clean cache on an AMD EPYC of family 25, model 17,
-with every stage's figures equal to r16's (Intel Xeon of family 6, model
-106). It routes with 0 violations and meets setup (+0.6 ps at SS) and hold
-(+11.0 ps at FF), and every own check passes, but `signoff run --record`
-fails the clock slew at TT (84.5 ps against 60 ps on 46 register clock
-pins), so it is **not signed off**. The views under `views/` and the `dfs`
-rows of `runs/signoff.csv` are r17's; the LEF equals r14's byte for byte.
+mend of the held entries changed the merger. Release 2.0 was laid out
+again in run r15 with record buffers, which missed setup, and in run r16
+with record moves (RTL of commit f8887fd), which run r17 rebuilt from a
+clean cache with equal figures. That layout routes with 0 violations and
+meets setup (+0.6 ps at SS) and hold (+11.0 ps at FF), and every own check
+passes, but `signoff run --record` fails the clock slew at TT (84.5 ps
+against 60 ps on 46 register clock pins), so it is **not signed off**. The
+views under `views/` and the `dfs` rows of `runs/signoff.csv` are r17's;
+the LEF equals r14's byte for byte.
+
+The record moves kept closed pulses in the pool and delayed a disabled
+stream's records (the last row of the table below), so the RTL now keeps a
+slot map per stream instead (commits 29f0816, d995132 and 274f721), and the
+tree stage moves and splits leaf buffers until every register clock pin
+lies within 15 um of its leaf and 45 ps at SS, and fails on a pin over 48
+ps at TT (commit 5e65027). Run r18 placed the first form of the slot maps
+and missed setup by 76.8 ps at SS on the path from the readback's request
+through the map's lookup, which the last RTL change takes off that path.
+Run r19 lays out the RTL of commit 274f721 from synthesis; the release 2.0
+record of r19 in `runs/` gives the stage it reached and its figures. No
+layout of this RTL has routed, so none is signed off.
 
 Defects mended, each with the test that fails on the RTL or abstract it
 mends and passes on 2.0 (the first four against release 1.1, the fifth
@@ -437,47 +450,53 @@ The other changes of 2.0:
 - Clock trees: the tree stage evens out the gated branches to 15 ps
   (`CTS_GATE_BALANCE`, studied in run r07). Without it, setup repair after
   the tree stopped at -11.3 ps on the merger entries' sums registers behind
-  their clock gates (run r15).
+  their clock gates (run r15). The tree builder clusters sinks only on
+  clock nets of more than 200, so a gated clock's leaf buffers stayed at
+  the branch points, up to 40 um from their registers. The stage now
+  moves such a leaf buffer to the centre of its registers, or splits it in
+  two, until every register lies within 15 um of its leaf and 45 ps at SS
+  (`flow/cts_leaves.tcl`), and a session of its own then fails the stage
+  on a register clock pin over 48 ps at TT or beyond 25 um from its driver
+  (`flow/cts_clock_slew.tcl`). The 12 ps left under the specification's
+  60 ps is what routing added to compact leaves in run r17.
 - Pins: `make check-pins` compares the built LEF's pins with release 1.1's.
 - Release 1.1's ECO patch and scripts are kept in `eco/1.1/` (release 1.1
   above).
 
 Open, each for the reason given:
 
+- No layout of the RTL at this commit has routed, so release 2.0 is not
+  signed off and its views are those of run r17 (RTL of commit f8887fd).
+  Run r19 builds it; from an empty cache the stages took 4 h 14 min in run
+  r17 on this machine kind (global route 95 minutes, detailed route 85,
+  ECO 20), and the slot maps add about a fifth to the cells.
 - Clock slew at TT (sign-off's `clocks` check, limit 60 ps at the
-  registers' clock pins): 84.5 ps at
-  `u_merger.g_finished[0].word_n[50]`, 46 of 14,878 pins over, on leaf
-  nets of the merger's two finished-record clock gates (23 pins) and of
-  the matcher's stage clock at its tracker counts (23 pins). The leaves
-  read from the final database are one BUFx12 each, driving 7 to 16
-  registers spread over up to 25 x 20 um,
-  so the slew is mostly wire (90 ps at SS, 84 ps at FF). No stage of the
-  flow holds clock pins to 60 ps: the tree builder clusters the leaves by
-  its own diameter, and `repair_design` and the ECO stage leave clock nets alone.
-  Mending it needs a slew target for the leaves in the tree stage (a new
-  layout from the tree on, about four hours on this machine kind) or an
-  ECO that splits the long leaves with a buffer; neither was made. 2.0 is
-  not signed off.
-- `make signoff` has not run as one command on the r17 databases: its
-  stages, own checks, records (`make corner-report path-report
-  port-report unit-picture`, which ended without error; their figures are
-  not quoted in the documents) and `signoff run --record` ran as separate
-  commands of run r17, as its record lists them. The release run of 2.0 (a clean
-  clone and one `make signoff`, then `--release`) has not run; from a
-  clean cache the stages took 4 h 14 min in r17 on an AMD EPYC of family
-  25, model 17 (global route 95 minutes, detailed route 85, ECO 20).
-- Starting utilization is 56.13% on the floorplan database, against the
-  requirements' 52% (the floorplan check's tolerance is 2 points) and the
-  54.21% of the 2.0 RTL before the record buffers. The outline stays as
-  fixed at RTL freeze (the locked die area). The 2.0 RTL changes (the
-  merger's join and slots, the context read's hold) and the record moves
-  (the matcher's gap queues, about 260 um2, and the merger's finished
-  records and move requests, about 200 um2) added cells. The floorplan
-  check reports it as this listed miss up to 56.2% and fails above.
+  registers' clock pins): 84.5 ps on 46 of 14,878 pins of run r17's layout,
+  on leaves of gated clocks whose buffers stood up to 40 um from their
+  registers. The tree stage now holds every leaf (above); its effect at
+  sign-off is not measured until a layout of it routes. On r17's placed
+  database the new tree read 23.4 ps at most (placement estimate, 71.5 ps
+  before) and 29.1 ps after global route (87.2 ps before).
+- `make signoff` has not run as one command since run r16; in run r17 its
+  stages, own checks, records and `signoff run --record` ran as separate
+  commands. The release run of 2.0 (a clean clone and one `make signoff`,
+  then `--release`) has not run.
+- Starting utilization is 67.41% on run r19's floorplan database, against
+  the requirements' 52% (the floorplan check's tolerance is 2 points) and
+  56.13% with the record moves of run r16. The outline stays as fixed at
+  RTL freeze (the locked die area). The two slot maps, 256 rows of 8
+  flip-flops each with their lookup and turn, take about 3,600 um2 of
+  cells (1,807 um2 each, synthesized alone), less the record moves'
+  460 um2. The floorplan check reports it as
+  this listed miss up to 67.42% and fails above.
 - The sign-off bench compares records only, so that records are written
   before their slots are final and then lowered by a join is required by
   `make bench-bound` alone.
 - `make eco-route-test` has not run on a 2.0 routed database.
+- The bench's 12 runs took 43 s together in sign-off's bench check on the
+  RTL at this commit, over the 40 s that the command asks for, since each
+  row of the slot maps sits behind a clock gate of its own (one gate for
+  each map cost 920 um2 more in synthesis).
 - A `CONTEXT` read interrupted by a fabric reset makes the next read wait
   for it first, so from the AXI request the wait can be up to about twice
   the stated bound, as for `RECORD` reads.
