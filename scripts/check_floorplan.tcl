@@ -4,7 +4,7 @@ set util_tolerance 2.0
 # Release 2.0's RTL changes, the slot maps of the record rings above all, added cells on the
 # outline fixed at RTL freeze, so the starting utilization stands above the target. Up to
 # util_listed that is the listed miss, not a failure.
-set util_listed 67.42
+set util_listed 66.45
 set util_listed_reason "the outline is fixed at RTL freeze and release 2.0's RTL, with its two slot maps of 2,048 flip-flops, added cells"
 set aspect_target 1.4
 set aspect_tolerance 0.05

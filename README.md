@@ -349,13 +349,13 @@ the LEF equals r14's byte for byte.
 
 The record moves kept closed pulses in the pool and delayed a disabled
 stream's records (the last row of the table below), so the RTL now keeps a
-slot map per stream instead (commits 29f0816, d995132 and 274f721), and the
+slot map per stream instead (commits 29f0816 to ed3746e), and the
 tree stage moves and splits leaf buffers until every register clock pin
 lies within 15 um of its leaf and 45 ps at SS, and fails on a pin over 48
 ps at TT (commit 5e65027). Run r18 placed the first form of the slot maps
 and missed setup by 76.8 ps at SS on the path from the readback's request
 through the map's lookup, which the last RTL change takes off that path.
-Run r19 lays out the RTL of commit 274f721 from synthesis; the release 2.0
+Run r19 lays out the RTL of commit ed3746e from synthesis; the release 2.0
 record of r19 in `runs/` gives the stage it reached and its figures. No
 layout of this RTL has routed, so none is signed off.
 
@@ -481,14 +481,14 @@ Open, each for the reason given:
   stages, own checks, records and `signoff run --record` ran as separate
   commands. The release run of 2.0 (a clean clone and one `make signoff`,
   then `--release`) has not run.
-- Starting utilization is 67.41% on run r19's floorplan database, against
+- Starting utilization is 66.44% on run r19's floorplan database, against
   the requirements' 52% (the floorplan check's tolerance is 2 points) and
   56.13% with the record moves of run r16. The outline stays as fixed at
   RTL freeze (the locked die area). The two slot maps, 256 rows of 8
   flip-flops each with their lookup and turn, take about 3,600 um2 of
   cells (1,807 um2 each, synthesized alone), less the record moves'
   460 um2. The floorplan check reports it as
-  this listed miss up to 67.42% and fails above.
+  this listed miss up to 66.45% and fails above.
 - The sign-off bench compares records only, so that records are written
   before their slots are final and then lowered by a join is required by
   `make bench-bound` alone.
