@@ -67,7 +67,7 @@
       "+test=packing",
       "+test=overload,matcher_restart",
       "+test=registers",
-      "+test=crowd,slot_order,ring_join",
+      "+test=crowd,slot_order,ring_join,join_laps",
       "+test=pulse_merge"
     ]
   },

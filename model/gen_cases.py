@@ -197,6 +197,7 @@ class Phase:
     every_pulse: bool = False       # each gated tone leaves a record of its own and no record lies outside them, with no drop
     record_counts: tuple = ()       # records of each stream that the model must make, with no decision dropped
     backlog: int = 0                # records of the disabled stream above its write pointer at the disable
+    turn_ends: tuple = ()           # streams whose joins turn the slot map with each end near every row, over more than one lap
 
     def samples(self, stream):
         return self.scene.samples(stream) if self.scene else []
@@ -1077,6 +1078,58 @@ def disable_join():
     )
 
 
+# Rounds of join_laps for each stream: period and first round in us, count, and the subchannels of
+# round 0, the lower tone of each pair and the singles
+LAP_PERIOD = (0.8, 0.38)
+LAP_START = (2.5, 2.6)
+LAP_ROUNDS = (44, 88)
+LAP_PAIRS = (0, 8)
+LAP_SINGLES = ((4, 6, 12, 14), (4,))
+
+
+def join_laps():
+    # Each stream runs rounds of short tones on the even subchannels, two pairs that a tone on the
+    # subchannel between them bridges, and singles, four on rx0 and one on rx1. An rx0 round adds
+    # six records after two joins and an rx1 round three, in rounds of about half the length. The
+    # records of each stream go round the ring more than once, and the turns of the slot map end
+    # near every row. The tones move up four subchannels each round, so the pair that opens first,
+    # and with it the distance from the freed slot to the top, changes from round to round. A
+    # lower threshold and a slower floor than the defaults keep the pairs above the threshold,
+    # since the bridge between them raises their floors round after round.
+    # A last round of four singles takes each stream's count past its highest so far. A join
+    # gives its top slot the freed row, so a slot above the last record would not hold the record
+    # that the bench expects there.
+    delay = [dm.BRANCHES * dm.TAPS / 2 / rate for rate in RATES_MHZ]
+    scene = Scene(LAP_START[0] + (LAP_ROUNDS[0] + 1) * LAP_PERIOD[0] + 1.0, noise=12, seed=7)
+    for stream in range(dm.STREAMS):
+        scale = LAP_PERIOD[stream] / LAP_PERIOD[0]
+        for number in range(LAP_ROUNDS[stream]):
+            at = LAP_START[stream] + number * LAP_PERIOD[stream]
+            shift = 4 * number
+            placed = []
+            for low in LAP_PAIRS:
+                low = (low + shift) % dm.SUBCHANNELS
+                placed += [(low, 0.0, 0.5), (low + 2, 0.05, 0.45), (low + 1, 0.2, 0.3)]
+            placed += [((subchannel + shift) % dm.SUBCHANNELS, 0.1, 0.3) for subchannel in LAP_SINGLES[stream]]
+            for subchannel, offset, width in placed:
+                scene.tone(at + offset * scale - delay[stream], width * scale, subchannel, 100, stream,
+                           phase=0.4 * subchannel * subchannel + number, ramp=TONE_RAMP * scale)
+        at = LAP_START[stream] + LAP_ROUNDS[stream] * LAP_PERIOD[stream]
+        for subchannel in range(0, dm.SUBCHANNELS, 4):
+            scene.tone(at + 0.1 * scale - delay[stream], 0.3 * scale, subchannel, 100, stream,
+                       phase=0.4 * subchannel * subchannel, ramp=TONE_RAMP * scale)
+    config = (
+        detector(factor=0x60, floor=4, learn=40)
+        + template(0, (0, 4095), (0, 0xFFFFF), 1, span=(0, 31))
+        + commit(0x01)
+        + enable()
+    )
+    return Case(
+        "join_laps",
+        Phase(scene, config, events_expected=(0, 1), bridges_expected=(0, 1), turn_ends=(0, 1)),
+    )
+
+
 def context_wait():
     # Samples for the bench to repeat at any rate it sets. Only rx0's contexts are compared with the
     # model, frame by frame, for the reads that the bench takes while rx0 runs from its enable
@@ -1097,7 +1150,7 @@ CASES = [
     matcher, readback, packing, overload, registers, crowd, tick_wrap,
     enable_restart, pulse_merge, context_wait, slot_order, matcher_restart, restart_discard, ring_join,
     long_pulses, buffer_join, held_discard, held_discard_low, waiting_records, short_pulses, disable_waiting,
-    record_moves, move_batches, pool_joins, disable_backlog, disable_join,
+    record_moves, move_batches, pool_joins, disable_backlog, disable_join, join_laps,
 ]
 
 
@@ -1203,6 +1256,8 @@ def run_case(case):
         model.merger = RingLog()
     if case.restart_discards:
         model.merger = EntryLog()
+    if any(phase and phase.turn_ends for phase in (case.phase_a, case.phase_b)):
+        model.merger = TurnLog()
     results = []
 
     configure(model, case.phase_a.config)
@@ -1323,6 +1378,52 @@ class RingLog(DecisionLog):
         elif not matches:
             pool[-1].number = self.opened
             self.opened += 1
+
+
+# SLOT MAP TURNS
+# A join turns the slots of the stream's map from the freed slot up to the top, the highest slot in
+# use, wrapping past slot 255. Every row must lie just inside and just outside each end of some
+# turn, within TURN_REACH rows, so that a fault in the map's range decode at any row shows.
+TURN_REACH = 8              # rows
+
+
+class TurnLog(DecisionLog):
+    """The model's merger, which also notes the freed slot and the top of every join."""
+
+    def __init__(self):
+        super().__init__()
+        self.turns = [[] for _ in range(dm.STREAMS)]
+        self.highest = [0] * dm.STREAMS     # highest record count
+
+    def take(self, stream, frame, subchannel, power_value, tick):
+        pool = self.pools[stream]
+        matches = [entry for entry in pool if entry.word is None and entry.mask >> subchannel & 1]
+        if len(matches) > 1:
+            # Entries still without a slot take the next ones in pool order
+            joined = next(index for index, entry in enumerate(pool) if entry is matches[1])
+            freed = self.given[stream] + sum(entry.slot is None for entry in pool[:joined])
+            self.turns[stream].append((freed % dm.RING_SLOTS, (self.committed[stream] - 1) % dm.RING_SLOTS))
+        super().take(stream, frame, subchannel, power_value, tick)
+        self.highest[stream] = max(self.highest[stream], self.committed[stream])
+
+
+def rows_far_from_turns(turns):
+    slots = dm.RING_SLOTS
+
+    def inside(row, freed, top):
+        return (row - freed) % slots <= (top - freed) % slots
+
+    rows = []
+    for row in range(slots):
+        ends = [
+            any(freed != top and inside(row, freed, top) and (top - row) % slots < TURN_REACH for freed, top in turns),
+            any(not inside(row, freed, top) and (row - top) % slots <= TURN_REACH for freed, top in turns),
+            any(freed != top and inside(row, freed, top) and (row - freed) % slots < TURN_REACH for freed, top in turns),
+            any(not inside(row, freed, top) and (freed - row) % slots <= TURN_REACH for freed, top in turns),
+        ]
+        if not all(ends):
+            rows.append(row)
+    return rows
 
 
 def decision_marks(model):
@@ -1483,6 +1584,9 @@ def begin_phase(model):
         model.merger.bridges[stream].clear()
     if isinstance(model.merger, RingLog):
         model.merger.begin_phase()
+    if isinstance(model.merger, TurnLog):
+        model.merger.turns = [[] for _ in range(dm.STREAMS)]
+        model.merger.highest = list(model.merger.committed)
     return list(model.frames)
 
 
@@ -1527,6 +1631,12 @@ def check_hazards(case, phase, model, start, label):
         require(merger.full_joins[stream], f"{where} has no join while its record ring is full")
         require(pending, f"{where} drops no decision at the ring-full limit while a join is pending")
         require(len(merger.full_drops[stream]) > pending, f"{where} drops no decision at the ring-full limit with no join pending")
+    for stream in phase.turn_ends:
+        rows = rows_far_from_turns(merger.turns[stream])
+        require(not rows, f"{case.name} phase {label}: rx{stream} rows {rows[:8]} lie far from the ends of its turns")
+        require(merger.committed[stream] == merger.highest[stream],
+                f"{case.name} phase {label}: rx{stream} ends {merger.highest[stream] - merger.committed[stream]} records "
+                "below its highest count, and the slots above its last record need not hold their records")
 
 
 # SHARED POOL
@@ -1822,7 +1932,10 @@ def write_case(case, model, results, root, reenable=None, context_frames=None):
 def check_results(case, model, results):
     for phase, result in zip((case.phase_a, case.phase_b), results):
         for stream in range(2):
-            require(len(result.records[stream]) <= dm.RING_SLOTS, f"{case.name}: more records than ring slots")
+            if stream in phase.turn_ends:
+                require(len(result.records[stream]) > dm.RING_SLOTS, f"{case.name}: rx{stream} does not go round its ring more than once")
+            else:
+                require(len(result.records[stream]) <= dm.RING_SLOTS, f"{case.name}: more records than ring slots")
             if stream in phase.events_expected:
                 require(result.events[stream], f"{case.name}: rx{stream} produced no events")
         if phase.record_counts:

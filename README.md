@@ -35,6 +35,10 @@ The figures of 1.0 are in the release notes and in the record of run r09.
 
 ## Targets and results
 
+The table gives the figures of the last finished layout, run r17 of the
+RTL of commit f8887fd, which is not signed off. Where the RTL at this
+commit has a figure of its own, the row gives it too, with its run.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock `clk`, setup at SS (0.63 V, 100 C) | 941 ps, 28 ps uncertainty, 5% OCV | met: +0.6 ps (func); +436.9 ps in scan shift | r17 `make timing-judge` and sign-off |
@@ -43,13 +47,13 @@ The figures of 1.0 are in the release notes and in the record of run r09.
 | Sample-stream, event and AXI4-Lite port budgets | 376, 424 and 940 ps | met: sign-off's slack check passed every item; port hold +64.3 ps at SS, +23.4 ps at FF | r17 sign-off, `make timing-judge` |
 | Sustained throughput, both streams | at least 480 MS/s, none dropped | 480.1 MS/s, 0 dropped | r17 (bench) |
 | Placed cells | about 50,000 (an estimate) | 104,988 on the final database without taps and fill (87,511 at synthesis); r01 explains the difference for 1.0 | r17 sign-off |
-| Outline | aspect 1.4:1 at 52% | core 186.192 x 133.920 um (1.39); **missed**: 56.13% at the start (a listed miss), 68% at global route, 67.3% final; die 190.512 x 138.240 um (26,336 um2, the locked goal) | r17 |
+| Outline | aspect 1.4:1 at 52% | core 186.192 x 133.920 um (1.39); **missed**: 56.13% at the start (a listed miss), 68% at global route, 67.3% final; die 190.512 x 138.240 um (26,336 um2, the locked goal). With the slot maps, 66.44% at the start (a listed miss) | r17; r19 floorplan |
 | Keep-out, northeast | 20 x 20 um, no cells, no M1 to M5 | no cells, M1 to M5 obstructed and free of grid (placed database) | r17 floorplan check |
 | Keep-out in the LEF abstract | M1 to M5 free for the monitor's wiring | met: no pin or obstruction on M1 to M5 over the keep-out, M6 to M9 obstructed over it, and the layout clear there on M1 to M5 | r17 `make check-keepout` (bad input: 1.1's abstract, `make abstract-keepout-test`) |
 | Pins | samples west, events east, AXI4-Lite south | as specified; 276 pins and the size equal to release 1.1's | r17 floorplan check, `make check-pins` |
 | Layers | signals M1 to M7, grid M8 and M9 | signals on M2 to M7 | r17 floorplan check |
 | `clk` and `aclk` mean insertion delay | within 20 ps at SS and FF | -8.3 ps at SS, -0.9 ps at FF | r17 clock check |
-| Clock slew at the registers' clock pins, TT | 60 ps | **missed**: 84.5 ps, 46 of 14,878 pins over (leaves of the merger's finished-record clock gates and of the matcher's tracker counts); every other clock item and the electrical check passed | r17 sign-off |
+| Clock slew at the registers' clock pins, TT | 60 ps | **missed**: 84.5 ps, 46 of 14,878 pins over (leaves of the merger's finished-record clock gates and of the matcher's tracker counts); every other clock item and the electrical check passed. The tree stage now holds the leaves; not yet measured by sign-off | r17 sign-off |
 | Vt mix after leakage recovery | RVT at least 35%, SLVT at most 25% | RVT 87.0%, LVT 6.7%, SLVT 6.3% (before: 78.7%, 6.0%, 15.2%) | r17 |
 | TT leakage, standard cells | reported | 71.4 uW after recovery, 145.5 uW before; SRAMs 902.3 uW | r17 |
 | Static IR drop at the workload's power | within 2% per rail | 0.91% VDD, 0.88% VSS at 80.5 mW (sign-off's static IR check) | r17 sign-off |
@@ -372,7 +376,7 @@ against the RTL of run r14, the last against the RTL of run r16):
 | While two long pulses of a stream were open, every pulse of that stream that closed behind them kept its merger entry, so the pool filled and both streams lost decisions (44 and 44 dropped in the test, 8 of 14 and 16 of 24 records written) | Every entry takes its record slot when it opens, and a closed entry goes to the divider at once. Its record is written into its slot at once, and when a later join frees a slot below written records, the stream's slot map gives them the slot below (specification, "Merger") | bench `long_pulses`, `buffer_join`, `record_moves`, `held_discard`, `held_discard_low`, and `waiting_records`, `short_pulses` and `disable_waiting`, which also fail on the RTL of run r15 |
 | While a join's written records moved down a slot, three core cycles a record, the stream's closed pulses kept their entries of the shared pool, so both streams dropped decisions with at most five pulses open (3 and 7 dropped in the test, 213 of 214 and 224 of 226 records); and a disabled stream's records were not all current 400 core cycles after the `CTRL` write (189 of 201 records, and 82 of 122 after a join) | No record moves: each stream's slot map gives the row of the records macro for each slot, and a join turns the map in one cycle. The write pointer passes up to 8 readable slots every two cycles (specification, "Merger", "Matcher") | bench `pool_joins`, `disable_backlog`, `disable_join` |
 
-The bench holds 31 tests in 12 runs (`+test=` takes a comma list). The
+The bench holds 32 tests in 12 runs (`+test=` takes a comma list). The
 `ring_join` test fills each stream's record ring while bridged pulses are
 joined, so that decisions are dropped at the ring-full limit both with a
 join pending and without one. A record count that misses the join's
@@ -393,7 +397,12 @@ bursts keep closing on both streams, and no decision may be dropped. In
 `disable_backlog` 200 rx1 records wait behind an open tone, and in
 `disable_join` a join frees slot 1 below 120 written records just before
 the stop; in both, every record must be current in `RECORD_POINTERS1`
-from 400 core cycles after the `CTRL` write on, read every 40 cycles. In `held_discard` and `held_discard_low`, rx0
+from 400 core cycles after the `CTRL` write on, read every 40 cycles. In
+`join_laps` both streams join pairs of pulses just below the top of their
+used slots again and again for more than one lap of the ring (88 joins on
+rx0, 176 on rx1), so that every row of each slot map lies near both ends of
+some turn; it fails on each of the 1,024 copies of the RTL in which one
+row's range test of one map compares the row number with bit 3 inverted. In `held_discard` and `held_discard_low`, rx0
 is re-enabled while eight of its entries wait behind older rx1 entries for
 the divider, and the ring above rx0's write pointer must be unchanged 400
 cycles later. Their discarded entries cover all 16 entry numbers, so a
@@ -493,6 +502,12 @@ Open, each for the reason given:
   before their slots are final and then lowered by a join is required by
   `make bench-bound` alone.
 - `make eco-route-test` has not run on a 2.0 routed database.
+- The bench's record comparison at the end of a phase with more than 256
+  records also reads the slot at the write pointer, the oldest of the last
+  256, which the interface calls not current. After a join whose top lay
+  at that slot the slot map gives it the freed row, so the comparison
+  would fail on correct RTL; the case generator refuses such cases, and
+  `join_laps` ends each stream at its highest record count.
 - The bench's 12 runs took 43 s together in sign-off's bench check on the
   RTL at this commit, over the 40 s that the command asks for, since each
   row of the slot maps sits behind a clock gate of its own (one gate for
