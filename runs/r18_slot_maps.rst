@@ -94,3 +94,66 @@ The stage was stopped in its setup repair, before its TT check.
 Commit ed3746e then rewrote the merger's write pointer check as one
 generate block per stream, since Icarus, which ``make xcheck`` runs, takes
 no variable index into a packed array of vectors. The logic is the same.
+
+Run r19
+-------
+
+Run r19 builds the RTL of commit ed3746e with ``make gds views`` from an
+empty stage folder. The stage times are in ``build/flow/stage_times.txt``.
+
+::
+
+   Chip area for module '\dfs': 16500.463400
+   Floorplan: cells 14124.8 um2, macros 2442.9 um2, core 186.192 x 133.920 um, utilization 66.44%
+   [INFO GPL-1005] Routability final weighted congestion: 1.0130
+   Spares: 1584 spare cells in 88 clusters
+     clk   worst slack    -15.0  total negative slack      -72.8
+     aclk  worst slack    239.1  total negative slack        0.0
+
+At placement only 9 address pins of the records macros fail, through the
+join request's look-up through the previous turn (a compare and an
+increment ahead of the lookup). The macro is not enabled in the cycle of a
+join request, but no exception is written for that path, and the tree
+stage's repair closed it::
+
+   CTS: clock leaf pass 1, 229 leaf drivers out of bounds
+   CTS: clock leaf pass 6, 0 leaf drivers out of bounds
+   CTS: clock leaves: 225 buffers moved to their loads, 97 split
+   Clock slew at TT, placement estimate: 18708 register clock pins, 0 over 48.0 ps, 0 beyond 25.0 um of their driver
+   Timing after the tree: slow  setup WNS     7.7 TNS        0.0   hold WNS    12.0 TNS        0.0 ps
+   Timing after the tree: fast  setup WNS   244.4 TNS        0.0   hold WNS     2.7 TNS        0.0 ps
+
+The slowest register clock pin reads 24.9 ps at TT on the placement
+estimate (``u_matcher.p2_distance[29]``, 13.6 um from its leaf), where r17's
+tree read 71.5 ps on its own placement. The gated branch balance then
+needed five pad buffers to bring ``clk`` and ``aclk`` together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r17 (record moves)
+     - r19 (slot maps)
+   * - Starting utilization
+     - 56.13%
+     - 66.44%
+   * - Setup at placement, SS
+     - +44.1 ps
+     - -15.0 ps (TNS -72.8 ps)
+   * - Setup after the tree, SS
+     - +12.2 ps
+     - +7.7 ps
+   * - Hold after the tree, SS / FF
+     - +18.7 / -1.9 ps
+     - +12.0 / +2.7 ps
+   * - ``clk`` mean insertion, SS / FF
+     - 409.0 / 217.2 ps
+     - 441.4 / 234.5 ps
+   * - ``clk`` minus ``aclk``, SS / FF
+     - -7.4 / -0.6 ps
+     - +6.4 / +8.3 ps
+   * - Slowest register clock pin, TT, placement estimate
+     - 71.5 ps
+     - 24.9 ps
+
+The run's picture after placement is ``r19_placement.png``.

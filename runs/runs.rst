@@ -194,3 +194,13 @@ review or a failing test, named in its commit.
      - 0
      - 16,792 um2
      - ``r17_views_signoff.rst``
+   * - r18
+     - d995132
+     - 2.0 with the slot maps, first form: placement, and the tree stage's leaf repair, stopped for an RTL change (setup missed at placement)
+     - -76.8 (SS, placement)
+     - -123,590
+     - not timed before the tree
+     - not routed
+     - not routed
+     - 18,272 um2 (placement)
+     - ``r18_slot_maps.rst``

@@ -45,7 +45,7 @@ commit has a figure of its own, the row gives it too, with its run.
 | Fabric clock `aclk` | 1882 ps, edge-aligned with `clk` | met; sign-off's slack check passed all 36 items | r17 sign-off |
 | Hold, every mode and corner | met | +30.7 ps SS, +18.3 ps TT, +11.0 ps FF (func and shift), no endpoint under the 6.0 ps target | r17 `make timing-judge` and sign-off |
 | Sample-stream, event and AXI4-Lite port budgets | 376, 424 and 940 ps | met: sign-off's slack check passed every item; port hold +64.3 ps at SS, +23.4 ps at FF | r17 sign-off, `make timing-judge` |
-| Sustained throughput, both streams | at least 480 MS/s, none dropped | 480.1 MS/s, 0 dropped | r17 (bench) |
+| Sustained throughput, both streams | at least 480 MS/s, none dropped | 480.1 MS/s, 0 dropped, also on the RTL at this commit | r17 (bench); `signoff run --only` on this commit |
 | Placed cells | about 50,000 (an estimate) | 104,988 on the final database without taps and fill (87,511 at synthesis); r01 explains the difference for 1.0 | r17 sign-off |
 | Outline | aspect 1.4:1 at 52% | core 186.192 x 133.920 um (1.39); **missed**: 56.13% at the start (a listed miss), 68% at global route, 67.3% final; die 190.512 x 138.240 um (26,336 um2, the locked goal). With the slot maps, 66.44% at the start (a listed miss) | r17; r19 floorplan |
 | Keep-out, northeast | 20 x 20 um, no cells, no M1 to M5 | no cells, M1 to M5 obstructed and free of grid (placed database) | r17 floorplan check |
@@ -58,7 +58,7 @@ commit has a figure of its own, the row gives it too, with its run.
 | TT leakage, standard cells | reported | 71.4 uW after recovery, 145.5 uW before; SRAMs 902.3 uW | r17 |
 | Static IR drop at the workload's power | within 2% per rail | 0.91% VDD, 0.88% VSS at 80.5 mW (sign-off's static IR check) | r17 sign-off |
 | Routing, DRC, LVS, antennas | clean | 0 router violations after detailed route and after the ECO stage; DRC (56 of 280 windows) and LVS pass in sign-off; ASAP7 has no antenna rules | r17 |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.1%; 28 of 30, 18 of 20 (29 of 30, 19 of 20 with `--seed 2`, r16) | r17 sign-off |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.8%, 99.1%; 28 of 30, 18 of 20 (29 of 30, 19 of 20 with `--seed 2`, r16). On the RTL at this commit 99.8%, 99.1%; 28 of 30, 18 of 20 | r17 sign-off; `signoff run --only` on this commit |
 
 Figures name the run that gave them; `runs/runs.rst` has the table of runs
 and a record of each. Paths that touch an SRAM are estimates, since the
@@ -410,9 +410,12 @@ merger that keeps any single entry at the re-enable writes its record into
 the new run's ring and fails one of them.
 
 On the default draw, `signoff run --only lock,design,bench,coverage,mutants`
-passes with 28 of 30 and 18 of 20 mutants caught, 99.8% of lines and 99.1%
-of branches covered, and on `--seed 2` with 29 of 30 and 19 of 20, on the
-RTL of run r16. These survive on the default draw:
+passes on the RTL at this commit with 28 of 30 and 18 of 20 mutants
+caught and 99.8% of lines and 99.1% of branches covered, and on `--seed 2`
+with 29 of 30 and 19 of 20 on the RTL of run r16 (not run on this RTL).
+Before `join_laps`, the default draw on this RTL also left alive a copy in
+which one row of rx1's slot map took part in a turn by its row number with
+bit 3 inverted. These survive on the default draw:
 
 - `u_matcher.rec_tick[30]` stuck at 0 needs 2^30 ticks, as in 1.0.
 - `u_detector.readback_forwarded` inverted: in the netlist the flag also
@@ -508,7 +511,7 @@ Open, each for the reason given:
   at that slot the slot map gives it the freed row, so the comparison
   would fail on correct RTL; the case generator refuses such cases, and
   `join_laps` ends each stream at its highest record count.
-- The bench's 12 runs took 43 s together in sign-off's bench check on the
+- The bench's 12 runs took 41 s together in sign-off's bench check on the
   RTL at this commit, over the 40 s that the command asks for, since each
   row of the slot maps sits behind a clock gate of its own (one gate for
   each map cost 920 um2 more in synthesis).
