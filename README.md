@@ -374,7 +374,7 @@ against the RTL of run r14, the last against the RTL of run r16):
 | A `CONTEXT` read was never answered while the filter bank was busy in every cycle | A waiting read holds the next frame start for one cycle, and is answered within 58 core cycles (interface, "Requests that meet") | bench `context_wait` |
 | The LEF abstract obstructed the monitor's keep-out on M1 to M5 | The views stage cuts the keep-out out of the obstructions, and the routing obstruction reaches the die's corner (integration notes, "Pins and layers") | `make check-keepout`, `make abstract-keepout-test` |
 | While two long pulses of a stream were open, every pulse of that stream that closed behind them kept its merger entry, so the pool filled and both streams lost decisions (44 and 44 dropped in the test, 8 of 14 and 16 of 24 records written) | Every entry takes its record slot when it opens, and a closed entry goes to the divider at once. Its record is written into its slot at once, and when a later join frees a slot below written records, the stream's slot map gives them the slot below (specification, "Merger") | bench `long_pulses`, `buffer_join`, `record_moves`, `held_discard`, `held_discard_low`, and `waiting_records`, `short_pulses` and `disable_waiting`, which also fail on the RTL of run r15 |
-| While a join's written records moved down a slot, three core cycles a record, the stream's closed pulses kept their entries of the shared pool, so both streams dropped decisions with at most five pulses open (3 and 7 dropped in the test, 213 of 214 and 224 of 226 records); and a disabled stream's records were not all current 400 core cycles after the `CTRL` write (189 of 201 records, and 82 of 122 after a join) | No record moves: each stream's slot map gives the row of the records macro for each slot, and a join turns the map in one cycle. The write pointer passes up to 8 readable slots every two cycles (specification, "Merger", "Matcher") | bench `pool_joins`, `disable_backlog`, `disable_join` |
+| While a join's written records moved down a slot, three core cycles a record, the stream's closed pulses kept their entries of the shared pool, so both streams dropped decisions with at most five pulses open (3 and 7 dropped in the test, 213 of 214 and 224 of 226 records); and a disabled stream's records were not all current 400 core cycles after the `CTRL` write (189 of 201 records, and 82 of 122 after a join) | No record moves: each stream's slot map gives the row of the records macro for each slot, and a join turns the map within two cycles. The write pointer passes up to 8 readable slots every two cycles (specification, "Merger", "Matcher") | bench `pool_joins`, `disable_backlog`, `disable_join` |
 
 The bench holds 32 tests in 12 runs (`+test=` takes a comma list). The
 `ring_join` test fills each stream's record ring while bridged pulses are
