@@ -157,3 +157,30 @@ needed five pad buffers to bring ``clk`` and ``aclk`` together:
      - 24.9 ps
 
 The run's picture after placement is ``r19_placement.png``.
+
+Global route of r19 ran without overflow, and its setup repair ended at
++5.0 ps at SS from -27.3 ps on the merger entries' shape gates, the match
+loop that limits the block::
+
+   [INFO GRT-0096] Final congestion report:
+   Total          3240452        978012           30.18%             0 /  0 /  0
+   [INFO RSZ-0094] Found 1234 endpoints with setup violations.
+       final |       4 |     535 |      119 |     13 |    48 |    +0.1% |    5.020 | ... | u_merger.g_entry\[14\].u_shape_gate.u_icg/ENA
+   [INFO RSZ-0046] Found 9384 endpoints with hold violations.
+
+The hold repair to the stage's 19 ps margin (8,347 endpoints and 9,110
+buffers in r17) was still inserting buffers, some 3,400 after 80 minutes
+of the stage, when this record was written. Detailed route, recovery, the
+ECO stage, views and sign-off of r19 have not run.
+
+What was not checked
+--------------------
+
+* No router, extraction or sign-off figure exists for the slot maps, so
+  the clock slew at TT, hold after routing and the Vt mix of this RTL are
+  unknown.
+* ``make signoff`` did not run. The own checks of the placed database
+  (``check-floorplan``, ``check-floorplan-rotated``, ``check-supplies``,
+  ``check-supplies-unconnected``, ``check-spares``,
+  ``check-spares-broken``, ``abstract-keepout-test``) and ``signoff run
+  --only size`` and ``--early`` on it passed on r19's placement.

@@ -25,8 +25,7 @@ above is r16's routed layout, the table gives r17's figures, and the views
 under `views/` are r17's. Since then the merger's record moves have given
 way to a slot map per stream, which mends two more defects, and the tree
 stage holds every register clock pin near its leaf buffer; run r19 lays
-that RTL out and has reached the stage named in the release 2.0 section
-below. Release 1.1 (a new `ID` and at
+that RTL out and had reached global route when this commit landed. Release 1.1 (a new `ID` and at
 least 6.0 ps of hold, taken in as an ECO on the 1.0 layout) is run r11: one
 `make signoff` from a clean checkout that rebuilt 1.0 and signed it off
 again, applied the ECO and signed off 1.1, both in `SIGNOFF PASS`;
@@ -359,9 +358,14 @@ lies within 15 um of its leaf and 45 ps at SS, and fails on a pin over 48
 ps at TT (commit 5e65027). Run r18 placed the first form of the slot maps
 and missed setup by 76.8 ps at SS on the path from the readback's request
 through the map's lookup, which the last RTL change takes off that path.
-Run r19 lays out the RTL of commit ed3746e from synthesis; the release 2.0
-record of r19 in `runs/` gives the stage it reached and its figures. No
-layout of this RTL has routed, so none is signed off.
+Run r19 lays out the RTL of commit ed3746e from synthesis (record
+`runs/r18_slot_maps.rst`). It starts at 66.44% utilization, ends placement
+at -15.0 ps and the tree stage at +7.7 ps of setup at SS, with every
+register clock pin within 25 um of its leaf and at most 24.9 ps at TT on
+the placement estimate. Global route ran without overflow and its setup
+repair ended at +5.0 ps at SS; its hold repair, which found 9,384
+endpoints under the 19 ps margin (8,347 in r17), had not ended when this
+commit landed. No layout of this RTL has routed, so none is signed off.
 
 Defects mended, each with the test that fails on the RTL or abstract it
 mends and passes on 2.0 (the first four against release 1.1, the fifth
