@@ -169,8 +169,8 @@ loop that limits the block::
    [INFO RSZ-0046] Found 9384 endpoints with hold violations.
 
 The hold repair to the stage's 19 ps margin (8,347 endpoints and 9,110
-buffers in r17) was still inserting buffers, some 3,400 after 80 minutes
-of the stage, when this record was written. Detailed route, recovery, the
+buffers in r17) was still inserting buffers when this record was
+written. Detailed route, recovery, the
 ECO stage, views and sign-off of r19 have not run.
 
 What was not checked

@@ -204,3 +204,13 @@ review or a failing test, named in its commit.
      - not routed
      - 18,272 um2 (placement)
      - ``r18_slot_maps.rst``
+   * - r19
+     - ed3746e
+     - 2.0 with the slot maps and the tree stage's leaf repair, from synthesis: placement, tree, global route (its hold repair had not ended when the record landed)
+     - +5.0 (SS), global route's setup repair
+     - 0
+     - in repair
+     - 0
+     - not routed
+     - 19,554 um2 (tree)
+     - ``r18_slot_maps.rst``
